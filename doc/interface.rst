@@ -1,0 +1,292 @@
+Audio processing array interface
+================================
+
+The array has a core clock domain (``clk``) and an APB domain (``pclk``).
+``frame_sync`` and both AXI4-Stream ports are synchronous to ``clk``. The
+APB3 port is synchronous to ``pclk``. The only asynchronous inputs are the
+two resets and the APB crossing inside the array.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``frame_sync``
+     - in
+     - 1
+     - clk
+     - one-cycle pulse at each frame start
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - clk
+     - input sample, FP32
+   * - ``s_axis_tdest``
+     - in
+     - 8
+     - clk
+     - channel of the input sample
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - 1
+     - clk
+     - AXI4-Stream handshake; ``s_axis_tready`` is registered
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - accepted and ignored
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - clk
+     - output sample, FP32
+   * - ``m_axis_tdest``
+     - out
+     - 8
+     - clk
+     - channel of the output sample
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - out, in
+     - 1
+     - clk
+     - AXI4-Stream handshake; outputs are registered
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - set on the last output of a frame
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``
+     - in
+     -
+     - pclk
+     - APB3 request
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     -
+     - pclk
+     - APB3 response
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - level interrupt, OR of the enabled sticky flags
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static
+     - test control, 0 in functional mode
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - 17
+     - clk, pclk
+     - scan chains; chain 16 is the APB domain
+   * - ``bist_mode``
+     - in
+     - 1
+     - static
+     - memory BIST mode
+
+AXI4-Stream sample input
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer completes on a rising edge of ``clk`` where ``s_axis_tvalid`` and
+``s_axis_tready`` are both 1. ``s_axis_tdest`` names the channel (0 to 255).
+A sample for a channel outside the acceptance set is accepted and discarded.
+A sample for an accepted channel is written into the channel's input word of
+the current frame parity, and a second sample for the same channel in one
+frame overwrites the first. ``s_axis_tready`` is 0 during the core reset, in
+``bist_mode``, from an overrunning ``frame_sync`` until the pass in progress
+ends, and while the router's two-entry input buffer is full.
+
+AXI4-Stream sample output
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pass produces one output for every enabled channel of its slot. Outputs
+leave in pass order and, within a pass, in channel order. ``m_axis_tdest``
+is the channel. ``m_axis_tlast`` is 1 on the last output of the frame's last
+pass. ``m_axis_tvalid`` stays 1 with stable data until ``m_axis_tready``
+is 1. Backpressure stalls passes and never loses an output.
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses on ``paddr``. A write to a
+read-only register is ignored, and an access to an unmapped address ends with
+``pslverr``. Every register except the memory window resets with the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ARRAY_INFO``
+     - RO
+     - 7:0 lanes per tile, 15:8 tiles, 23:16 slots
+   * - 0x004
+     - ``STATUS``
+     - RO, W1C
+     - 0 overrun (sticky, write 1 to clear), 1 frame in progress, 2 BIST done,
+       3 BIST fail (any macro), 4 BIST running
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - RW
+     - 0 overrun
+   * - 0x00C
+     - ``DROPPED_PASSES``
+     - RO, write clears
+     - 15:0 passes dropped by overruns, saturating
+   * - 0x020 to 0x03C
+     - ``CHANNEL_ENABLE[0..7]``
+     - RW
+     - register n, bit b enables channel 32 n + b
+   * - 0x040
+     - ``MEM_SELECT``
+     - RW
+     - 7:0 word address, 9:8 memory (0 microcode, 1 coefficient, 2 state),
+       11:10 lane, 14:12 tile, 16 all lanes, 17 all tiles
+   * - 0x044
+     - ``MEM_DATA``
+     - RW
+     - write: the word (a 64-bit memory takes ``{staging, pwdata}``); read:
+       bits 31:0 of the word. The address then increments by 1, modulo 256
+   * - 0x048
+     - ``MEM_DATA_HIGH``
+     - RW
+     - write: the tiles' staging register (bits 63:32); read: bits 63:32 of
+       the word. The address does not increment
+   * - 0x050
+     - ``BIST_CONTROL``
+     - WO
+     - 0 start (only in ``bist_mode``; otherwise ignored)
+   * - 0x054 to 0x05C
+     - ``BIST_FAIL[0..2]``
+     - RO
+     - bit ``9 t + m`` of the 72-bit map: tile ``t``, macro ``m`` (0 to 3
+       coefficient memory of lane ``m``, 4 to 7 state memory of lane ``m - 4``,
+       8 microcode)
+
+Reads of the memory window use the tile and lane fields and ignore the
+broadcast bits. Memory-window accesses end with ``pslverr`` in
+``bist_mode``. An access to the microcode memory waits until no pass is
+fetching, and one to a lane memory waits for a free cycle of that memory,
+with ``pready`` low.
+
+Tile ports
+----------
+
+Every tile input except ``clk``, ``reset``, ``clock_enable``, the straps,
+the test controls and ``shift_*_in`` is captured in a register of the tile,
+and every output comes from a register. The top drives tile inputs from its
+own registers. Events out of a tile are toggles, so that they survive a shut
+clock gate: the top compares each with its own copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``, ``reset``, ``clock_enable``
+     - in
+     - 1
+     - core clock, synchronous reset (active high), root clock gate enable
+   * - ``scan_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     -
+     - test
+   * - ``shift_west_end``, ``shift_east_end``
+     - in
+     - 1
+     - row-end straps, tied at the top
+   * - ``shift_east_in``, ``shift_east_out``
+     - in, out
+     - 32
+     - east shift link: in from the western tile's last lane, out from this
+       tile's last lane
+   * - ``shift_west_in``, ``shift_west_out``
+     - in, out
+     - 32
+     - west shift link: in from the eastern tile's lane 0, out from lane 0
+   * - ``pass_start``, ``pass_slot[3:0]``, ``pass_parity``, ``pass_lane_enable``
+     - in
+     -
+     - start a pass (one-cycle pulse) for a slot, reading the input word of
+       that parity, with each lane's enable
+   * - ``pass_done``
+     - out
+     - 1
+     - toggles when the pass ends
+   * - ``sample_in_valid``, ``sample_in_lane``, ``sample_in_slot``,
+       ``sample_in_parity``, ``sample_in_data[31:0]``
+     - in
+     -
+     - one sample to a lane's input word (one-cycle pulse)
+   * - ``sample_in_done[LANES-1:0]``
+     - out
+     -
+     - toggles when a lane has written a sample (one credit back)
+   * - ``sample_out_request``, ``sample_out_lane``
+     - in
+     -
+     - pop the head of a lane's output queue (one-cycle pulse)
+   * - ``sample_out_done``, ``sample_out_data[31:0]``
+     - out
+     -
+     - toggles with the popped sample
+   * - ``config_valid``, ``config_write``, ``config_broadcast``,
+       ``config_high``, ``config_memory[1:0]``, ``config_lane``,
+       ``config_address[7:0]``, ``config_wdata[31:0]``
+     - in
+     -
+     - one configuration access (one-cycle pulse). ``config_high`` selects the
+       staging register on a write and bits 63:32 on a read;
+       ``config_broadcast`` writes every lane
+   * - ``config_done``, ``config_rdata[31:0]``
+     - out
+     -
+     - toggles when the access is complete, with the read data
+   * - ``bist_mode``
+     - in
+     - 1
+     - static; the collars own the memories
+   * - ``bist_valid``, ``bist_write``, ``bist_data``, ``bist_clear``,
+       ``bist_address[7:0]``
+     - in
+     -
+     - one March operation on every memory of the tile (all-zero or all-one
+       word), or a clear of the fail flags
+   * - ``bist_fail[2 LANES:0]``
+     - out
+     -
+     - sticky fail flags, in the order of the ``BIST_FAIL`` map

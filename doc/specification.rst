@@ -1,0 +1,479 @@
+Audio processing array specification
+====================================
+
+The audio processing array is the floating-point engine of a mixing console.
+It processes 256 channels at 96 kHz on a 900 MHz core clock in the ASAP7 kit.
+Eight identical SIMD tiles (``audio_tile``) are hardened once and placed eight
+times around the top level (``audio_array``), which holds the channel
+scheduler, the AXI4-Stream sample router, the APB3 register file and the
+memory BIST controller. Port and register behaviour seen from outside is
+given in the interface description.
+
+Sizes and channel map
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 4
+     - lanes per tile (package ``audio_pkg``)
+   * - ``SLOTS``
+     - 8 (11 with 3 lanes)
+     - channels served by one lane, one per pass
+   * - ``WORDS``
+     - floor(256 / ``SLOTS``) = 32 (23)
+     - words per channel in the coefficient and state memories
+   * - frame
+     - 9,375 core cycles
+     - 900 MHz / 96 kHz
+   * - issue slots
+     - at least 1,100 (800 with 3 lanes)
+     - multiply-accumulate issues per channel and frame
+
+The lanes of one row form a linear array: tile 0 lane 0 to tile 3 lane 3 in
+the lower row, tile 4 lane 0 to tile 7 lane 3 in the upper row. Channel ``c``
+runs in pass (slot) ``c / (8 x LANES)``, in tile ``(c % (8 x LANES)) / LANES``
+and in lane ``c % LANES``. With 3 lanes, channel positions 256 to 263 of
+pass 10 do not exist and are never enabled.
+
+A slot's region in a lane's coefficient and state memories starts at
+``slot x WORDS`` (a constant table in the RTL). The last two words of the
+state region are the channel's input words: word ``WORDS - 2 + parity``
+holds the sample accepted in a frame of that parity.
+
+Frame and pass sequence
+-----------------------
+
+``frame_sync`` is a one-cycle pulse on ``clk``, nominally every 9,375
+cycles. On each registered ``frame_sync`` the scheduler:
+
+#. copies the acceptance enable set into the processing enable set, and the
+   live ``CHANNEL_ENABLE`` registers into the acceptance set;
+#. inverts the frame parity, which tags samples accepted from now on;
+#. ends the old frame (see overrun below) and starts the new frame at slot 0.
+
+Samples accepted during frame ``n`` carry parity ``n % 2`` and are processed
+in frame ``n + 1``. A sample is accepted only if its channel is in the
+acceptance set. Outputs, passes and ``m_axis_tlast`` of frame ``n + 1`` use
+the processing set, which is the acceptance set of frame ``n``, unchanged
+until the frame's last output has been sent. An enable change therefore takes
+effect for samples at the next ``frame_sync`` and for processing one frame
+later.
+
+A pass runs one slot in every tile at once. The scheduler starts the passes
+of a frame in slot order and skips a slot with no channel in the processing
+set. It starts the pass of slot ``k`` when all of these hold:
+
+* every tile has finished the previous pass;
+* the router has taken every output of the pass started two passes before
+  this one, counted continuously across frames (each lane's output queue has
+  two entries);
+* for the first pass of a frame, every sample of the old parity accepted by
+  the router has been written into its state memory.
+
+A pass issues ``pass_start`` with the slot, the processing parity and each
+tile's lane enables. Every tile runs the program, including tiles whose
+lanes are all disabled in that slot, so that the shift arrays work for any
+channel pattern.
+
+Overrun
+~~~~~~~
+
+A frame overruns when ``frame_sync`` arrives while one of its passes is
+still running or not yet started. The sticky overrun flag is then set, the
+pass in progress completes and sends its outputs, the passes not yet started
+are dropped and added to ``DROPPED_PASSES``, and their channels send no
+output for that frame. The last started pass becomes the frame's last pass
+(its last output carries ``m_axis_tlast``). The new frame's first pass waits
+for the conditions above. From the overrunning ``frame_sync`` until the pass
+in progress ends, the router accepts no sample (``s_axis_tready`` is low),
+because new samples carry the parity that pass is still reading.
+
+Cycle budget
+~~~~~~~~~~~~
+
+8 passes x (1,100 issue slots + 52 cycles) = 9,216 cycles, which leaves 159
+cycles of the 9,375 for frame slack. The 52 cycles outside the issue slots
+cover the fetch and decode fill (4 cycles), the fold and drain
+(``END_DRAIN_CYCLES`` = 10), the pass end and start round trip across the
+spine (8) and the program's own set-up words. With 3 lanes the budget is 11 x
+(800 + 52) = 9,372. The bench measures the figure (``mac_slots``) on the
+full workload.
+
+Microcode
+---------
+
+Each tile has one 256 x 64 microcode memory. The sequencer starts at address
+0 on ``pass_start``, fetches one word per cycle and broadcasts it to all
+lanes through two register stages. Bit 63 selects a control word or a
+datapath word.
+
+Control words (bit 63 = 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits 62:60
+     - Operation
+     - Fields
+   * - 0
+     - ``LOOP0`` (outer)
+     - 59:48 iterations minus one, 47:40 address of the body's last word
+   * - 1
+     - ``LOOP1`` (inner)
+     - as ``LOOP0``
+   * - 2
+     - ``END``
+     - none
+   * - 3
+     - ``SETC`` coefficient address generator
+     - 23:16 offset, 15:8 stride, 7:0 length
+   * - 4
+     - ``SETS`` state address generator
+     - as ``SETC``
+   * - 5 to 7
+     - no operation
+     -
+
+A loop body starts at the word after the ``LOOP`` word and has at least two
+words. When the fetch address equals the inner loop's last word and its count
+is not zero, the next fetch is the inner body's first word and the count
+decrements; otherwise the outer loop is tested the same way; otherwise the
+address increments. A ``LOOP`` word inside an outer body reloads its counter
+on every outer iteration. ``END`` stops the fetch; words fetched after it
+are discarded. Control words are no operation in the lanes except
+``SETC`` and ``SETS``, which load the address generator in cycle R.
+
+Datapath words (bit 63 = 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Codes
+   * - 62:60
+     - multiplier operand A
+     - 0 no multiply, 1 coefficient low, 2 coefficient high, 3 state data,
+       4 register A, 5 product, 6 east shift register, 7 west shift register
+   * - 59:57
+     - multiplier operand B
+     - 0 coefficient low, 1 coefficient high, 2 state data, 3 register B,
+       4 product, 5 east, 6 west, 7 constant 1.0
+   * - 56:55
+     - accumulator
+     - 0 none, 1 add the product, 2 restart (the product replaces the
+       partial sum of its phase), 3 fold
+   * - 54
+     - register write enable
+     -
+   * - 53:51
+     - register write address
+     -
+   * - 50:48
+     - register write source
+     - 0 accumulator result, 1 product, 2 state data, 3 coefficient low,
+       4 coefficient high, 5 east, 6 west, 7 register B
+   * - 47:45
+     - register A address
+     -
+   * - 44:42
+     - register B address
+     -
+   * - 41:40
+     - coefficient access
+     - 0 none, 1 read and post-increment, 2 read, 3 none
+   * - 39:38
+     - state access
+     - 0 none, 1 read and post-increment, 2 read, 3 write register B and
+       post-increment
+   * - 37
+     - state address
+     - 0 address generator, 1 the pass's input word (read only, no
+       post-increment)
+   * - 36:34
+     - shift
+     - 0 none, 1 shift east, 2 shift west, 3 shift both, 4 load east from
+       register A, 5 load west from register A, 6 load both, 7 none
+   * - 33
+     - output
+     - register B becomes the lane's output of this pass
+   * - 32:0
+     - reserved, written as zero
+     -
+
+Accumulator codes 1 and 2 act only when operand A is not 0. "Coefficient"
+and "state data" always mean the data read by the same word.
+
+Lane pipeline and latencies
+---------------------------
+
+Cycles are counted from the fetch F of a word. A value is "visible in cycle
+X" when the register holding it was written at the end of cycle X - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - F
+     - microcode address issued to the memory
+   * - F+1
+     - word out of the memory; the sequencer decodes loops and ``END``
+   * - F+2
+     - first broadcast register
+   * - D = F+3
+     - second broadcast register, in the lane; decode
+   * - R = D+1
+     - register file read (A, B); coefficient and state addresses and enables
+       issued; state write with register B; address generators step;
+       ``SETC``/``SETS`` load
+   * - R+1
+     - memory data and register operands visible; multiplier operand
+       select; register write, shift, load and output capture use the
+       values visible in this cycle and write at its end
+   * - R+1 to R+3
+     - multiplier stages; the product is visible in R+4
+   * - R+4, R+5
+     - accumulator stages 1 and 2 for the product; the partial sum of that
+       phase is visible again in R+6
+   * - R+4 to R+6
+     - fold of the two partial sums (the fold word's own R); the result is
+       visible in R+7
+
+Latencies the program must respect, with no interlock or bypass other than
+the product operand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Producer (word at R)
+     - Consumer
+     - Earliest consumer R
+   * - register write
+     - register read
+     - R + 2
+   * - multiply
+     - multiplier operand "product"
+     - R + 3 (the product register changes only when a multiply completes)
+   * - multiply
+     - register write source "product"
+     - R + 3
+   * - multiply
+     - product read back through the register file
+     - R + 5
+   * - last accumulating word
+     - fold
+     - R + 2
+   * - fold
+     - register write source "accumulator result"
+     - R + 6
+   * - shift or load
+     - shift register as operand or source
+     - R + 1
+   * - state write
+     - state read of the same address
+     - R + 1
+
+A dependent multiply through the product forward is registered at R + 7,
+inside the requirement of 8 cycles from the operand read. The two partial
+sums alternate by cycle parity: consecutive accumulating words use
+alternate sums. A sum starts with two restart words (one for each phase).
+The output capture must come at least one cycle before ``END`` reaches R.
+
+The pass ends ``END_DRAIN_CYCLES`` (10) cycles after ``END``'s decode cycle
+D. At that edge each enabled lane pushes its output register into its
+output queue and the tile toggles ``pass_done``. The output register is
+cleared to zero at ``pass_start``.
+
+Multiplier arithmetic
+~~~~~~~~~~~~~~~~~~~~~
+
+``fp32_multiplier`` is IEEE 754 single precision with round to nearest even
+and these simplifications, which the model copies:
+
+* a subnormal operand is taken as zero of its sign, and a result below the
+  smallest normal number is zero of its sign (flush to zero);
+* any NaN operand, or zero times infinity, gives the quiet NaN 0x7FC00000;
+* overflow gives infinity of the product's sign.
+
+The constant 1.0 operand is 0x3F800000.
+
+Accumulator arithmetic
+~~~~~~~~~~~~~~~~~~~~~~
+
+``fp_accumulator`` holds each partial sum as a sign ``s``, a biased exponent
+``e`` (10 bits, bias 127) and a 40-bit magnitude ``m`` with the binary point
+below bit 38, so that the value is ``(-1)^s x m x 2^(e - 127 - 38)``, and a
+sticky special flag ``x``.
+
+A product enters as ``m = {1'b0, 1'b1, fraction[22:0], 15'b0}`` and its own
+exponent; a zero product enters as ``m = 0``, ``e = 0``. An infinite or NaN
+product sets ``x``.
+
+The accumulator has two partial-sum registers, one for each phase. The
+product of a word at R enters in cycle t = R + 4 and belongs to phase
+``(t - s) % 2``, where s is the cycle of the pass start, so that consecutive
+accumulating words use alternate sums.
+
+Stage 1 (cycle t) takes the partial sum of the phase (or zero, for a
+restart) and the product, orders them by exponent (the sum first on a tie),
+and shifts the smaller one right by the exponent difference, truncating the
+bits shifted out (a difference of 40 or more gives zero).
+
+Stage 2 (cycle t + 1) adds the magnitudes if the signs are equal. Otherwise
+it subtracts the aligned one from the larger-exponent one and, if the
+difference is negative, negates it and takes the other sign. If bit 39 of
+the result is set, it shifts right by one (truncating) and increments the
+exponent. A zero magnitude gets sign 0. The phase's register is written at
+the end of t + 1. No left normalization happens in the loop. The addition
+is commutative, so the order of the two operands never changes a result.
+
+A fold word at R starts the fold in cycle t = R + 4. Its first cycle adds
+the two partial sums as stages 1 and 2 do, including the right shift on bit
+39; the second normalizes left until bit 38 is set, decrementing the
+exponent; the third rounds the 40-bit magnitude to 24 bits, to nearest even,
+renormalizing on a carry, and packs the result, which is visible in t + 3
+and holds until the next fold. A zero magnitude gives +0.0, an exponent
+above 254 gives infinity of the sign, an exponent below 1 gives zero of the
+sign, and a set flag in either sum gives 0x7FC00000. Both partial sums and
+flags are cleared at the end of cycle t, so that a product entering in t or
+later starts from zero. An accumulating word at the fold's R - 1 is lost.
+
+Memories and access rules
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Per
+     - Wrapper (macro)
+     - Users
+   * - microcode 256 x 64
+     - tile
+     - ``sram_256x64`` (``fakeram_256x64``)
+     - sequencer fetch, configuration
+   * - coefficient 256 x 64
+     - lane
+     - ``sram_256x64``
+     - coefficient address generator, configuration
+   * - state 256 x 32
+     - lane
+     - ``sram_256x32`` (``fakeram7_256x32``)
+     - state address generator, sample writes, configuration
+
+Every SRAM chip enable is high only in a cycle that reads or writes it.
+The microcode has every memory first and never waits. The microcode memory
+is busy in every cycle from ``pass_start`` until ``END`` has been fetched. A
+lane's coefficient and state memories are free in any cycle R whose word does
+not access them, and in every cycle of a disabled lane. In a free cycle the
+configuration access goes first, then a sample write. A program must leave the
+state memory free at least once in every 64 cycles, so a sample waits at most
+64 cycles for its write.
+
+A configuration write to a memory that a pass is using lands in a free cycle
+of that memory; a read of the same word by the pass in an earlier cycle sees
+the old value and one in a later cycle sees the new one. A 64-bit word is
+written whole from the staging register, so a pass never sees half of an
+update. A disabled lane never accesses its coefficient or state memory for
+the microcode.
+
+Address generators
+~~~~~~~~~~~~~~~~~~
+
+Each lane has a coefficient and a state ``address_generator`` with an offset,
+a stride and a modulo length (8 bits each). The address is ``slot base +
+offset``. A post-incrementing access sets the offset to ``offset + stride``,
+less ``length`` when that is at least ``length``. ``SETC`` and ``SETS`` load
+all three in cycle R, and an access in R + 1 uses the new values. The
+program keeps ``stride < length <= WORDS``. Offsets are not reset at pass
+start.
+
+Shift links
+~~~~~~~~~~~
+
+Each lane has a 32-bit east register and a 32-bit west register, clocked
+from the tile's root branch. A shift east moves every east register one lane
+east in the row (each lane takes its western neighbour's value), and a shift
+west does the opposite, in one cycle across tile boundaries too. A lane at a
+row end (strap ``shift_west_end`` for lane 0, ``shift_east_end`` for the
+last lane) keeps its own register when it has no neighbour to receive from.
+A disabled lane loads zero when the program loads a shift register, and
+shifts like the others.
+
+Sample input and output
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane holds two samples waiting for a free state cycle. The router holds
+two credits per lane and sends a sample only with a credit; the tile returns
+the credit by toggling ``sample_in_done`` for the lane when the sample has
+been written. A second sample for one channel in a frame overwrites the
+first.
+
+Each lane has a two-entry output queue. The router drains the queues of
+the oldest pass first, in channel order, by a request to a tile and lane,
+which the tile answers by toggling ``sample_out_done`` with the data on
+``sample_out_data``.
+
+Clock domains and resets
+------------------------
+
+``clk`` (SDC ``core_clk``, 1.111 ns) clocks everything except the APB
+interface, which runs on ``pclk`` (``apb_clk``, 10 ns, asynchronous). Both
+resets are asynchronous at the pins and pass through a two-stage
+``reset_synchronizer`` in their own domain. Every flip-flop has a
+synchronous reset or none.
+
+The core reset lasts 16 cycles after its synchronizer releases, so that
+every flip-flop behind an opened clock gate sees edges with reset asserted.
+It returns the core to its reset state and keeps SRAM contents. While it
+lasts, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A reset of the APB
+domain alone leaves the core running.
+
+The APB side and the core exchange one access at a time by a four-phase
+request and acknowledge handshake. The command, address and write data are
+held while the request is high, and the core copies them when it accepts.
+The core acts only on a request rise seen after its own reset ended. If the
+request falls before the core acknowledges (an APB reset), the core
+completes or drops the access without acknowledging, and only then accepts
+a new request. A core-in-reset level, held for 32 core cycles after the
+core reset ends and synchronized into ``pclk``, makes the APB side end every
+access with ``pslverr`` and drop its request. ``irq`` is the OR of the
+enabled sticky flags in one core register, synchronized into ``pclk``.
+
+Power management
+----------------
+
+Each tile's root clock gate sits at its clock pin and is enabled by a
+register in the scheduler, placed beside the tile. The enable is the OR of a
+pass in the tile's row, sample input or output pending for the tile, a
+configuration access pending for the tile (signalled one cycle before the
+register file drives the ``config_`` port), ``bist_mode`` and reset. The
+enable registers reset to 1. Inside a tile a lane whose slot holds no
+enabled channel gates its datapath, and the register file and pipeline
+registers are gated by their enables, ORed with reset.
+
+Test
+----
+
+Scan uses the kit's SDFH flip-flops, so chains invert. Each tile has two
+chains; the top has 17 (0 to 15 through the tiles' chains with the top's
+core flip-flops appended, 16 for the APB domain). Scan ports are declared in
+the RTL with outputs tied low and are stitched after placement. Every clock
+gate's test enable is ``scan_en``. No chain ends on a synchronizer's first
+stage.
+
+With ``bist_mode`` at 1 and ``BIST_CONTROL.start`` written, the BIST
+controller runs March C- on all 72 SRAMs in parallel over a broadcast
+command bus: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0),
+with all-zero and all-one words. Each collar compares its own read data and
+keeps a sticky fail flag; the map reads back over APB. BIST destroys SRAM
+contents. While ``bist_mode`` is 1 the sequencers stay idle,
+``s_axis_tready`` is low and memory-window accesses end with ``pslverr``.
