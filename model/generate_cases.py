@@ -1,0 +1,341 @@
+#!/usr/bin/env python3
+import multiprocessing
+import os
+import random
+import struct
+import sys
+import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import assembler
+import audio_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, 'tests', 'cases')
+PROGRAMS = os.path.join(CASES, 'programs')
+COMMAND = 'python3 model/generate_cases.py'
+
+FRAME_PERIOD = 9375
+SAMPLE_OFFSET = 16
+ALL_CHANNELS = (1 << model.CHANNELS) - 1
+
+# coefficient words and initialised state words of each program's slot region
+LAYOUT = {
+    'workload': (8, {'gain': range(0, 8), 'history': range(8, 12)}),
+    'overrun': (8, {'gain': range(0, 8), 'history': range(8, 12)}),
+    'backpressure': (8, {'gain': range(0, 8), 'history': range(8, 12)}),
+    'statefree': (16, {}),
+    'shift': (8, {}),
+    'config': (4, {'history': range(0, 4)}),
+}
+
+# exponent ranges (powers of two) of the data in each program
+SCALES = {
+    'workload': {'coefficient': (-9, -6), 'gain': (-10, -7), 'history': (-4, -1)},
+    'overrun': {'coefficient': (-10, -7), 'gain': (-11, -8), 'history': (-4, -1)},
+    'backpressure': {'coefficient': (-7, -4), 'gain': (-8, -5), 'history': (-4, -1)},
+    'statefree': {'coefficient': (-6, -2)},
+    'shift': {'coefficient': (-3, 0)},
+    'config': {'coefficient': (-3, 1), 'history': (-3, 0)},
+}
+
+
+def float_bits(value):
+    return struct.unpack('<I', struct.pack('<f', value))[0]
+
+
+def scaled(rng, low, high):
+    exponent = 127 + rng.randrange(low, high)
+    return (rng.getrandbits(1) << 31) | (exponent << 23) | rng.getrandbits(23)
+
+
+def audio_sample(rng):
+    roll = rng.random()
+    if roll < 0.01:
+        return rng.choice((0x00000000, 0x80000000))
+    if roll < 0.02:
+        return (rng.getrandbits(1) << 31) | rng.randrange(1, 1 << 23)
+    return float_bits(rng.uniform(-1.0, 1.0))
+
+
+def enable_mask(channels):
+    mask = 0
+    for channel in channels:
+        mask |= 1 << channel
+    return mask
+
+
+# register writes
+
+class Setup:
+    def __init__(self):
+        self.writes = []
+
+    def write(self, address, data):
+        self.writes.append((address, data & 0xFFFFFFFF))
+
+    def select(self, memory, address, tile=None, lane=None):
+        value = address | (memory << 8)
+        value |= (lane if lane is not None else 0) << 10
+        value |= (tile if tile is not None else 0) << 12
+        if lane is None and memory != model.MEMORY_MICROCODE:
+            value |= 1 << 16
+        if tile is None:
+            value |= 1 << 17
+        self.write(model.REG_MEM_SELECT, value)
+
+    def memory(self, memory, words, tile=None, lane=None):
+        # one select for every run of consecutive addresses
+        expected = None
+        for address in sorted(words):
+            if address != expected:
+                self.select(memory, address, tile, lane)
+            data = words[address]
+            if memory == model.MEMORY_STATE:
+                self.write(model.REG_MEM_DATA, data)
+            else:
+                self.write(model.REG_MEM_DATA_HIGH, data >> 32)
+                self.write(model.REG_MEM_DATA, data)
+            expected = address + 1
+
+    def enables(self, mask):
+        for index in range(8):
+            self.write(model.REG_CHANNEL_ENABLE + 4 * index, mask >> (32 * index))
+
+
+def program_words(name):
+    return assembler.assemble_file(os.path.join(PROGRAMS, name + '.s'))
+
+
+def standard_setup(rng, program, mask, irq_enable=False):
+    setup = Setup()
+    setup.memory(model.MEMORY_MICROCODE, dict(enumerate(program_words(program))))
+
+    coefficient_words, state_groups = LAYOUT[program]
+    scales = SCALES[program]
+    coefficients = {}
+    for slot in range(model.SLOTS):
+        for offset in range(coefficient_words):
+            high = scaled(rng, *scales['coefficient'])
+            low = scaled(rng, *scales['coefficient'])
+            coefficients[slot * model.WORDS + offset] = (high << 32) | low
+    setup.memory(model.MEMORY_COEFFICIENT, coefficients)
+
+    state = {}
+    for slot in range(model.SLOTS):
+        base = slot * model.WORDS
+        for group, offsets in state_groups.items():
+            for offset in offsets:
+                state[base + offset] = scaled(rng, *scales[group])
+        state[base + model.WORDS - 2] = 0
+        state[base + model.WORDS - 1] = 0
+    setup.memory(model.MEMORY_STATE, state)
+
+    setup.enables(mask)
+    if irq_enable:
+        setup.write(model.REG_IRQ_ENABLE, 1)
+    return setup
+
+
+def frame_samples(rng, frames, duplicates=4):
+    # every channel once per frame in a shuffled order, a few twice
+    samples = {}
+    for frame in range(frames):
+        order = list(range(model.CHANNELS))
+        rng.shuffle(order)
+        records = [(channel, audio_sample(rng)) for channel in order]
+        for channel in rng.sample(range(model.CHANNELS), duplicates):
+            records.insert(rng.randrange(len(records) + 1), (channel, audio_sample(rng)))
+        samples[frame] = records
+    return samples
+
+
+def status_reads(array):
+    return [(model.REG_STATUS, 0x1, array.overrun),
+            (model.REG_DROPPED_PASSES, 0xFFFF, array.dropped)]
+
+
+def run_case(setup, frames, period, samples, late=None, writes=None, keep=None):
+    array = model.AudioArray()
+    for address, data in setup.writes:
+        array.apb_write(address, data)
+    outputs = array.run(frames, period, samples, late, writes)
+    if keep is not None:
+        outputs = [record for record in outputs if record[0] in keep]
+    files = {
+        'setup': setup.writes,
+        'timing': [(frames, period, SAMPLE_OFFSET)],
+        'samples': [(frame, channel, data)
+                    for frame in sorted(samples) for channel, data in samples[frame]],
+        'expected': outputs,
+        'status': status_reads(array),
+    }
+    if late:
+        files['late'] = [(frame, channel, data)
+                         for frame in sorted(late) for channel, data in late[frame]]
+    if writes:
+        files['writes'] = [(frame, offset, address, data)
+                           for frame in sorted(writes) for offset, address, data in writes[frame]]
+    return files, array
+
+
+# runs
+
+def workload_run(rng, mask, program='workload', frames=2, period=FRAME_PERIOD,
+                 late=None, writes=None, keep=None, irq_enable=False):
+    setup = standard_setup(rng, program, mask, irq_enable)
+    samples = frame_samples(rng, frames)
+    files, array = run_case(setup, frames, period, samples, late, writes, keep)
+    return files, array
+
+
+def build_workload(rng):
+    late = {0: [(29, audio_sample(rng))], 1: [(31, audio_sample(rng))]}
+    files, array = workload_run(rng, ALL_CHANNELS, late=late)
+    files['figures'] = [(model.multiply_accumulate_slots(array.program_trace()),)]
+    return files
+
+
+def build_half(rng):
+    return workload_run(rng, enable_mask(range(128)))[0]
+
+
+def build_idle(rng):
+    return workload_run(rng, 0)[0]
+
+
+def build_apb_reset(rng):
+    return workload_run(rng, ALL_CHANNELS)[0]
+
+
+def build_core_reset(rng):
+    return workload_run(rng, ALL_CHANNELS, program='statefree', frames=5,
+                        keep={3, 4, 5})[0]
+
+
+def build_overrun(rng):
+    files, array = workload_run(rng, ALL_CHANNELS, program='overrun', frames=3,
+                                period=6000, irq_enable=True)
+    if array.dropped != 10 or not array.overrun:
+        raise model.ModelError('overrun case drops %d passes' % array.dropped)
+    return files
+
+
+def build_backpressure(rng):
+    return workload_run(rng, ALL_CHANNELS, program='backpressure',
+                        frames=3)[0]
+
+
+def build_shift(rng):
+    # tile 0 lane 1 disabled, tile 2 without a channel
+    channels = [channel for channel in range(model.CHANNELS)
+                if channel % 32 != 1 and not 8 <= channel % 32 < 12]
+    return workload_run(rng, enable_mask(channels), program='shift')[0]
+
+
+def build_enables(rng):
+    # channel 40 starts disabled so that enabling it changes the sets
+    channels = [channel for channel in range(225) if channel != 40]
+    length = model.pass_cycles(model.sequence(program_words('workload')))
+    pass_seven = model.PASS_START_LATENCY + 7 * length + 200
+    writes = {1: [(100, model.REG_CHANNEL_ENABLE + 4, 0xFFFFFFFF),
+                  (pass_seven, model.REG_CHANNEL_ENABLE + 28, 0)]}
+    return workload_run(rng, enable_mask(channels), frames=3, writes=writes)[0]
+
+
+def build_config(rng):
+    program = 'config'
+    channels = [0, 5, 42, 60, 85, 127, 130, 173, 203, 255]
+    setup = standard_setup(rng, program, enable_mask(channels))
+    enables = setup.writes[-8:]
+    del setup.writes[-8:]
+
+    # single tile and single lane selections on top of the broadcast loads
+    words = program_words(program)
+    setup.memory(model.MEMORY_MICROCODE, {3: words[3], 4: words[4]}, tile=3, lane=0)
+    coefficient = {32 + offset: (scaled(rng, -3, 1) << 32) | scaled(rng, -3, 1)
+                   for offset in range(4)}
+    setup.memory(model.MEMORY_COEFFICIENT, coefficient, tile=2, lane=2)
+    coefficient = {96 + offset: (scaled(rng, -3, 1) << 32) | scaled(rng, -3, 1)
+                   for offset in range(4)}
+    setup.memory(model.MEMORY_COEFFICIENT, coefficient, tile=None, lane=3)
+    state = {64 + offset: scaled(rng, -3, 0) for offset in range(3)}
+    setup.memory(model.MEMORY_STATE, state, tile=5, lane=None)
+    setup.writes.extend(enables)
+
+    special = {5: 0x80000000, 60: 0x7FA00000, 130: 0x7F800000, 173: 0x71800000,
+               203: 0x00000123, 255: 0x1C800000}
+    records = []
+    for channel in range(0, model.CHANNELS, 3):
+        records.append((channel, audio_sample(rng)))
+    for channel in channels:
+        records.append((channel, special.get(channel, audio_sample(rng))))
+    files, array = run_case(setup, 1, FRAME_PERIOD, {0: records})
+    files['status'].append((model.REG_ARRAY_INFO, 0xFFFFFF, array.apb_read(model.REG_ARRAY_INFO)))
+    return files
+
+
+def build_bist(rng, failing=None):
+    status = [(model.REG_STATUS, 0x1C, 0x0C if failing is not None else 0x04)]
+    fail_map = 0 if failing is None else 1 << failing
+    for index in range(3):
+        status.append((0x054 + 4 * index, 0xFFFFFFFF if index < 2 else 0xFF,
+                       (fail_map >> (32 * index)) & 0xFFFFFFFF))
+    return {'expected': [], 'status': status}
+
+
+def build_bist_fault(rng):
+    tile, lane = 5, 2
+    return build_bist(rng, failing=9 * tile + 4 + lane)
+
+
+RUNS = {
+    'workload': build_workload,
+    'half': build_half,
+    'idle': build_idle,
+    'config': build_config,
+    'core_reset': build_core_reset,
+    'apb_reset': build_apb_reset,
+    'overrun': build_overrun,
+    'backpressure': build_backpressure,
+    'shift': build_shift,
+    'bist': build_bist,
+    'bist_fault': build_bist_fault,
+    'enables': build_enables,
+}
+
+
+def build(name):
+    rng = random.Random(zlib.crc32(name.encode()))
+    return name, RUNS[name](rng)
+
+
+def write_file(path, records):
+    with open(path, 'w') as output:
+        output.write('// generated by %s\n' % COMMAND)
+        output.write('%08x\n' % len(records))
+        for record in records:
+            for value in record:
+                output.write('%08x\n' % (value & 0xFFFFFFFF))
+
+
+def main():
+    names = sys.argv[1:] or list(RUNS)
+    with multiprocessing.Pool(min(4, len(names))) as pool:
+        results = pool.map(build, names)
+    for name, files in results:
+        folder = os.path.join(CASES, name)
+        os.makedirs(folder, exist_ok=True)
+        for entry in os.listdir(folder):
+            if entry.endswith('.hex'):
+                os.remove(os.path.join(folder, entry))
+        for kind, records in sorted(files.items()):
+            write_file(os.path.join(folder, kind + '.hex'), records)
+        summary = ', '.join('%s %d' % (kind, len(records))
+                            for kind, records in sorted(files.items()))
+        print('%-12s %s' % (name, summary))
+
+
+if __name__ == '__main__':
+    main()
