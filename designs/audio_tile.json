@@ -1,0 +1,87 @@
+{
+  "top": "audio_tile",
+  "files": [
+    "rtl/audio_pkg.sv",
+    "rtl/address_generator.sv",
+    "rtl/clock_gate.sv",
+    "rtl/fp32_multiplier.sv",
+    "rtl/fp_accumulator.sv",
+    "rtl/lane_register_file.sv",
+    "rtl/two_entry_queue.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/lane.sv",
+    "rtl/tile_sequencer.sv",
+    "rtl/audio_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "audio_array_tb",
+    "files": [
+      "rtl/synchronizer.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/apb_bridge.sv",
+      "rtl/memory_window.sv",
+      "rtl/apb_register_file.sv",
+      "rtl/channel_scheduler.sv",
+      "rtl/sample_router.sv",
+      "rtl/mbist_controller.sv",
+      "rtl/audio_array.sv",
+      "tb/audio_array_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_tile_0",
+    "plusargs": {
+      "workload": "+test=workload",
+      "half": "+test=half",
+      "idle": "+test=idle",
+      "config": "+test=config",
+      "core_reset": "+test=core_reset",
+      "apb_reset": "+test=apb_reset",
+      "overrun": "+test=overrun",
+      "backpressure": "+test=backpressure",
+      "shift": "+test=shift",
+      "bist": "+test=bist",
+      "bist_fault": "+test=bist_fault +sram_fault=u_tile_5.lane_slot[2].u_lane.u_state_memory +sram_fault_bit=7",
+      "enables": "+test=enables"
+    }
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/audio_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/audio_tile/config.mk",
+    "sdc": [
+      "constraints/audio_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cell_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Charot, Le Fol, Wagner: Approche de conception du processeur video programmable MOVIE (Design approach of the MOVIE programmable video processor), Traitement du Signal, vol. 14, no. 6, 1997"
+    ]
+  }
+}

@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each row below gives the failing case, its
+severity, the fix now in the specification, and the bench run (``+test=``)
+or flow run that would fail without the fix. Rows R2 come from a second
+reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - During ``rst_n`` nothing opens a tile's root gate, so tile flip-flops
+       with synchronous reset never see an edge and a tile can resume an old
+       pass after reset.
+     - serious
+     - Enable registers reset to 1, lane gates ORed with reset, core reset
+       held 16 cycles after release.
+     - four-state reset simulation; gate-level runs from random starts
+       (sign-off gatesim); every bench run starts from reset
+   * - DR-2
+     - The first configuration write to an idle tile reaches a shut gate and
+       hangs; in ``bist`` mode no pass opens the gates, so the fail map reads
+       clean.
+     - serious
+     - Root enable includes pending configuration (signalled a cycle ahead)
+       and ``bist_mode``.
+     - ``config`` (first write after reset to idle tiles); ``bist_fault``
+   * - DR-3
+     - A toggle handshake repeats the last command after a core reset alone,
+       and an APB reset alone creates a phantom access.
+     - serious
+     - Four-phase handshake, command copied on accept, core acts only on a
+       request rise seen after its own reset, core-in-reset level answers
+       ``pslverr``.
+     - ``core_reset``, ``apb_reset`` (access in flight and in the first
+       cycle after each reset)
+   * - DR-4
+     - A gated lane or tile breaks shift transfers across it, so outputs
+       depend on other channels' enables.
+     - serious
+     - Shift registers on the root branch, every tile runs every pass,
+       disabled lanes load zero.
+     - ``shift`` (disabled lane in tile 0, tile 2 with no enabled channel)
+   * - DR-5
+     - With 3 lanes a base of slot x 32 wraps at slot 8, and a 71-cycle
+       overhead overruns every frame.
+     - serious
+     - ``WORDS`` = floor(256 / ``SLOTS``) from a base table, 52-cycle
+       overhead target for both sizes.
+     - model address-map and budget checks for both ``LANES`` values
+   * - DR-6
+     - A sample accepted just before ``frame_sync`` for a far tile lands
+       after pass 0 read its input word; long output backpressure lets pass
+       k+1 overwrite unsent outputs.
+     - serious
+     - Parity tagging, pass 0 waits for old-parity writes, two-entry output
+       queues with the barrier, overrun defined.
+     - ``workload`` (late sample for tile 7), ``backpressure``
+   * - DR-7
+     - The spine cannot carry all long buses in 12 um.
+     - serious
+     - Long buses in the M6 bands over the tiles, 32-bit configuration path,
+       track budget kept in the specification.
+     - top placement and global route congestion report
+   * - DR-8
+     - Without tile M6 over the band the SRAMs are fed only along M5 and
+       drop 2.6%.
+     - serious
+     - Band covers the SRAM row with M6 straps on at most a fifth of its
+       tracks, dense M5 over the SRAMs, IR split 0.7% tile and 1.7% top.
+     - tile and top static IR at placement
+   * - DR-9
+     - A dependent product read back through the register file arrives at
+       R+10.
+     - serious
+     - Product forward to the multiplier's operand select, dependent
+       product registered at R+7.
+     - ``shift`` (dependent chain at R+3 and R+5)
+   * - DR-10
+     - A 700 ps latency of a far top register seemed to eat the output
+       delay.
+     - rejected
+     - Port budgets count from the mean clock arrival; port registers lie
+       near it.
+     - sign-off timing, clocks check
+   * - DR-11
+     - A tile cannot know it ends a row.
+     - minor
+     - Straps ``shift_west_end`` and ``shift_east_end``.
+     - ``shift``
+   * - DR-12
+     - ``irq`` synchronized several flags.
+     - minor
+     - One core register ORs the flags before the synchronizer.
+     - sign-off crossings
+   * - DR-13
+     - The kit's SRAM model ORs writes and drives X when idle.
+     - minor
+     - Own plain-write model with a fault plusarg, registered read-valid.
+     - ``bist``, ``bist_fault``
+   * - DR-14
+     - A 64-bit word over 32-bit APB can be half updated.
+     - minor
+     - Staging register, atomic word write, rule in the specification.
+     - ``config``
+   * - DR-15
+     - ``bist_mode`` with traffic present.
+     - minor
+     - ``s_axis_tready`` low and memory-window ``pslverr`` in ``bist_mode``.
+     - ``bist``
+   * - DR-16
+     - Only seven cycles of frame slack with a 71-cycle overhead.
+     - minor
+     - 52-cycle overhead target.
+     - ``workload`` (``mac_slots`` with no overrun)
+   * - DR-17
+     - Cycles lost after reset release were not stated.
+     - minor
+     - Counts given in the interface description.
+     - ``core_reset``, ``apb_reset``
+   * - DR-18
+     - An in-order burst stalls on one state memory.
+     - minor
+     - Channel map spreads channels over lanes, free-cycle rule bounds the
+       wait.
+     - ``workload``
+   * - DR-19
+     - Hold buffers at SRAM inputs crowd the macro edges.
+     - minor
+     - Fixed-width pin channels, estimate in the plan.
+     - tile placement
+   * - DR-20
+     - The accumulate loop has about 5% margin at SS.
+     - minor
+     - No left normalization in the loop, exact arithmetic specified.
+     - tile placement timing
+   * - DR-21
+     - IR drop depends on how the bumps are entered.
+     - minor
+     - Feed points spread over each 16 um pad.
+     - top static IR
+   * - DR-22
+     - The half-load workload was unnamed.
+     - minor
+     - Channels 0 to 127, spread pattern reported too.
+     - ``half``
+   * - DR-23
+     - Accumulator results were readable only near R+11.
+     - minor
+     - Latencies given in the specification.
+     - ``workload``, ``shift``
+   * - DR-24
+     - The outcome of an overrun was unstated.
+     - minor
+     - In-progress pass completes, later passes dropped and counted.
+     - ``overrun``
+   * - R2-1
+     - With ``m_axis_tready`` low for 3,000 cycles from the end of pass 6,
+       pass 0 of the next frame starts with full output queues and a third
+       output is lost.
+     - serious
+     - Passes are counted across frames, and every pass (pass 0 included)
+       waits until the outputs of the pass started two before it are taken.
+     - ``backpressure``
+   * - R2-2
+     - After an APB reset alone during a long microcode read, the old
+       acknowledge completes the next access with the wrong data.
+     - serious
+     - The core completes or drops an access whose request fell without
+       acknowledging it, and only then accepts a new request.
+     - ``apb_reset``
+   * - R2-3
+     - In an overrun, samples of the new frame carry the parity that the
+       pass still running reads, and overwrite its inputs.
+     - serious
+     - The router accepts no sample from an overrunning ``frame_sync`` until
+       the pass in progress ends.
+     - ``overrun``
+   * - R2-4
+     - A channel-enable change mid-frame can hang the barrier (no output,
+       no ``tlast``) or process an unwritten input word.
+     - serious
+     - Enables are latched at ``frame_sync`` for acceptance and used one
+       frame later for processing and outputs.
+     - ``enables``
