@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
+import ast
+import operator
 import re
 import sys
 
-WORDS = 32
+import audio_model
+
 MEMORY_WORDS = 256
 
 CONTROL_LOOP0 = 0
@@ -32,8 +35,39 @@ SHIFT = {
 }
 
 
+OPERATORS = {
+    ast.Add: operator.add, ast.Sub: operator.sub,
+    ast.Mult: operator.mul, ast.FloorDiv: operator.floordiv,
+}
+
+
 class AssemblyError(Exception):
     pass
+
+
+def array_symbols():
+    return {'LANES': audio_model.LANES, 'SLOTS': audio_model.SLOTS,
+            'WORDS': audio_model.WORDS, 'SLOT_FLOOR': audio_model.SLOT_FLOOR}
+
+
+def evaluate(text, symbols):
+    # integer operands may be expressions of the array sizes, written without spaces
+    def value(node):
+        if isinstance(node, ast.Constant) and type(node.value) is int:
+            return node.value
+        if isinstance(node, ast.Name) and node.id in symbols:
+            return symbols[node.id]
+        if isinstance(node, ast.BinOp) and type(node.op) in OPERATORS:
+            return OPERATORS[type(node.op)](value(node.left), value(node.right))
+        if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.USub):
+            return -value(node.operand)
+        raise AssemblyError('bad operand %r' % text)
+
+    try:
+        tree = ast.parse(text, mode='eval')
+    except SyntaxError:
+        raise AssemblyError('bad operand %r' % text) from None
+    return value(tree.body)
 
 
 def control_word(operation, low=0):
@@ -51,8 +85,8 @@ def generator_word(operation, offset, stride, length):
     for value in (offset, stride, length):
         if not 0 <= value <= 255:
             raise AssemblyError('address generator field %d out of range' % value)
-    if not stride < length <= WORDS:
-        raise AssemblyError('need stride < length <= %d' % WORDS)
+    if not stride < length <= audio_model.WORDS:
+        raise AssemblyError('need stride < length <= %d' % audio_model.WORDS)
     return control_word(operation, (offset << 16) | (stride << 8) | length)
 
 
@@ -169,7 +203,9 @@ def parse_fields(tokens):
     return fields
 
 
-def parse(text):
+def parse(text, symbols=None):
+    if symbols is None:
+        symbols = array_symbols()
     program = Program()
     for number, raw in enumerate(text.splitlines(), 1):
         line = raw.split('#', 1)[0].strip()
@@ -185,18 +221,19 @@ def parse(text):
             mnemonic, *tokens = line.split()
             if mnemonic in ('setc', 'sets'):
                 fields = parse_fields(tokens)
-                arguments = [int(fields.pop(key), 0) for key in ('offset', 'stride', 'length')]
+                arguments = [evaluate(fields.pop(key), symbols)
+                             for key in ('offset', 'stride', 'length')]
                 if fields:
                     raise AssemblyError('unknown fields %s' % sorted(fields))
                 getattr(program, mnemonic)(*arguments, line=raw)
             elif mnemonic in ('loop0', 'loop1'):
                 if len(tokens) != 2:
                     raise AssemblyError('loop needs iterations and a label')
-                program.loop(int(mnemonic[-1]), int(tokens[0], 0), tokens[1], line=raw)
+                program.loop(int(mnemonic[-1]), evaluate(tokens[0], symbols), tokens[1], line=raw)
             elif mnemonic == 'end':
                 program.end(line=raw)
             elif mnemonic == 'nop':
-                program.nop(int(tokens[0], 0) if tokens else 1, line=raw)
+                program.nop(evaluate(tokens[0], symbols) if tokens else 1, line=raw)
             elif mnemonic == 'dp':
                 program.dp(line=raw, **parse_fields(tokens))
             else:
@@ -206,13 +243,13 @@ def parse(text):
     return program
 
 
-def assemble_text(text):
-    return parse(text).assemble()
+def assemble_text(text, symbols=None):
+    return parse(text, symbols).assemble()
 
 
-def assemble_file(path):
+def assemble_file(path, symbols=None):
     with open(path) as source:
-        return assemble_text(source.read())
+        return assemble_text(source.read(), symbols)
 
 
 def main(arguments):

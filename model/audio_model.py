@@ -1,11 +1,18 @@
+import os
+import re
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PACKAGE = os.path.join(ROOT, 'rtl', 'audio_pkg.sv')
+
 TILES = 8
-LANES = 4
-SLOTS = 8
-WORDS = 32
 CHANNELS = 256
-ROW_LANES = 16
-ARRAY_LANES = TILES * LANES
+MEMORY_WORDS = 256
 END_DRAIN_CYCLES = 10
+FRAME_CYCLES = 9375
+FRAME_SLACK = 150
+
+# multiply-accumulate issue slots per channel and frame
+SLOT_FLOORS = {4: 1100, 3: 800}
 
 QNAN = 0x7FC00000
 ONE = 0x3F800000
@@ -25,6 +32,12 @@ REG_CHANNEL_ENABLE = 0x020
 REG_MEM_SELECT = 0x040
 REG_MEM_DATA = 0x044
 REG_MEM_DATA_HIGH = 0x048
+REG_BIST_FAIL = 0x054
+
+STATUS_OVERRUN = 0x01
+STATUS_BIST_DONE = 0x04
+STATUS_BIST_FAIL = 0x08
+STATUS_BIST_RUNNING = 0x10
 
 MEMORY_MICROCODE = 0
 MEMORY_COEFFICIENT = 1
@@ -33,6 +46,39 @@ MEMORY_STATE = 2
 
 class ModelError(Exception):
     pass
+
+
+# array sizes
+
+def package_lanes(path=PACKAGE):
+    try:
+        with open(path) as package:
+            text = package.read()
+    except OSError as error:
+        raise ModelError('cannot read the lane count: %s' % error) from None
+    match = re.search(r'^\s*localparam\s+int\s+LANES\s*=\s*(\d+)\s*;', text, re.MULTILINE)
+    if not match:
+        raise ModelError('no "localparam int LANES = N;" line in %s' % path)
+    return int(match.group(1))
+
+
+def configure(lanes):
+    global LANES, ROW_LANES, ARRAY_LANES, SLOTS, WORDS, MACROS_PER_TILE
+    global BIST_MAP_BITS, BIST_FAIL_REGISTERS, SLOT_FLOOR
+    if lanes not in SLOT_FLOORS:
+        raise ModelError('no sizes for %d lanes per tile' % lanes)
+    LANES = lanes
+    ROW_LANES = TILES // 2 * lanes
+    ARRAY_LANES = TILES * lanes
+    SLOTS = -(-CHANNELS // ARRAY_LANES)
+    WORDS = MEMORY_WORDS // SLOTS
+    MACROS_PER_TILE = 2 * lanes + 1
+    BIST_MAP_BITS = TILES * MACROS_PER_TILE
+    BIST_FAIL_REGISTERS = -(-BIST_MAP_BITS // 32)
+    SLOT_FLOOR = SLOT_FLOORS[lanes]
+
+
+configure(package_lanes())
 
 
 # fp32 multiply
@@ -297,8 +343,8 @@ def run_row(trace, coefficient, state, enabled, slot, parity):
     # a program relying on an earlier pass or a disabled lane fails here.
     lanes = range(ROW_LANES)
     active = [lane for lane in lanes if enabled[lane]]
-    base = slot * WORDS
-    input_address = base + WORDS - 2 + parity
+    base = slot_base(slot)
+    input_address = input_word_address(slot, parity)
     total = len(trace)
 
     registers = [[None] * 8 for _ in lanes]
@@ -340,7 +386,10 @@ def run_row(trace, coefficient, state, enabled, slot, parity):
                 if word.coef:
                     if coefficient_generator is None:
                         raise ModelError('coefficient access before SETC at word %d' % cycle)
-                    address = (base + coefficient_generator[0]) & 0xFF
+                    if coefficient_generator[0] >= WORDS:
+                        raise ModelError('coefficient offset %d leaves the slot at word %d'
+                                         % (coefficient_generator[0], cycle))
+                    address = base + coefficient_generator[0]
                     coefficient_data = [None] * ROW_LANES
                     for lane in active:
                         value = coefficient[lane][address]
@@ -355,10 +404,12 @@ def run_row(trace, coefficient, state, enabled, slot, parity):
                     else:
                         if state_generator is None:
                             raise ModelError('state access before SETS at word %d' % cycle)
-                        address = (base + state_generator[0]) & 0xFF
+                        # the input words are reached only through the input word access
+                        if state_generator[0] >= WORDS - 2:
+                            raise ModelError('state offset %d reaches the input words at word %d'
+                                             % (state_generator[0], cycle))
+                        address = base + state_generator[0]
                     if word.state == 3:
-                        if address >= input_address - parity:
-                            raise ModelError('state write to an input word at word %d' % cycle)
                         for lane in active:
                             value = rb_values[lane]
                             if value is None:
@@ -534,15 +585,43 @@ def select_source(code, lane, rb_values, coefficient_data, state_data, product, 
     return rb_values[lane]
 
 
-# channel map
+# channel and address maps
 
 def channel_slot(channel):
-    return channel // (TILES * LANES)
+    return channel // ARRAY_LANES
+
+
+def channel_position(channel):
+    # tile * LANES + lane is also the row position, plus ROW_LANES in the upper row
+    slot, index = divmod(channel, ARRAY_LANES)
+    return slot, index // LANES, index % LANES
 
 
 def channel_lane(channel):
-    # tile * LANES + lane, also the row position plus 16 in the upper row
-    return channel % (TILES * LANES)
+    return channel % ARRAY_LANES
+
+
+def slot_base(slot):
+    return slot * WORDS
+
+
+def input_word_address(slot, parity):
+    return slot_base(slot) + WORDS - 2 + parity
+
+
+def active_slots(enables):
+    return [slot for slot in range(SLOTS)
+            if enables >> (slot * ARRAY_LANES) & ((1 << ARRAY_LANES) - 1)]
+
+
+def bist_bit(tile, memory, lane=0):
+    if memory == MEMORY_COEFFICIENT:
+        macro = lane
+    elif memory == MEMORY_STATE:
+        macro = LANES + lane
+    else:
+        macro = 2 * LANES
+    return MACROS_PER_TILE * tile + macro
 
 
 # array
@@ -605,7 +684,10 @@ class AudioArray:
     def selected_lanes(self):
         if self.mem_select >> 16 & 1:
             return range(LANES)
-        return [self.mem_select >> 10 & 3]
+        lane = self.mem_select >> 10 & 3
+        if lane >= LANES:
+            raise ModelError('memory window selects lane %d of %d' % (lane, LANES))
+        return [lane]
 
     def memory_write(self, data):
         select = self.mem_select
@@ -651,11 +733,10 @@ class AudioArray:
 
     def accept_sample(self, acceptance, parity, channel, data):
         if acceptance >> channel & 1:
-            slot = channel_slot(channel)
-            address = slot * WORDS + WORDS - 2 + parity
+            address = input_word_address(channel_slot(channel), parity)
             self.state[channel_lane(channel)][address] = data & 0xFFFFFFFF
 
-    def run(self, frames, period, samples=None, late=None, writes=None, margin=200):
+    def run(self, frames, period, samples=None, late=None, writes=None, margin=FRAME_SLACK):
         # pass timing is a plain count: a pass starts PASS_START_LATENCY after
         # its pulse or pass_cycles() after the previous start, whichever is
         # later, and is busy for pass_cycles() less the round trip. every
@@ -680,8 +761,7 @@ class AudioArray:
             processing = acceptance
             acceptance = self.live
 
-            slots = [slot for slot in range(SLOTS)
-                     if processing >> (slot * ARRAY_LANES) & 0xFFFFFFFF]
+            slots = active_slots(processing)
             start = max(pulse + PASS_START_LATENCY, ready)
             frame_outputs = []
             for slot in slots:

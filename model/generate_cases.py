@@ -152,7 +152,7 @@ def frame_samples(rng, frames, duplicates=4):
 
 
 def status_reads(array):
-    return [(model.REG_STATUS, 0x1, array.overrun),
+    return [(model.REG_STATUS, model.STATUS_OVERRUN, array.overrun),
             (model.REG_DROPPED_PASSES, 0xFFFF, array.dropped)]
 
 
@@ -191,9 +191,17 @@ def workload_run(rng, mask, program='workload', frames=2, period=FRAME_PERIOD,
 
 
 def build_workload(rng):
-    late = {0: [(29, audio_sample(rng))], 1: [(31, audio_sample(rng))]}
+    # late samples go to lanes of tile 7 in slot 0
+    late = {0: [(model.ARRAY_LANES - 3, audio_sample(rng))],
+            1: [(model.ARRAY_LANES - 1, audio_sample(rng))]}
     files, array = workload_run(rng, ALL_CHANNELS, late=late)
-    files['figures'] = [(model.multiply_accumulate_slots(array.program_trace()),)]
+    trace = array.program_trace()
+    slots = model.multiply_accumulate_slots(trace)
+    frame = model.SLOTS * model.pass_cycles(trace)
+    if slots < model.SLOT_FLOOR or frame + model.FRAME_SLACK > model.FRAME_CYCLES:
+        raise model.ModelError('workload has %d issue slots and %d cycles of passes per frame'
+                               % (slots, frame))
+    files['figures'] = [(slots,)]
     return files
 
 
@@ -217,7 +225,7 @@ def build_core_reset(rng):
 def build_overrun(rng):
     files, array = workload_run(rng, ALL_CHANNELS, program='overrun', frames=3,
                                 period=6000, irq_enable=True)
-    if array.dropped != 10 or not array.overrun:
+    if array.dropped != 2 * (model.SLOTS - 3) or not array.overrun:
         raise model.ModelError('overrun case drops %d passes' % array.dropped)
     return files
 
@@ -229,18 +237,26 @@ def build_backpressure(rng):
 
 def build_shift(rng):
     # tile 0 lane 1 disabled, tile 2 without a channel
-    channels = [channel for channel in range(model.CHANNELS)
-                if channel % 32 != 1 and not 8 <= channel % 32 < 12]
+    channels = []
+    for channel in range(model.CHANNELS):
+        _, tile, lane = model.channel_position(channel)
+        if (tile, lane) != (0, 1) and tile != 2:
+            channels.append(channel)
     return workload_run(rng, enable_mask(channels), program='shift')[0]
 
 
 def build_enables(rng):
-    # channel 40 starts disabled so that enabling it changes the sets
-    channels = [channel for channel in range(225) if channel != 40]
+    # the last pass holds only the last channel, and channel 40 starts
+    # disabled so that enabling it changes the sets
+    last = (model.SLOTS - 1) * model.ARRAY_LANES
+    channels = [channel for channel in range(last + 1) if channel != 40]
     length = model.pass_cycles(model.sequence(program_words('workload')))
-    pass_seven = model.PASS_START_LATENCY + 7 * length + 200
+    last_pass = model.PASS_START_LATENCY + (model.SLOTS - 1) * length + 200
+    register = last // 32
+    remaining = enable_mask(channel for channel in channels
+                            if channel // 32 == register and channel != last) >> (32 * register)
     writes = {1: [(100, model.REG_CHANNEL_ENABLE + 4, 0xFFFFFFFF),
-                  (pass_seven, model.REG_CHANNEL_ENABLE + 28, 0)]}
+                  (last_pass, model.REG_CHANNEL_ENABLE + 4 * register, remaining)]}
     return workload_run(rng, enable_mask(channels), frames=3, writes=writes)[0]
 
 
@@ -251,17 +267,24 @@ def build_config(rng):
     enables = setup.writes[-8:]
     del setup.writes[-8:]
 
-    # single tile and single lane selections on top of the broadcast loads
+    # single tile and single lane selections on top of the broadcast loads,
+    # over the words of channels 42, 127 and 85
     words = program_words(program)
     setup.memory(model.MEMORY_MICROCODE, {3: words[3], 4: words[4]}, tile=3, lane=0)
-    coefficient = {32 + offset: (scaled(rng, -3, 1) << 32) | scaled(rng, -3, 1)
+    slot, tile, lane = model.channel_position(42)
+    base = model.slot_base(slot)
+    coefficient = {base + offset: (scaled(rng, -3, 1) << 32) | scaled(rng, -3, 1)
                    for offset in range(4)}
-    setup.memory(model.MEMORY_COEFFICIENT, coefficient, tile=2, lane=2)
-    coefficient = {96 + offset: (scaled(rng, -3, 1) << 32) | scaled(rng, -3, 1)
+    setup.memory(model.MEMORY_COEFFICIENT, coefficient, tile=tile, lane=lane)
+    slot, _, lane = model.channel_position(127)
+    base = model.slot_base(slot)
+    coefficient = {base + offset: (scaled(rng, -3, 1) << 32) | scaled(rng, -3, 1)
                    for offset in range(4)}
-    setup.memory(model.MEMORY_COEFFICIENT, coefficient, tile=None, lane=3)
-    state = {64 + offset: scaled(rng, -3, 0) for offset in range(3)}
-    setup.memory(model.MEMORY_STATE, state, tile=5, lane=None)
+    setup.memory(model.MEMORY_COEFFICIENT, coefficient, tile=None, lane=lane)
+    slot, tile, _ = model.channel_position(85)
+    base = model.slot_base(slot)
+    state = {base + offset: scaled(rng, -3, 0) for offset in range(3)}
+    setup.memory(model.MEMORY_STATE, state, tile=tile, lane=None)
     setup.writes.extend(enables)
 
     special = {5: 0x80000000, 60: 0x7FA00000, 130: 0x7F800000, 173: 0x71800000,
@@ -277,17 +300,22 @@ def build_config(rng):
 
 
 def build_bist(rng, failing=None):
-    status = [(model.REG_STATUS, 0x1C, 0x0C if failing is not None else 0x04)]
-    fail_map = 0 if failing is None else 1 << failing
-    for index in range(3):
-        status.append((0x054 + 4 * index, 0xFFFFFFFF if index < 2 else 0xFF,
+    mask = model.STATUS_BIST_DONE | model.STATUS_BIST_FAIL | model.STATUS_BIST_RUNNING
+    value = model.STATUS_BIST_DONE
+    fail_map = 0
+    if failing is not None:
+        value |= model.STATUS_BIST_FAIL
+        fail_map = 1 << failing
+    status = [(model.REG_STATUS, mask, value)]
+    for index in range(model.BIST_FAIL_REGISTERS):
+        width = min(32, model.BIST_MAP_BITS - 32 * index)
+        status.append((model.REG_BIST_FAIL + 4 * index, (1 << width) - 1,
                        (fail_map >> (32 * index)) & 0xFFFFFFFF))
     return {'expected': [], 'status': status}
 
 
 def build_bist_fault(rng):
-    tile, lane = 5, 2
-    return build_bist(rng, failing=9 * tile + 4 + lane)
+    return build_bist(rng, failing=model.bist_bit(5, model.MEMORY_STATE, 2))
 
 
 RUNS = {
@@ -311,6 +339,9 @@ def build(name):
     return name, RUNS[name](rng)
 
 
+FILE_KINDS = ('setup', 'timing', 'samples', 'writes', 'expected', 'status', 'figures', 'late')
+
+
 def write_file(path, records):
     with open(path, 'w') as output:
         output.write('// generated by %s\n' % COMMAND)
@@ -330,8 +361,9 @@ def main():
         for entry in os.listdir(folder):
             if entry.endswith('.hex'):
                 os.remove(os.path.join(folder, entry))
-        for kind, records in sorted(files.items()):
-            write_file(os.path.join(folder, kind + '.hex'), records)
+        # every kind is written, empty ones too, because the bench reads them all
+        for kind in FILE_KINDS:
+            write_file(os.path.join(folder, kind + '.hex'), files.get(kind, []))
         summary = ', '.join('%s %d' % (kind, len(records))
                             for kind, records in sorted(files.items()))
         print('%-12s %s' % (name, summary))

@@ -1,15 +1,31 @@
 #!/usr/bin/env python3
+import contextlib
 import os
 import random
 import struct
 import sys
+import tempfile
 from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import assembler
+import audio_model as model
 from audio_model import (ModelError, QNAN, ZERO_SUM, accumulate, fold, fp32_multiply,
                          product_entry, run_row, sequence, step, check_trace)
+
+PROGRAMS = os.path.join(model.ROOT, 'tests', 'cases', 'programs')
+LANE_COUNTS = (4, 3)
+
+
+@contextlib.contextmanager
+def lane_count(lanes):
+    saved = model.LANES
+    model.configure(lanes)
+    try:
+        yield
+    finally:
+        model.configure(saved)
 
 
 def entry(bits):
@@ -227,32 +243,44 @@ def test_address_generator_wrap():
     assert offsets == [1, 4, 7, 2, 5]
 
 
+def test_operand_expressions():
+    trace = trace_of('''
+        loop0 (SLOT_FLOOR-5)//15 last
+        nop
+    last: nop
+        end
+    ''')
+    assert len(trace) == 2 + 2 * ((model.SLOT_FLOOR - 5) // 15)
+    for operand in ('UNKNOWN', '2**3', 'len(WORDS)'):
+        try:
+            assembler.assemble_text('loop0 %s last\nnop\nlast: nop\nend\n' % operand)
+        except assembler.AssemblyError:
+            continue
+        assert False, operand
+
+
 # lane pipeline
-
-LANE_COUNT = 16
-
-
-def row(text, inputs, coefficients=None, enabled=None, state=None):
-    words = assembler.assemble_text(text)
-    trace = sequence(words)
-    coefficient_memory = [[None] * 256 for _ in range(LANE_COUNT)]
-    state_memory = [[None] * 256 for _ in range(LANE_COUNT)]
-    for lane in range(LANE_COUNT):
-        state_memory[lane][30] = inputs[lane]
-        for address, value in (coefficients or {}).items():
-            coefficient_memory[lane][address] = value
-        for address, value in (state or {}).items():
-            state_memory[lane][address] = value
-    if enabled is None:
-        enabled = [True] * LANE_COUNT
-    return run_row(trace, coefficient_memory, state_memory, enabled, 0, 0), state_memory
-
 
 def fp32(value):
     return struct.unpack('<I', struct.pack('<f', value))[0]
 
 
-LANE_VALUES = [fp32(lane + 1.0) for lane in range(LANE_COUNT)]
+def row(text, coefficients=None, enabled=None, state=None):
+    # every lane's input word holds its row position plus one
+    words = assembler.assemble_text(text)
+    trace = sequence(words)
+    lanes = model.ROW_LANES
+    coefficient_memory = [[None] * 256 for _ in range(lanes)]
+    state_memory = [[None] * 256 for _ in range(lanes)]
+    for lane in range(lanes):
+        state_memory[lane][model.input_word_address(0, 0)] = fp32(lane + 1.0)
+        for address, value in (coefficients or {}).items():
+            coefficient_memory[lane][address] = value
+        for address, value in (state or {}).items():
+            state_memory[lane][address] = value
+    if enabled is None:
+        enabled = [True] * lanes
+    return run_row(trace, coefficient_memory, state_memory, enabled, 0, 0), state_memory
 
 TAIL = '''
         nop 2
@@ -270,7 +298,7 @@ def test_generator_wrap_in_pass():
         dp coef=inc
         dp coef=inc
         dp coef=inc write=r7:coef_high
-    ''' + TAIL, LANE_VALUES, coefficients)
+    ''' + TAIL, coefficients)
     assert outputs[0] == 0x40000007
 
 
@@ -282,7 +310,7 @@ def test_state_write_then_read():
         dp state=write rb=r1
         sets offset=3 stride=1 length=8
         dp state=read write=r7:state
-    ''' + TAIL, LANE_VALUES)
+    ''' + TAIL)
     assert outputs[5] == 0x40C00000
     assert state[5][3] == 0x40C00000
 
@@ -292,7 +320,7 @@ def test_register_read_two_cycles_after_write():
         dp state=input write=r1:state
         dp write=r7:reg rb=r1
         dp write=r7:reg rb=r1
-    ''' + TAIL, LANE_VALUES)
+    ''' + TAIL)
     assert outputs[2] == 0x40400000
 
 
@@ -307,13 +335,13 @@ def test_product_forward_and_hold():
         nop
         dp write=r7:product
     '''
-    assert row(program + TAIL, LANE_VALUES)[0][3] == 0x40800000
+    assert row(program + TAIL)[0][3] == 0x40800000
     program = program.replace('nop\n        dp write=r7:product',
                               'nop\n        nop\n        dp write=r7:product')
-    assert row(program + TAIL, LANE_VALUES)[0][3] == 0x41800000
+    assert row(program + TAIL)[0][3] == 0x41800000
     program = program.replace('nop\n        nop\n        dp write=r7:product',
                               'nop\n        nop\n        nop\n        dp write=r7:product')
-    assert row(program + TAIL, LANE_VALUES)[0][3] == 0x41800000
+    assert row(program + TAIL)[0][3] == 0x41800000
 
 
 def test_dependent_products():
@@ -331,7 +359,7 @@ def test_dependent_products():
         nop
         nop
         dp write=r7:product
-    ''' + TAIL, LANE_VALUES)
+    ''' + TAIL)
     assert outputs[2] == 0x42A20000
     assert outputs[3] == 0x43800000
 
@@ -349,7 +377,7 @@ def test_accumulate_phases_and_fold_latency():
         nop 5
         dp write=r7:acc
     '''
-    outputs, _ = row(program + TAIL, LANE_VALUES)
+    outputs, _ = row(program + TAIL)
     assert outputs[1] == 0x41200000
     assert outputs[0] == 0x40400000
 
@@ -364,7 +392,7 @@ def test_fold_result_not_visible_at_fold_plus_five():
         dp write=r7:acc
     '''
     try:
-        row(program + TAIL, LANE_VALUES)
+        row(program + TAIL)
     except ModelError:
         return
     assert False
@@ -380,33 +408,44 @@ SHIFT_PROGRAM = '''
 '''
 
 
+ROW_ENDS = {4: 15, 3: 11}
+
+
 def test_shift_east_at_row_end():
-    enabled = [lane != 5 for lane in range(LANE_COUNT)]
-    outputs, _ = row(SHIFT_PROGRAM % 'east' + TAIL, LANE_VALUES, enabled=enabled)
-    assert outputs[0] == fp32(1.0)
-    assert outputs[1] == fp32(1.0)
-    assert outputs[2] == fp32(1.0)
-    assert outputs[3] == fp32(2.0)
-    assert outputs[7] == 0x00000000
-    assert outputs[5] is None
-    assert outputs[15] == fp32(14.0)
+    for lanes in LANE_COUNTS:
+        with lane_count(lanes):
+            last = ROW_ENDS[lanes]
+            enabled = [lane != 5 for lane in range(last + 1)]
+            outputs, _ = row(SHIFT_PROGRAM % 'east' + TAIL, enabled=enabled)
+        assert len(outputs) == last + 1
+        assert outputs[0] == fp32(1.0)
+        assert outputs[1] == fp32(1.0)
+        assert outputs[2] == fp32(1.0)
+        assert outputs[3] == fp32(2.0)
+        assert outputs[7] == 0x00000000
+        assert outputs[5] is None
+        assert outputs[last] == fp32(last - 1.0)
 
 
 def test_shift_west_at_row_end():
-    enabled = [lane != 5 for lane in range(LANE_COUNT)]
-    outputs, _ = row(SHIFT_PROGRAM % 'west' + TAIL, LANE_VALUES, enabled=enabled)
-    assert outputs[15] == fp32(16.0)
-    assert outputs[14] == fp32(16.0)
-    assert outputs[13] == fp32(16.0)
-    assert outputs[3] == 0x00000000
-    assert outputs[0] == fp32(3.0)
+    for lanes in LANE_COUNTS:
+        with lane_count(lanes):
+            last = ROW_ENDS[lanes]
+            enabled = [lane != 5 for lane in range(last + 1)]
+            outputs, _ = row(SHIFT_PROGRAM % 'west' + TAIL, enabled=enabled)
+        assert len(outputs) == last + 1
+        assert outputs[last] == fp32(last + 1.0)
+        assert outputs[last - 1] == fp32(last + 1.0)
+        assert outputs[last - 2] == fp32(last + 1.0)
+        assert outputs[3] == 0x00000000
+        assert outputs[0] == fp32(3.0)
 
 
 def test_output_cleared_at_pass_start():
     outputs, _ = row('''
         nop
         end
-    ''', LANE_VALUES)
+    ''')
     assert outputs[0] == 0x00000000
 
 
@@ -418,6 +457,151 @@ def test_late_output_capture_is_reported():
         end
     ''')
     assert check_trace(sequence(words)) == ['output capture at word 2 is too late']
+
+
+# sizes and maps for both lane counts
+
+def test_package_lane_count():
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, 'audio_pkg.sv')
+        with open(path, 'w') as package:
+            package.write('package audio_pkg;\n  localparam int LANES = 3;\nendpackage\n')
+        assert model.package_lanes(path) == 3
+        with open(path, 'w') as package:
+            package.write('package audio_pkg;\n  localparam int TILES = 8;\nendpackage\n')
+        try:
+            model.package_lanes(path)
+        except ModelError:
+            pass
+        else:
+            assert False
+    assert model.package_lanes() in LANE_COUNTS
+
+
+def test_sizes():
+    expected = {4: (8, 32, 16, 9, 3, 1100, 0x080804),
+                3: (11, 23, 12, 7, 2, 800, 0x0B0803)}
+    for lanes in LANE_COUNTS:
+        with lane_count(lanes):
+            sizes = (model.SLOTS, model.WORDS, model.ROW_LANES, model.MACROS_PER_TILE,
+                     model.BIST_FAIL_REGISTERS, model.SLOT_FLOOR,
+                     model.AudioArray().apb_read(model.REG_ARRAY_INFO))
+        assert sizes == expected[lanes], (lanes, sizes)
+
+
+def test_channel_map():
+    for lanes in LANE_COUNTS:
+        with lane_count(lanes):
+            positions = [model.channel_position(channel) for channel in range(model.CHANNELS)]
+            assert len(set(positions)) == model.CHANNELS
+            for slot, tile, lane in positions:
+                assert 0 <= slot < model.SLOTS and 0 <= tile < model.TILES and 0 <= lane < lanes
+            per_slot = [sum(1 for position in positions if position[0] == slot)
+                        for slot in range(model.SLOTS)]
+            last = (model.SLOTS - 1) * model.ARRAY_LANES
+            assert model.channel_position(last) == (model.SLOTS - 1, 0, 0)
+            assert model.active_slots(1 << model.ARRAY_LANES) == [1]
+            assert model.active_slots(1 << last) == [model.SLOTS - 1]
+        if lanes == 3:
+            assert per_slot == [24] * 10 + [16]
+            assert positions[40] == (1, 5, 1)
+            assert positions[255] == (10, 5, 0)
+        else:
+            assert per_slot == [32] * 8
+            assert positions[40] == (1, 2, 0)
+
+
+def test_address_map():
+    for lanes in LANE_COUNTS:
+        with lane_count(lanes):
+            regions = [range(model.slot_base(slot), model.slot_base(slot) + model.WORDS)
+                       for slot in range(model.SLOTS)]
+            inputs = [(model.input_word_address(slot, 0), model.input_word_address(slot, 1))
+                      for slot in range(model.SLOTS)]
+        owners = {}
+        for slot, region in enumerate(regions):
+            for address in region:
+                assert address not in owners, (lanes, slot, address)
+                owners[address] = slot
+        assert max(owners) < 256
+        for slot, (even, odd) in enumerate(inputs):
+            assert (even, odd) == (regions[slot][-2], regions[slot][-1])
+        if lanes == 3:
+            assert [region.start for region in regions] == [23 * slot for slot in range(11)]
+            assert inputs[10] == (251, 252)
+        else:
+            assert inputs[7] == (254, 255)
+
+
+def test_bist_map():
+    expected = {4: (72, 51), 3: (56, 40)}
+    for lanes in LANE_COUNTS:
+        with lane_count(lanes):
+            bits = [model.bist_bit(tile, memory, lane)
+                    for tile in range(model.TILES)
+                    for memory in (model.MEMORY_COEFFICIENT, model.MEMORY_STATE)
+                    for lane in range(lanes)]
+            bits += [model.bist_bit(tile, model.MEMORY_MICROCODE) for tile in range(model.TILES)]
+            fault = model.bist_bit(5, model.MEMORY_STATE, 2)
+            registers = model.BIST_FAIL_REGISTERS
+        assert sorted(bits) == list(range(len(bits)))
+        assert (len(bits), fault) == expected[lanes]
+        assert 32 * (registers - 1) < len(bits) <= 32 * registers
+
+
+def program_trace(name):
+    return sequence(assembler.assemble_file(os.path.join(PROGRAMS, name + '.s')))
+
+
+def test_workload_frame_budget():
+    for lanes in LANE_COUNTS:
+        with lane_count(lanes):
+            trace = program_trace('workload')
+            slots = model.multiply_accumulate_slots(trace)
+            frame = model.SLOTS * model.pass_cycles(trace)
+            floor = model.SLOT_FLOOR
+        assert slots >= floor, (lanes, slots)
+        assert frame + model.FRAME_SLACK <= model.FRAME_CYCLES, (lanes, frame)
+
+
+def test_programs_keep_to_their_slot():
+    # only the last slot's words are defined, so any access outside it fails
+    names = sorted(name[:-2] for name in os.listdir(PROGRAMS) if name.endswith('.s'))
+    assert 'workload' in names
+    for lanes in LANE_COUNTS:
+        with lane_count(lanes):
+            slot = model.SLOTS - 1
+            base = model.slot_base(slot)
+            region = range(base, base + model.WORDS)
+            for name in names:
+                trace = program_trace(name)
+                assert not check_trace(trace), name
+                coefficient = [[None] * 256 for _ in range(model.ROW_LANES)]
+                state = [[None] * 256 for _ in range(model.ROW_LANES)]
+                for lane in range(model.ROW_LANES):
+                    for address in region:
+                        coefficient[lane][address] = 0x3F0000003F000000
+                        state[lane][address] = 0x3F000000
+                outputs = run_row(trace, coefficient, state, [True] * model.ROW_LANES, slot, 1)
+                assert None not in outputs, (lanes, name)
+                assert all(state[lane][address] == 0x3F000000 for lane in range(model.ROW_LANES)
+                           for address in region[-2:]), (lanes, name)
+
+
+def test_generator_offset_into_input_words():
+    program = '''
+        sets offset=WORDS-3 stride=1 length=WORDS
+        dp state=inc
+        dp state=inc
+    ''' + TAIL
+    for lanes in LANE_COUNTS:
+        with lane_count(lanes):
+            try:
+                row(program, state={model.WORDS - 3: fp32(1.0)})
+            except ModelError as error:
+                assert 'input words' in str(error)
+            else:
+                assert False, lanes
 
 
 def main():

@@ -22,7 +22,7 @@ package audio_pkg;
 
   // first word of a slot's region in the coefficient and state memories
   function automatic logic [7:0] slot_base(input logic [SLOT_BITS-1:0] slot);
-    return 8'(int'(slot) * WORDS);
+    return 8'(32'(slot) * WORDS);
   endfunction
 
 endpackage

@@ -1,4 +1,5 @@
-# biquad evaluated over 1,100 products per pass
+# biquad evaluated over SLOT_FLOOR products per pass (1,100 with 4 lanes,
+# 800 with 3), five in the load and 15 in each loop iteration
 # coefficient words 0-7 of the slot, state words 0-7 gains, 8-11 filter state
 # registers: r0 x(n), r1 x(n-1), r2 x(n-2), r3 y(n-2), r4 y(n-1), r5 y(n)
 
@@ -14,7 +15,7 @@
 
 # products
         sets    offset=0 stride=1 length=8
-        loop0   73 body_end
+        loop0   (SLOT_FLOOR-5)//15 body_end
         dp      a=coef_high b=reg rb=r0 acc=add coef=inc
         dp      a=reg ra=r1 b=coef_low  acc=add coef=read
         dp      a=state b=reg rb=r2     acc=add state=inc

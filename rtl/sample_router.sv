@@ -1,0 +1,487 @@
+module sample_router
+  import audio_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        stream_reset,
+  input  logic                        bist_mode,
+
+  input  logic [31:0]                 s_axis_tdata,
+  input  logic [7:0]                  s_axis_tdest,
+  input  logic                        s_axis_tvalid,
+  output logic                        s_axis_tready,
+
+  output logic [31:0]                 m_axis_tdata,
+  output logic [7:0]                  m_axis_tdest,
+  output logic                        m_axis_tvalid,
+  output logic                        m_axis_tlast,
+  input  logic                        m_axis_tready,
+
+  input  logic                        frame_start,
+  input  logic                        frame_parity,
+  input  logic [CHANNELS-1:0]         channel_enable,
+  input  logic [CHANNELS-1:0]         acceptance,
+  input  logic                        sample_hold,
+  output logic [1:0]                  samples_pending,
+
+  input  logic                        launch,
+  input  logic [SLOT_BITS-1:0]        launch_slot,
+  input  logic [TILES*LANES-1:0]      launch_mask,
+  input  logic                        launch_last,
+  input  logic                        finish,
+  input  logic                        mark_last,
+  output logic                        pass_room,
+
+  output logic [TILES-1:0]            sample_in_valid,
+  output logic [LANE_BITS-1:0]        sample_in_lane,
+  output logic [SLOT_BITS-1:0]        sample_in_slot,
+  output logic                        sample_in_parity,
+  output logic [31:0]                 sample_in_data,
+  input  logic [TILES-1:0][LANES-1:0] sample_in_done,
+
+  output logic [TILES-1:0]            sample_out_request,
+  output logic [LANE_BITS-1:0]        sample_out_lane,
+  input  logic [TILES-1:0]            sample_out_done,
+  input  logic [TILES-1:0][31:0]      sample_out_data,
+
+  output logic [TILES-1:0]            sample_busy,
+  output logic [TILES-1:0]            output_busy
+);
+
+  localparam int POSITIONS = TILES * LANES;
+  localparam int POSITION_BITS = $clog2(POSITIONS);
+
+  function automatic logic [POSITION_BITS-1:0] channel_position(input logic [7:0] channel);
+    return POSITION_BITS'(32'(channel) % POSITIONS);
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] channel_slot(input logic [7:0] channel);
+    return SLOT_BITS'(32'(channel) / POSITIONS);
+  endfunction
+
+  function automatic logic [TILE_BITS-1:0] position_tile(input logic [POSITION_BITS-1:0] position);
+    return TILE_BITS'(32'(position) / LANES);
+  endfunction
+
+  function automatic logic [LANE_BITS-1:0] position_lane(input logic [POSITION_BITS-1:0] position);
+    return LANE_BITS'(32'(position) % LANES);
+  endfunction
+
+  // input port registers
+  logic [31:0] input_data;
+  logic [7:0]  input_channel;
+  logic        input_valid;
+  logic        input_ready;
+
+  always_ff @(posedge clk) begin
+    input_data <= s_axis_tdata;
+    input_channel <= s_axis_tdest;
+    input_valid <= s_axis_tvalid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_ready <= 1'b0;
+    end else begin
+      input_ready <= s_axis_tready;
+    end
+  end
+
+  // acceptance and parity tag; a frame start in this cycle already counts
+  logic accepted;
+  logic input_enabled;
+  logic input_parity;
+  logic push;
+
+  assign accepted = input_valid & input_ready;
+  assign input_enabled = frame_start ? channel_enable[input_channel] : acceptance[input_channel];
+  assign input_parity = frame_start ? !frame_parity : frame_parity;
+  assign push = accepted & input_enabled & !reset;
+
+  // two-entry input buffer
+  logic [1:0][31:0] buffer_data;
+  logic [1:0][7:0]  buffer_channel;
+  logic [1:0]       buffer_parity;
+  logic [1:0]       buffer_count;
+  logic [1:0]       buffer_count_next;
+
+  // credits per lane
+  logic [POSITIONS-1:0][1:0] lane_count;
+  logic [POSITIONS-1:0]      lane_first_parity;
+  logic [POSITIONS-1:0]      lane_second_parity;
+
+  logic [POSITION_BITS-1:0] head_position;
+  logic                     send;
+
+  assign head_position = channel_position(buffer_channel[0]);
+  assign send = buffer_count != 2'd0 && lane_count[head_position] != 2'd2 && !sample_hold && !reset;
+  assign buffer_count_next = buffer_count + 2'(push) - 2'(send);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_count <= '0;
+    end else begin
+      buffer_count <= buffer_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      buffer_data[0] <= buffer_data[1];
+      buffer_channel[0] <= buffer_channel[1];
+      buffer_parity[0] <= buffer_parity[1];
+    end
+    if (push) begin
+      if (buffer_count - 2'(send) == 2'd0) begin
+        buffer_data[0] <= input_data;
+        buffer_channel[0] <= input_channel;
+        buffer_parity[0] <= input_parity;
+      end else begin
+        buffer_data[1] <= input_data;
+        buffer_channel[1] <= input_channel;
+        buffer_parity[1] <= input_parity;
+      end
+    end
+  end
+
+  // registered ready counts the sample that may arrive while it is high
+  always_ff @(posedge clk) begin
+    if (reset || stream_reset) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= !bist_mode && !sample_hold && (buffer_count_next + 2'(s_axis_tready)) <= 2'd1;
+    end
+  end
+
+  // send stage, one cycle ahead of the tile bus for the clock enable
+  logic                     send_valid;
+  logic [POSITION_BITS-1:0] send_position;
+  logic [SLOT_BITS-1:0]     send_slot;
+  logic                     send_parity;
+  logic [31:0]              send_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_valid <= 1'b0;
+    end else begin
+      send_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      send_position <= head_position;
+      send_slot <= channel_slot(buffer_channel[0]);
+      send_parity <= buffer_parity[0];
+      send_data <= buffer_data[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (reset) begin
+        sample_in_valid[t] <= 1'b0;
+      end else begin
+        sample_in_valid[t] <= send_valid && position_tile(send_position) == TILE_BITS'(t);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_valid) begin
+      sample_in_lane <= position_lane(send_position);
+      sample_in_slot <= send_slot;
+      sample_in_parity <= send_parity;
+      sample_in_data <= send_data;
+    end
+  end
+
+  // credit return
+  logic [POSITIONS-1:0] in_done_captured;
+  logic [POSITIONS-1:0] in_done_previous;
+  logic [POSITIONS-1:0] lane_written;
+
+  always_ff @(posedge clk) begin
+    in_done_captured <= sample_in_done;
+    in_done_previous <= in_done_captured;
+  end
+
+  assign lane_written = in_done_captured ^ in_done_previous;
+
+  // samples in flight per lane, oldest parity first
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (reset) begin
+        lane_count[p] <= '0;
+      end else begin
+        case ({send && head_position == POSITION_BITS'(p), lane_written[p]})
+          2'b10: begin
+            lane_count[p] <= lane_count[p] + 2'd1;
+            if (lane_count[p] == 2'd0) begin
+              lane_first_parity[p] <= buffer_parity[0];
+            end else begin
+              lane_second_parity[p] <= buffer_parity[0];
+            end
+          end
+          2'b01: begin
+            lane_count[p] <= lane_count[p] - 2'd1;
+            lane_first_parity[p] <= lane_second_parity[p];
+          end
+          2'b11: begin
+            if (lane_count[p] == 2'd1) begin
+              lane_first_parity[p] <= buffer_parity[0];
+            end else begin
+              lane_first_parity[p] <= lane_second_parity[p];
+              lane_second_parity[p] <= buffer_parity[0];
+            end
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // samples not yet written, per parity
+  logic [1:0] pending_next;
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      pending_next[parity] = push && input_parity == 1'(parity);
+      for (int e = 0; e < 2; e++) begin
+        pending_next[parity] = pending_next[parity] | (buffer_count > 2'(e) && buffer_parity[e] == 1'(parity));
+      end
+      for (int p = 0; p < POSITIONS; p++) begin
+        pending_next[parity] = pending_next[parity] | (lane_count[p] != 2'd0 && lane_first_parity[p] == 1'(parity));
+        pending_next[parity] = pending_next[parity] | (lane_count[p] == 2'd2 && lane_second_parity[p] == 1'(parity));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      samples_pending <= '0;
+    end else begin
+      samples_pending <= pending_next;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      sample_busy[t] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        sample_busy[t] = sample_busy[t] | (lane_count[t*LANES+l] != 2'd0);
+      end
+    end
+  end
+
+  // pass descriptors, oldest first
+  logic [1:0][SLOT_BITS-1:0] descriptor_slot;
+  logic [1:0][POSITIONS-1:0] descriptor_mask;
+  logic [1:0]                descriptor_last;
+  logic [1:0]                descriptor_finished;
+  logic [1:0]                descriptor_count;
+  logic                      descriptor_pop;
+
+  logic [1:0][SLOT_BITS-1:0] slot_next;
+  logic [1:0][POSITIONS-1:0] mask_next;
+  logic [1:0]                last_next;
+  logic [1:0]                finished_next;
+  logic [1:0]                count_next;
+
+  always_comb begin
+    slot_next = descriptor_slot;
+    mask_next = descriptor_mask;
+    last_next = descriptor_last;
+    finished_next = descriptor_finished;
+    count_next = descriptor_count;
+
+    if (count_next != 2'd0) begin
+      if (finish) begin
+        finished_next[count_next[1]] = 1'b1;
+      end
+      if (mark_last) begin
+        last_next[count_next[1]] = 1'b1;
+      end
+    end
+
+    if (descriptor_pop) begin
+      slot_next[0] = slot_next[1];
+      mask_next[0] = mask_next[1];
+      last_next[0] = last_next[1];
+      finished_next[0] = finished_next[1];
+      count_next = count_next - 2'd1;
+    end
+
+    if (launch) begin
+      slot_next[count_next[0]] = launch_slot;
+      mask_next[count_next[0]] = launch_mask;
+      last_next[count_next[0]] = launch_last;
+      finished_next[count_next[0]] = 1'b0;
+      count_next = count_next + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      descriptor_count <= '0;
+      descriptor_finished <= '0;
+      descriptor_last <= '0;
+      pass_room <= 1'b1;
+    end else begin
+      descriptor_count <= count_next;
+      descriptor_finished <= finished_next;
+      descriptor_last <= last_next;
+      pass_room <= count_next <= 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    descriptor_slot <= slot_next;
+    descriptor_mask <= mask_next;
+  end
+
+  // output drain, one request in flight
+  logic                     drain_active;
+  logic [POSITIONS-1:0]     drain_mask;
+  logic [POSITION_BITS-1:0] drain_position;
+  logic                     outstanding;
+  logic                     request_pending;
+  logic [TILE_BITS-1:0]     request_tile;
+  logic [LANE_BITS-1:0]     request_lane;
+  logic [7:0]               request_channel;
+  logic                     request_final;
+  logic [1:0]               fifo_count;
+  logic                     issue;
+  logic                     response;
+
+  logic [TILES-1:0] out_done_captured;
+  logic [TILES-1:0] out_done_previous;
+  logic [31:0]      out_data_captured;
+
+  always_ff @(posedge clk) begin
+    out_done_captured <= sample_out_done;
+    out_done_previous <= out_done_captured;
+    out_data_captured <= sample_out_data[request_tile];
+  end
+
+  assign response = outstanding && out_done_captured[request_tile] != out_done_previous[request_tile];
+  assign issue = drain_active && !outstanding && drain_mask[0] && fifo_count != 2'd2;
+  assign descriptor_pop = drain_active && !outstanding && drain_mask == '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_active <= 1'b0;
+      outstanding <= 1'b0;
+      request_pending <= 1'b0;
+    end else begin
+      request_pending <= issue;
+      if (response) begin
+        outstanding <= 1'b0;
+      end
+      if (!drain_active) begin
+        if (descriptor_count != 2'd0 && descriptor_finished[0]) begin
+          drain_active <= 1'b1;
+          drain_mask <= descriptor_mask[0];
+          drain_position <= '0;
+        end
+      end else if (descriptor_pop) begin
+        drain_active <= 1'b0;
+      end else if (!outstanding && (!drain_mask[0] || issue)) begin
+        drain_mask <= drain_mask >> 1;
+        drain_position <= drain_position + POSITION_BITS'(1);
+        if (issue) begin
+          outstanding <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      request_tile <= position_tile(drain_position);
+      request_lane <= position_lane(drain_position);
+      request_channel <= 8'(32'(descriptor_slot[0]) * POSITIONS + 32'(drain_position));
+      request_final <= drain_mask[POSITIONS-1:1] == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (reset) begin
+        sample_out_request[t] <= 1'b0;
+      end else begin
+        sample_out_request[t] <= request_pending && request_tile == TILE_BITS'(t);
+      end
+    end
+    if (request_pending) begin
+      sample_out_lane <= request_lane;
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      output_busy[t] = outstanding && request_tile == TILE_BITS'(t);
+    end
+  end
+
+  // output buffer and stream registers
+  logic [1:0][31:0] fifo_data;
+  logic [1:0][7:0]  fifo_channel;
+  logic [1:0]       fifo_last;
+  logic             advance;
+  logic             fifo_pop;
+
+  // the ready pin is used directly, because a registered source cannot honour the handshake from a sampled ready
+  assign advance = !m_axis_tvalid || m_axis_tready;
+  assign fifo_pop = advance && fifo_count != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count + 2'(response) - 2'(fifo_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      fifo_data[0] <= fifo_data[1];
+      fifo_channel[0] <= fifo_channel[1];
+      fifo_last[0] <= fifo_last[1];
+    end
+    if (response) begin
+      if (fifo_count - 2'(fifo_pop) == 2'd0) begin
+        fifo_data[0] <= out_data_captured;
+        fifo_channel[0] <= request_channel;
+        fifo_last[0] <= request_final & descriptor_last[0];
+      end else begin
+        fifo_data[1] <= out_data_captured;
+        fifo_channel[1] <= request_channel;
+        fifo_last[1] <= request_final & descriptor_last[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || stream_reset) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (advance) begin
+      m_axis_tvalid <= fifo_count != 2'd0;
+    end
+  end
+
+  // payload reset too, so that no output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      m_axis_tdata <= '0;
+      m_axis_tdest <= '0;
+      m_axis_tlast <= 1'b0;
+    end else if (fifo_pop) begin
+      m_axis_tdata <= fifo_data[0];
+      m_axis_tdest <= fifo_channel[0];
+      m_axis_tlast <= fifo_last[0];
+    end
+  end
+
+endmodule
