@@ -1,7 +1,7 @@
 package audio_pkg;
 
   // array size
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int TILES = 8;
   localparam int CHANNELS = 256;
   localparam int SLOTS = (LANES == 4) ? 8 : 11;

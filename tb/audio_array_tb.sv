@@ -45,7 +45,7 @@ module audio_array_tb;
   localparam longint unsigned APB_RESET_OFFSET = 500;
   localparam int APB_RESET_PERIODS = 5;
   localparam int BACKPRESSURE_CYCLES = 3000;
-  localparam int BACKPRESSURE_PASS = 6;
+  localparam int BACKPRESSURE_PASS = SLOTS - 2;
   localparam int STALL_PERCENT_BACKPRESSURE = 30;
   localparam int MESSAGE_LIMIT = 40;
 
