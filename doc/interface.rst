@@ -191,9 +191,9 @@ read-only register is ignored, and an access to an unmapped address ends with
    * - 0x054 to 0x05C
      - ``BIST_FAIL[0..2]``
      - RO
-     - bit ``9 t + m`` of the 72-bit map: tile ``t``, macro ``m`` (0 to 3
-       coefficient memory of lane ``m``, 4 to 7 state memory of lane ``m - 4``,
-       8 microcode)
+     - bit ``7 t + m`` of the 56-bit map (``2 LANES + 1`` bits a tile): tile
+       ``t``, macro ``m`` (0 to 2 coefficient memory of lane ``m``, 3 to 5
+       state memory of lane ``m - 3``, 6 microcode); bits above 55 read 0
 
 Reads of the memory window use the tile and lane fields and ignore the
 broadcast bits. Memory-window accesses end with ``pslverr`` in
@@ -270,8 +270,10 @@ clock gate: the top compares each with its own copy.
      - in
      -
      - one configuration access (one-cycle pulse). ``config_high`` selects the
-       staging register on a write and bits 63:32 on a read;
-       ``config_broadcast`` writes every lane
+       staging register on a write (memory and lane ignored, one staging
+       register a tile) and bits 63:32 on a read (0 for the state memory);
+       ``config_broadcast`` writes every lane; memory code 3 completes with
+       no access
    * - ``config_done``, ``config_rdata[31:0]``
      - out
      -

@@ -19,20 +19,30 @@ Sizes and channel map
      - Value
      - Meaning
    * - ``LANES``
-     - 4
+     - 3
      - lanes per tile (package ``audio_pkg``)
    * - ``SLOTS``
-     - 8 (11 with 3 lanes)
+     - 11
      - channels served by one lane, one per pass
    * - ``WORDS``
-     - floor(256 / ``SLOTS``) = 32 (23)
+     - floor(256 / ``SLOTS``) = 23
      - words per channel in the coefficient and state memories
+   * - memories
+     - 7 per tile, 56 in all
+     - ``2 x LANES + 1`` per tile
    * - frame
      - 9,375 core cycles
      - 900 MHz / 96 kHz
    * - issue slots
-     - at least 1,100 (800 with 3 lanes)
+     - at least 800
      - multiply-accumulate issues per channel and frame
+
+The lane count follows the first synthesis of the tile (run record
+``runs/lanes.rst``): 36,208 cells with four lanes and 26,508 with three,
+against an estimate of 27,000. Three lanes are nearer, so ``LANES`` is 3.
+The RTL, the model and the programs take every size from ``LANES``, and the
+four-lane build still elaborates and passes the bench (``SLOTS`` = 8,
+``WORDS`` = 32, floor 1,100 issue slots).
 
 The lanes of one row form a linear array: tile 0 lane 0 to tile 3 lane 3 in
 the lower row, tile 4 lane 0 to tile 7 lane 3 in the upper row. Channel ``c``
@@ -96,13 +106,13 @@ because new samples carry the parity that pass is still reading.
 Cycle budget
 ~~~~~~~~~~~~
 
-8 passes x (1,100 issue slots + 52 cycles) = 9,216 cycles, which leaves 159
-cycles of the 9,375 for frame slack. The 52 cycles outside the issue slots
-cover the fetch and decode fill (4 cycles), the fold and drain
-(``END_DRAIN_CYCLES`` = 10), the pass end and start round trip across the
-spine (8) and the program's own set-up words. With 3 lanes the budget is 11 x
-(800 + 52) = 9,372. The bench measures the figure (``mac_slots``) on the
-full workload.
+11 passes x (800 issue slots + 52 cycles) = 9,372 cycles of the 9,375. The
+52 cycles outside the issue slots cover the fetch and decode fill (4
+cycles), the fold and drain (``END_DRAIN_CYCLES`` = 10), the pass end and
+start round trip across the spine (8) and the program's own set-up words.
+The workload program uses 38 of them (a pass of 838 cycles), and the RTL
+repeats passes every 834 cycles, leaving about 195 cycles of frame slack.
+The bench measures the figure (``mac_slots``) on the full workload.
 
 Microcode
 ---------
@@ -147,7 +157,9 @@ decrements; otherwise the outer loop is tested the same way; otherwise the
 address increments. A ``LOOP`` word inside an outer body reloads its counter
 on every outer iteration. ``END`` stops the fetch; words fetched after it
 are discarded. Control words are no operation in the lanes except
-``SETC`` and ``SETS``, which load the address generator in cycle R.
+``SETC`` and ``SETS``, which load the address generator in cycle R. The
+loop counters clear when ``END`` is decoded, and a ``LOOP`` load wins over a
+decrement in the same cycle.
 
 Datapath words (bit 63 = 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +221,10 @@ Datapath words (bit 63 = 0)
      -
 
 Accumulator codes 1 and 2 act only when operand A is not 0. "Coefficient"
-and "state data" always mean the data read by the same word.
+and "state data" always mean the data read by the same word, and read as
+zero in a word that did not read that memory. With bit 37 set, any state
+access code reads the input word, with no write and no post-increment. A
+program sets both address generators before it uses them in a pass.
 
 Lane pipeline and latencies
 ---------------------------
@@ -296,7 +311,9 @@ Multiplier arithmetic
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``fp32_multiplier`` is IEEE 754 single precision with round to nearest even
-and these simplifications, which the model copies:
+and these simplifications, which the model copies (flush and overflow are
+decided on the rounded result, so a product that rounds up to the smallest
+normal number stays normal):
 
 * a subnormal operand is taken as zero of its sign, and a result below the
   smallest normal number is zero of its sign (flush to zero);
@@ -331,7 +348,8 @@ Stage 2 (cycle t + 1) adds the magnitudes if the signs are equal. Otherwise
 it subtracts the aligned one from the larger-exponent one and, if the
 difference is negative, negates it and takes the other sign. If bit 39 of
 the result is set, it shifts right by one (truncating) and increments the
-exponent. A zero magnitude gets sign 0. The phase's register is written at
+exponent. A zero magnitude gets sign 0 and keeps its exponent, so a later
+small product is aligned against it and truncated. The phase's register is written at
 the end of t + 1. No left normalization happens in the loop. The addition
 is commutative, so the order of the two operands never changes a result.
 
@@ -341,7 +359,7 @@ the two partial sums as stages 1 and 2 do, including the right shift on bit
 exponent; the third rounds the 40-bit magnitude to 24 bits, to nearest even,
 renormalizing on a carry, and packs the result, which is visible in t + 3
 and holds until the next fold. A zero magnitude gives +0.0, an exponent
-above 254 gives infinity of the sign, an exponent below 1 gives zero of the
+above 254 after rounding gives infinity of the sign, an exponent below 1 gives zero of the
 sign, and a set flag in either sum gives 0x7FC00000. Both partial sums and
 flags are cleared at the end of cycle t, so that a product entering in t or
 later starts from zero. An accumulating word at the fold's R - 1 is lost.
@@ -475,5 +493,6 @@ controller runs March C- on all 72 SRAMs in parallel over a broadcast
 command bus: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0),
 with all-zero and all-one words. Each collar compares its own read data and
 keeps a sticky fail flag; the map reads back over APB. BIST destroys SRAM
-contents. While ``bist_mode`` is 1 the sequencers stay idle,
+contents. While ``bist_mode`` is 1 the sequencers stay idle (a tile ignores
+``pass_start``), functional read data is zero,
 ``s_axis_tready`` is low and memory-window accesses end with ``pslverr``.
