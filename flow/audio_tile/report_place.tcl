@@ -1,0 +1,35 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+report_worst_slack -max -digits 4 > $report
+report_tns -max -digits 4 >> $report
+foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -format end -sort_by_slack >> $report
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -sort_by_slack -fields {slew capacitance fanout} \
+        -digits 4 >> $report
+}
+
+# cell mix
+set counts [dict create R 0 L 0 SL 0 other 0]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+        dict incr counts $flavour
+    } else {
+        dict incr counts other
+    }
+}
+set channel [open $report a]
+puts $channel "cells without taps and macros: $cells"
+dict for {flavour count} $counts {
+    puts $channel [format "%-5s %6d %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+close $channel
+report_design_area >> $report
