@@ -38,7 +38,7 @@ Sizes and channel map
      - multiply-accumulate issues per channel and frame
 
 The lane count follows the first synthesis of the tile (run record
-``runs/lanes.rst``): 36,208 cells with four lanes and 26,508 with three,
+the lane-count run record): 36,208 cells with four lanes and 27,900 with three,
 against an estimate of 27,000. Three lanes are nearer, so ``LANES`` is 3.
 The RTL, the model and the programs take every size from ``LANES``, and the
 four-lane build still elaborates and passes the bench (``SLOTS`` = 8,

@@ -20,3 +20,20 @@ sdc = ["constraints/audio_tile/shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/audio_tile/bist.sdc"]
+
+# tile port budgets: 60% of the period outside the tile in each direction
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
