@@ -1,0 +1,121 @@
+source $::env(AUDIO_ARRAY_FLOW)/geometry.tcl
+
+# the register behind a tile input, through buffers and inverters
+proc driving_register {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not connected"
+  }
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} {
+      continue
+    }
+    set inst [$other getInst]
+    if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm CLK] ne ""} {
+      return $inst
+    }
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend inputs $pin
+      }
+    }
+    if {[llength $inputs] == 1} {
+      return [driving_register [lindex $inputs 0]]
+    }
+  }
+  error "no register drives [$net getName]"
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+# the nearest free sites of the row to x, and the cell placed there as fixed
+proc place_beside {inst row x} {
+  set block [ord::get_db_block]
+  set site_width [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set row_box [$row getBBox]
+  set y [$row_box yMin]
+  set origin [$row_box xMin]
+  set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+  set window [expr {40 * [$block getDbUnitsPerMicron]}]
+
+  set taken {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[overlaps $box [expr {$x - $window}] $y [expr {$x + $window}] [expr {$y + $height}]]} {
+      lappend taken $box
+    }
+  }
+
+  for {set step 0} {$step < 400} {incr step} {
+    set candidate [expr {$x + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+    if {$candidate < [$row_box xMin] || $candidate + $width > [$row_box xMax]} {
+      continue
+    }
+    set free 1
+    foreach box $taken {
+      if {[overlaps $box $candidate $y [expr {$candidate + $width}] [expr {$y + $height}]]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $candidate $y
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no free site for [$inst getName] near [microns $x] um"
+}
+
+# the row next to the spine edge of a tile
+proc spine_row {tile} {
+  lassign [spine_bounds] low high
+  set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $low + $halo || [$box yMax] > $high - $halo} {
+      continue
+    }
+    if {[tile_index $tile] < 4} {
+      set distance [expr {[$box yMin] - $low}]
+    } else {
+      set distance [expr {$high - [$box yMax]}]
+    }
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  lindex $best 1
+}
+
+# root clock enable and reset registers beside each tile's clock pin, so that
+# the enable reaches the tile's root gate within the cycle
+set placed {}
+foreach tile [tile_instances] {
+  set clock_box [[$tile findITerm clk] getBBox]
+  set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+  set row [spine_row $tile]
+  set side -1
+  foreach pin {clock_enable reset} {
+    set register [driving_register [$tile findITerm $pin]]
+    if {[dict exists $placed $register]} {
+      puts "[$tile getName]/$pin: [$register getName] serves [dict get $placed $register] too"
+      continue
+    }
+    set width [[$register getMaster] getWidth]
+    place_beside $register $row [expr {$clock_x + ($side < 0 ? -$width : $width)}]
+    dict set placed $register [$tile getName]
+    puts "[$tile getName]/$pin: [$register getName] at [microns [lindex [$register getLocation] 0]] um"
+    set side 1
+  }
+}

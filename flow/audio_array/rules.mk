@@ -1,0 +1,66 @@
+include tools/flow.mk
+include tools/top.mk
+
+TOP_CONFIG := flow/audio_array/config.mk
+TOP_WORK := build/audio_array
+TOP_RESULTS = $(call layout_results,$(TOP_CONFIG),$(TOP_WORK))
+TOP_NETLIST := $(TOP_WORK)/synth/audio_array.v
+TOP_SDC := constraints/audio_array/flow.sdc
+TOP_THREADS := 4
+
+# tile views: a copy of the tile flow's abstract, refreshed whenever the tile flow writes a
+# newer one, so that a tile run never changes the views under a top run; before the first
+# abstract, a placeholder of the estimated size
+TILE_VIEWS := build/audio_tile/results/asap7/audio_tile/base
+TILE_COPY := $(abspath $(TOP_WORK)/tile)
+TILE_VIEW_FILES := audio_tile.lef audio_tile_slow.lib audio_tile_fast.lib
+TILE_PLACEHOLDER := $(abspath $(TOP_WORK)/placeholder)
+TILE_PLACEHOLDER_SIZE := 158.112 99.090
+ifneq ($(wildcard $(TILE_VIEWS)/audio_tile.lef $(TILE_COPY)/audio_tile.lef),)
+export TILE_LEF := $(TILE_COPY)/audio_tile.lef
+export TILE_SLOW_LIB := $(TILE_COPY)/audio_tile_slow.lib
+export TILE_FAST_LIB := $(TILE_COPY)/audio_tile_fast.lib
+else
+export TILE_LEF := $(TILE_PLACEHOLDER)/audio_tile.lef
+export TILE_SLOW_LIB := $(TILE_PLACEHOLDER)/audio_tile.lib
+export TILE_FAST_LIB := $(TILE_SLOW_LIB)
+endif
+
+define tile_copy
+$(TILE_COPY)/$(1): $(wildcard $(TILE_VIEWS)/$(1))
+	mkdir -p $(TILE_COPY)
+	cp $(TILE_VIEWS)/$(1) $$@
+endef
+$(foreach file,$(TILE_VIEW_FILES),$(eval $(call tile_copy,$(file))))
+
+$(TILE_PLACEHOLDER)/audio_tile.lef $(TILE_PLACEHOLDER)/audio_tile.lib: flow/audio_array/tile_placeholder.tcl rtl/audio_pkg.sv
+	tclsh $< rtl/audio_pkg.sv $(TILE_PLACEHOLDER) $(TILE_PLACEHOLDER_SIZE)
+
+.PHONY: top-synth top-floorplan top-place top-check-floorplan
+
+top-synth top-floorplan top-place top-check-floorplan: THREADS = $(TOP_THREADS)
+
+top-synth: $(TOP_WORK)/1_synth.done
+
+$(TOP_NETLIST): rtl/audio_pkg.sv $(wildcard rtl/*.sv) $(wildcard constraints/audio_array/*.sdc) \
+  $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) tools/top.mk
+	$(call top_synthesis,$@,$(TILE_SLOW_LIB),$(TOP_SDC),rtl/audio_pkg.sv,$(filter-out rtl/audio_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+# the layout restarts from the netlist whenever a script or setting of the flow changes
+$(TOP_WORK)/1_synth.done: $(TOP_NETLIST) $(wildcard flow/audio_array/*.tcl) $(TOP_CONFIG)
+	$(call layout_start,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),$(TOP_SDC))
+	touch $@
+
+top-floorplan: top-synth
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),floorplan)
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),2_floorplan.odb.def)
+
+top-place: top-floorplan
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),place)
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),3_place.odb.def)
+	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/report_place.tcl,3_report)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/3_place.odb.def IMAGE=$(abspath $(TOP_WORK))/place.png \
+	  openroad -no_init -threads $(TOP_THREADS) -gui flow/audio_array/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+
+top-check-floorplan:
+	DEF=$(TOP_RESULTS)/3_place.odb.def openroad -no_init -threads $(TOP_THREADS) -exit scripts/check_top_floorplan.tcl
