@@ -496,3 +496,105 @@ keeps a sticky fail flag; the map reads back over APB. BIST destroys SRAM
 contents. While ``bist_mode`` is 1 the sequencers stay idle (a tile ignores
 ``pass_start``), functional read data is zero,
 ``s_axis_tready`` is low and memory-window accesses end with ``pslverr``.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a rectangle of 154.656 x 98.28 um with a core of 150.336 x
+93.96 um (aspect 1.60). Its 27,900 synthesized cells (3,686 um2) and seven
+SRAMs (3,861 um2) fill 54.0% of the core at the floorplan. Every port is on
+the north long edge, which faces the spine in the lower row and, mirrored,
+in the upper row. Ports are on M3 and M5, each lane's sample and shift
+ports above its own logic, and the clock pin with the root clock gate at
+the middle of the edge.
+
+The seven SRAMs stand in one row along the south edge: lane 0 coefficient
+and state memories, the microcode memory, then lanes 1 and 2. A lane's two
+memories face their pin edges (M4) toward a shared pin channel 6.48 um wide,
+fenced so that it holds only the collar cells and the hold buffers in front
+of the SRAM pins. Lane logic fills the strip between the SRAM row and the
+north edge, lanes from west to east. The tile routes M1 to M6. Over the SRAM
+row the tile uses M6 only for supply straps, so that the top can run its
+long buses there.
+
+Top
+~~~
+
+The top die is 635.04 x 211.68 um. Tiles 0 to 3 form the lower row (R0)
+and tiles 4 to 7 the upper row (MX), with 4.32 um channels between the
+tiles of a row and an 11.88 um spine between the rows, both on the tracks
+of every layer the top uses. All top cells are placed in the spine and the
+channels. The scheduler's enable register and the tile reset register of
+each tile are placed within 5 um of that tile's clock pin. Top pins are on
+M4 and M6 at the spine's ends: sample input, ``frame_sync``, APB, clocks,
+resets and test inputs at the west end, sample output and scan outputs at
+the east end. The top routes M2 to M7; M8 and M9 carry supply only.
+
+Track budget
+~~~~~~~~~~~~
+
+A vertical cut through the middle of the spine, between tile columns 1 and
+2, is crossed by the shared buses and by the per-tile wires of the four
+eastern tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Wires
+   * - pass broadcast (start, slot, parity)
+     - 6
+   * - sample input bus (lane, slot, parity, data)
+     - 39
+   * - output request lane
+     - 2
+   * - configuration bus (command, lane, address, data)
+     - 47
+   * - BIST command
+     - 12
+   * - per tile in (lane enables, clock enable, reset, valids): 8 x 4
+     - 32
+   * - per tile out (done toggles, output and configuration data, fail
+       flags): 77 x 4
+     - 308
+   * - total
+     - 446
+
+The spine offers 247 M4 and 185 M6 tracks in 11.88 um, less supply, so
+the per-tile read-back buses (output data, configuration data) run east to
+west in the M6 bands over the tiles' SRAM rows. Each band is 42 um high,
+656 M6 tracks, of which the tile's supply straps take at most a fifth, which
+leaves about 520 tracks per row of tiles. The shift links cross only the
+4.32 um channels beside the spine (64 wires per channel).
+
+Clocks
+------
+
+``clk`` enters at the west end of the spine and runs on a buffered trunk to
+the spine's centre, then on a balanced tree to the eight tile clock pins.
+The top's registers hang off that tree with a latency matched to the tiles'
+insertion delay, taken from the tiles' timing views. Port budgets count
+from the mean clock arrival at the registers, so the insertion delay is
+published for the chip to balance, and every register on a port path lies
+within 30 ps of that mean. In each tile the root clock gate sits at the
+clock pin, and the SRAM clock pins hang on the register tree. ``pclk`` has
+a small tree at the west end.
+
+Power grid and IR drop
+----------------------
+
+The tile grid has M1 and M2 rails, M5 straps across the logic and densely
+across the SRAMs, and M6 straps (the tile's supply pins) over the logic
+strip and on at most a fifth of the band's tracks. The top adds M7 straps
+over the tiles and the spine, and M8 and M9 from a 50 um array of
+alternating VDD and VSS bumps. The bumps are the grid's only feed points,
+each entered as points spread over its 16 um pad on the M9 straps.
+
+Static drop scales with current, so 3% at 1.25 times full-load power is
+2.4% at full load. It is shared as 0.7% inside the tile and 1.7% in the top
+grid down to the tile pins. The full 256-channel workload is the sign-off
+workload. SRAM power for IR is 1.5 mW per 256x64 and 1.0 mW per 256x32
+macro, 60 mW for the 56 macros.
