@@ -597,4 +597,4 @@ Static drop scales with current, so 3% at 1.25 times full-load power is
 2.4% at full load. It is shared as 0.7% inside the tile and 1.7% in the top
 grid down to the tile pins. The full 256-channel workload is the sign-off
 workload. SRAM power for IR is 1.5 mW per 256x64 and 1.0 mW per 256x32
-macro, 60 mW for the 56 macros.
+macro, 72 mW for the 56 macros (9 mW a tile).
