@@ -99,6 +99,7 @@ module apb_register_file
 
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     EXECUTE,
     WINDOW,
     COMPLETE,
@@ -109,7 +110,8 @@ module apb_register_file
   logic          armed;
   logic          accept;
 
-  // a request is taken only after it has been seen low, and an access whose request fell is never acknowledged
+  // a request is taken only after it has been seen low, and an access whose request fell
+  // completes without an acknowledge, so that a stale acknowledge never ends a new access
   assign accept = state == IDLE && request_sync && armed;
 
   // access clock
@@ -134,12 +136,46 @@ module apb_register_file
     end
   end
 
-  // decode
-  logic [9:0] word;
-  logic       aligned;
-  logic       window_access;
-  logic       mapped;
-  logic       window_error;
+  // decode, registered a cycle before the access executes
+  localparam int FAIL_WORDS = 3;
+
+  logic [9:0]              word;
+  logic                    hit_info;
+  logic                    hit_status;
+  logic                    hit_irq;
+  logic                    hit_dropped;
+  logic [ENABLE_WORDS-1:0] hit_enable;
+  logic                    hit_select;
+  logic                    hit_data;
+  logic                    hit_data_high;
+  logic                    hit_bist;
+  logic [FAIL_WORDS-1:0]   hit_fail;
+  logic                    mapped;
+  logic                    window_access;
+
+  logic                    aligned;
+
+  assign word = command_address[11:2];
+  assign aligned = command_address[1:0] == 2'b00;
+
+  always_ff @(posedge access_clock) begin
+    if (state == DECODE) begin
+      hit_info <= aligned && word == ARRAY_INFO;
+      hit_status <= aligned && word == STATUS;
+      hit_irq <= aligned && word == IRQ_ENABLE;
+      hit_dropped <= aligned && word == DROPPED_PASSES;
+      for (int n = 0; n < ENABLE_WORDS; n++) begin
+        hit_enable[n] <= aligned && word == CHANNEL_ENABLE + 10'(n);
+      end
+      hit_select <= aligned && word == MEM_SELECT;
+      hit_data <= aligned && word == MEM_DATA;
+      hit_data_high <= aligned && word == MEM_DATA_HIGH;
+      hit_bist <= aligned && word == BIST_CONTROL;
+      for (int n = 0; n < FAIL_WORDS; n++) begin
+        hit_fail[n] <= aligned && word == BIST_FAIL + 10'(n);
+      end
+    end
+  end
 
   // memory select fields
   logic [7:0]           select_address;
@@ -149,45 +185,31 @@ module apb_register_file
   logic                 select_all_lanes;
   logic                 select_all_tiles;
 
-  always_comb begin
-    word = command_address[11:2];
-    aligned = command_address[1:0] == 2'b00;
-    window_access = word == MEM_DATA || word == MEM_DATA_HIGH;
-    mapped = aligned && (word <= DROPPED_PASSES
-                         || (word >= CHANNEL_ENABLE && word < CHANNEL_ENABLE + 10'(ENABLE_WORDS))
-                         || word == MEM_SELECT || window_access
-                         || (word >= BIST_CONTROL && word <= BIST_FAIL + 10'd2));
-    window_error = bist_mode || select_memory == 2'd3;
-  end
+  assign window_access = hit_data || hit_data_high;
+  assign mapped = hit_info || hit_status || hit_irq || hit_dropped || (|hit_enable) || hit_select
+                  || window_access || hit_bist || (|hit_fail);
 
   // read data
-  logic [31:0]                          read_value;
-  logic [2:0][31:0]                     fail_words;
-  logic [ENABLE_WORDS-1:0][31:0]        enable_words;
-  logic                                 irq_enable;
+  logic [31:0]                   read_value;
+  logic [FAIL_WORDS-1:0][31:0]   fail_words;
+  logic [ENABLE_WORDS-1:0][31:0] enable_words;
+  logic                          irq_enable;
 
   always_comb begin
-    fail_words = 96'(bist_fail_map);
+    fail_words = (FAIL_WORDS * 32)'(bist_fail_map);
     enable_words = channel_enable;
-    read_value = '0;
-    case (word)
-      ARRAY_INFO: read_value = {8'd0, 8'(SLOTS), 8'(TILES), 8'(LANES)};
-      STATUS: read_value = {27'd0, bist_running, |bist_fail_map, bist_done, frame_in_progress, overrun};
-      IRQ_ENABLE: read_value = {31'd0, irq_enable};
-      DROPPED_PASSES: read_value = {16'd0, dropped_passes};
-      MEM_SELECT: read_value = {14'd0, select_all_tiles, select_all_lanes, 1'b0, 3'(select_tile),
-                                2'(select_lane), select_memory, select_address};
-      BIST_FAIL: read_value = fail_words[0];
-      BIST_FAIL + 10'd1: read_value = fail_words[1];
-      BIST_FAIL + 10'd2: read_value = fail_words[2];
-      default: begin
-        for (int n = 0; n < ENABLE_WORDS; n++) begin
-          if (word == CHANNEL_ENABLE + 10'(n)) begin
-            read_value = enable_words[n];
-          end
-        end
-      end
-    endcase
+    read_value = {32{hit_info}} & {8'd0, 8'(SLOTS), 8'(TILES), 8'(LANES)};
+    read_value |= {32{hit_status}} & {27'd0, bist_running, |bist_fail_map, bist_done, frame_in_progress, overrun};
+    read_value |= {32{hit_irq}} & {31'd0, irq_enable};
+    read_value |= {32{hit_dropped}} & {16'd0, dropped_passes};
+    read_value |= {32{hit_select}} & {14'd0, select_all_tiles, select_all_lanes, 1'b0, 3'(select_tile),
+                                      2'(select_lane), select_memory, select_address};
+    for (int n = 0; n < ENABLE_WORDS; n++) begin
+      read_value |= {32{hit_enable[n]}} & enable_words[n];
+    end
+    for (int n = 0; n < FAIL_WORDS; n++) begin
+      read_value |= {32{hit_fail[n]}} & fail_words[n];
+    end
   end
 
   // memory window
@@ -195,14 +217,14 @@ module apb_register_file
   logic        window_done;
   logic [31:0] window_rdata;
 
-  assign window_start = state == EXECUTE && mapped && window_access && !window_error;
+  assign window_start = state == EXECUTE && window_access && !bist_mode;
 
   memory_window u_memory_window (
     .clk              (access_clock),
     .reset            (reset),
     .start            (window_start),
     .write            (command_write),
-    .high             (word == MEM_DATA_HIGH),
+    .high             (hit_data_high),
     .memory           (select_memory),
     .lane             (select_lane),
     .tile             (select_tile),
@@ -240,8 +262,12 @@ module apb_register_file
         IDLE: begin
           if (accept) begin
             armed <= 1'b0;
-            state <= EXECUTE;
+            state <= DECODE;
           end
+        end
+
+        DECODE: begin
+          state <= EXECUTE;
         end
 
         EXECUTE: begin
@@ -302,11 +328,11 @@ module apb_register_file
       channel_enable <= '0;
       irq_enable <= 1'b0;
     end else if (write_strobe) begin
-      if (word == IRQ_ENABLE) begin
+      if (hit_irq) begin
         irq_enable <= command_wdata[0];
       end
       for (int n = 0; n < ENABLE_WORDS; n++) begin
-        if (word == CHANNEL_ENABLE + 10'(n)) begin
+        if (hit_enable[n]) begin
           channel_enable[n*32 +: 32] <= command_wdata;
         end
       end
@@ -315,14 +341,14 @@ module apb_register_file
 
   // the window select keeps its value through a core reset
   always_ff @(posedge access_clock) begin
-    if (write_strobe && word == MEM_SELECT) begin
+    if (write_strobe && hit_select) begin
       select_address <= command_wdata[7:0];
       select_memory <= command_wdata[9:8];
       select_lane <= command_wdata[10 +: LANE_BITS];
       select_tile <= command_wdata[12 +: TILE_BITS];
       select_all_lanes <= command_wdata[16];
       select_all_tiles <= command_wdata[17];
-    end else if (state == WINDOW && window_done && word == MEM_DATA) begin
+    end else if (state == WINDOW && window_done && hit_data) begin
       select_address <= select_address + 8'd1;
     end
   end
@@ -334,9 +360,9 @@ module apb_register_file
       clear_dropped <= 1'b0;
       bist_start <= 1'b0;
     end else begin
-      clear_overrun <= write_strobe && word == STATUS && command_wdata[0];
-      clear_dropped <= write_strobe && word == DROPPED_PASSES;
-      bist_start <= write_strobe && word == BIST_CONTROL && command_wdata[0] && bist_mode;
+      clear_overrun <= write_strobe && hit_status && command_wdata[0];
+      clear_dropped <= write_strobe && hit_dropped;
+      bist_start <= write_strobe && hit_bist && command_wdata[0] && bist_mode;
     end
   end
 

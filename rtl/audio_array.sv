@@ -143,8 +143,13 @@ module audio_array
   logic                                  bist_clear;
   logic [7:0]                            bist_address;
   logic [TILES-1:0][MACROS_PER_TILE-1:0] bist_fail;
+
+  // row ends and scan outputs are left open
+  // verilator lint_off UNUSEDSIGNAL
   logic [TILES-1:0][31:0]                shift_east_out;
   logic [TILES-1:0][31:0]                shift_west_out;
+  logic [TILES-1:0][1:0]                 tile_scan_out;
+  // verilator lint_on UNUSEDSIGNAL
 
   // scheduler and router
   logic                   frame_start;
@@ -317,7 +322,7 @@ module audio_array
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (2'b00),
-    .scan_out           (),
+    .scan_out           (tile_scan_out[0]),
     .shift_west_end     (1'b1),
     .shift_east_end     (1'b0),
     .shift_east_in      ('0),
@@ -365,7 +370,7 @@ module audio_array
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (2'b00),
-    .scan_out           (),
+    .scan_out           (tile_scan_out[1]),
     .shift_west_end     (1'b0),
     .shift_east_end     (1'b0),
     .shift_east_in      (shift_east_out[0]),
@@ -413,7 +418,7 @@ module audio_array
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (2'b00),
-    .scan_out           (),
+    .scan_out           (tile_scan_out[2]),
     .shift_west_end     (1'b0),
     .shift_east_end     (1'b0),
     .shift_east_in      (shift_east_out[1]),
@@ -461,7 +466,7 @@ module audio_array
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (2'b00),
-    .scan_out           (),
+    .scan_out           (tile_scan_out[3]),
     .shift_west_end     (1'b0),
     .shift_east_end     (1'b1),
     .shift_east_in      (shift_east_out[2]),
@@ -509,7 +514,7 @@ module audio_array
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (2'b00),
-    .scan_out           (),
+    .scan_out           (tile_scan_out[4]),
     .shift_west_end     (1'b1),
     .shift_east_end     (1'b0),
     .shift_east_in      ('0),
@@ -557,7 +562,7 @@ module audio_array
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (2'b00),
-    .scan_out           (),
+    .scan_out           (tile_scan_out[5]),
     .shift_west_end     (1'b0),
     .shift_east_end     (1'b0),
     .shift_east_in      (shift_east_out[4]),
@@ -605,7 +610,7 @@ module audio_array
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (2'b00),
-    .scan_out           (),
+    .scan_out           (tile_scan_out[6]),
     .shift_west_end     (1'b0),
     .shift_east_end     (1'b0),
     .shift_east_in      (shift_east_out[5]),
@@ -653,7 +658,7 @@ module audio_array
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (2'b00),
-    .scan_out           (),
+    .scan_out           (tile_scan_out[7]),
     .shift_west_end     (1'b0),
     .shift_east_end     (1'b1),
     .shift_east_in      (shift_east_out[6]),

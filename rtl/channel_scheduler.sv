@@ -130,10 +130,16 @@ module channel_scheduler
 
   // overrun accounting
   logic        overrun_now;
+  logic        drop_add;
+  logic [3:0]  drop_count;
   logic [16:0] dropped_sum;
 
   assign overrun_now = running | (remaining != '0);
-  assign dropped_sum = {1'b0, clear_dropped ? 16'd0 : dropped_passes} + 17'(remaining_count);
+  assign dropped_sum = {1'b0, clear_dropped ? 16'd0 : dropped_passes} + 17'(drop_add ? drop_count : 4'd0);
+
+  always_ff @(posedge clk) begin
+    drop_count <= remaining_count;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -147,9 +153,11 @@ module channel_scheduler
       sample_hold <= 1'b0;
       overrun <= 1'b0;
       dropped_passes <= '0;
+      drop_add <= 1'b0;
       mark_last <= 1'b0;
     end else begin
       mark_last <= 1'b0;
+      drop_add <= 1'b0;
 
       if (settle != 2'd0) begin
         settle <= settle - 2'd1;
@@ -169,14 +177,14 @@ module channel_scheduler
       if (clear_overrun) begin
         overrun <= 1'b0;
       end
-      if (clear_dropped) begin
-        dropped_passes <= '0;
+      if (clear_dropped || drop_add) begin
+        dropped_passes <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
       end
 
       if (frame_start) begin
         if (overrun_now) begin
           overrun <= 1'b1;
-          dropped_passes <= dropped_sum[16] ? 16'hffff : dropped_sum[15:0];
+          drop_add <= 1'b1;
           mark_last <= frame_has_pass;
           sample_hold <= running & !ending;
         end

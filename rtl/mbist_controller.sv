@@ -19,7 +19,7 @@ module mbist_controller
   output logic [TILES*MACROS_PER_TILE-1:0]    fail_map
 );
 
-  // tile capture, compare and fail flag stages, with margin
+  // round trip to the collars and back, with margin
   localparam int SETTLE_CYCLES = 16;
 
   logic bist_clock;

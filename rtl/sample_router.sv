@@ -87,34 +87,64 @@ module sample_router
     end
   end
 
-  // acceptance and parity tag; a frame start in this cycle already counts
+  // a sample taken together with the frame pulse belongs to the new frame
   logic accepted;
   logic input_enabled;
   logic input_parity;
-  logic push;
 
   assign accepted = input_valid & input_ready;
   assign input_enabled = frame_start ? channel_enable[input_channel] : acceptance[input_channel];
   assign input_parity = frame_start ? !frame_parity : frame_parity;
-  assign push = accepted & input_enabled & !reset;
+
+  // channel map and acceptance registered before the buffer
+  logic                     push;
+  logic [31:0]              push_data;
+  logic [POSITION_BITS-1:0] push_position;
+  logic [POSITIONS-1:0]     push_select;
+  logic [SLOT_BITS-1:0]     push_slot;
+  logic                     push_parity;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push <= 1'b0;
+    end else begin
+      push <= accepted & input_enabled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_data <= input_data;
+    push_position <= channel_position(input_channel);
+    push_select <= POSITIONS'(1) << channel_position(input_channel);
+    push_slot <= channel_slot(input_channel);
+    push_parity <= input_parity;
+  end
 
   // two-entry input buffer
-  logic [1:0][31:0] buffer_data;
-  logic [1:0][7:0]  buffer_channel;
-  logic [1:0]       buffer_parity;
-  logic [1:0]       buffer_count;
-  logic [1:0]       buffer_count_next;
+  logic [1:0][31:0]              buffer_data;
+  logic [1:0][POSITION_BITS-1:0] buffer_position;
+  logic [1:0][POSITIONS-1:0]     buffer_select;
+  logic [1:0][SLOT_BITS-1:0]     buffer_slot;
+  logic [1:0]                    buffer_parity;
+  logic [1:0]                    buffer_count;
+  logic [1:0]                    buffer_count_next;
 
   // credits per lane
   logic [POSITIONS-1:0][1:0] lane_count;
+  logic [POSITIONS-1:0]      lane_full;
   logic [POSITIONS-1:0]      lane_first_parity;
   logic [POSITIONS-1:0]      lane_second_parity;
+  logic                      send;
+  logic [POSITIONS-1:0]      send_select;
 
-  logic [POSITION_BITS-1:0] head_position;
-  logic                     send;
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      lane_full[p] = lane_count[p] == 2'd2;
+    end
+  end
 
-  assign head_position = channel_position(buffer_channel[0]);
-  assign send = buffer_count != 2'd0 && lane_count[head_position] != 2'd2 && !sample_hold && !reset;
+  assign send = buffer_count != 2'd0 && (buffer_select[0] & lane_full) == '0 && !sample_hold && !reset;
+  assign send_select = send ? buffer_select[0] : '0;
   assign buffer_count_next = buffer_count + 2'(push) - 2'(send);
 
   always_ff @(posedge clk) begin
@@ -128,28 +158,38 @@ module sample_router
   always_ff @(posedge clk) begin
     if (send) begin
       buffer_data[0] <= buffer_data[1];
-      buffer_channel[0] <= buffer_channel[1];
+      buffer_position[0] <= buffer_position[1];
+      buffer_select[0] <= buffer_select[1];
+      buffer_slot[0] <= buffer_slot[1];
       buffer_parity[0] <= buffer_parity[1];
     end
     if (push) begin
       if (buffer_count - 2'(send) == 2'd0) begin
-        buffer_data[0] <= input_data;
-        buffer_channel[0] <= input_channel;
-        buffer_parity[0] <= input_parity;
+        buffer_data[0] <= push_data;
+        buffer_position[0] <= push_position;
+        buffer_select[0] <= push_select;
+        buffer_slot[0] <= push_slot;
+        buffer_parity[0] <= push_parity;
       end else begin
-        buffer_data[1] <= input_data;
-        buffer_channel[1] <= input_channel;
-        buffer_parity[1] <= input_parity;
+        buffer_data[1] <= push_data;
+        buffer_position[1] <= push_position;
+        buffer_select[1] <= push_select;
+        buffer_slot[1] <= push_slot;
+        buffer_parity[1] <= push_parity;
       end
     end
   end
 
-  // registered ready counts the sample that may arrive while it is high
+  // the registered ready leaves room for the samples already on their way
+  logic [2:0] arriving;
+
+  assign arriving = 3'(buffer_count_next) + 3'(accepted) + 3'(s_axis_tready);
+
   always_ff @(posedge clk) begin
     if (reset || stream_reset) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= !bist_mode && !sample_hold && (buffer_count_next + 2'(s_axis_tready)) <= 2'd1;
+      s_axis_tready <= !bist_mode && !sample_hold && arriving <= 3'd1;
     end
   end
 
@@ -170,8 +210,8 @@ module sample_router
 
   always_ff @(posedge clk) begin
     if (send) begin
-      send_position <= head_position;
-      send_slot <= channel_slot(buffer_channel[0]);
+      send_position <= buffer_position[0];
+      send_slot <= buffer_slot[0];
       send_parity <= buffer_parity[0];
       send_data <= buffer_data[0];
     end
@@ -214,7 +254,7 @@ module sample_router
       if (reset) begin
         lane_count[p] <= '0;
       end else begin
-        case ({send && head_position == POSITION_BITS'(p), lane_written[p]})
+        case ({send_select[p], lane_written[p]})
           2'b10: begin
             lane_count[p] <= lane_count[p] + 2'd1;
             if (lane_count[p] == 2'd0) begin
@@ -247,7 +287,7 @@ module sample_router
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
-      pending_next[parity] = push && input_parity == 1'(parity);
+      pending_next[parity] = (accepted && input_parity == 1'(parity)) || (push && push_parity == 1'(parity));
       for (int e = 0; e < 2; e++) begin
         pending_next[parity] = pending_next[parity] | (buffer_count > 2'(e) && buffer_parity[e] == 1'(parity));
       end
@@ -432,7 +472,8 @@ module sample_router
   logic             advance;
   logic             fifo_pop;
 
-  // the ready pin is used directly, because a registered source cannot honour the handshake from a sampled ready
+  // the ready pin drives the register enables directly, since a registered source cannot honour the
+  // handshake from a sampled ready
   assign advance = !m_axis_tvalid || m_axis_tready;
   assign fifo_pop = advance && fifo_count != 2'd0;
 
