@@ -125,6 +125,11 @@ frame overwrites the first. ``s_axis_tready`` is 0 during the core reset, in
 ``bist_mode``, from an overrunning ``frame_sync`` until the pass in progress
 ends, and while the router's two-entry input buffer is full.
 
+The first ``frame_sync`` after reset starts frame 0 (parity 0). A sample
+accepted on the clock edge that registers a ``frame_sync`` pulse belongs to
+the new frame, and one accepted a cycle earlier to the old frame. The input
+accepts about one sample every two cycles.
+
 AXI4-Stream sample output
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -132,14 +137,22 @@ Each pass produces one output for every enabled channel of its slot. Outputs
 leave in pass order and, within a pass, in channel order. ``m_axis_tdest``
 is the channel. ``m_axis_tlast`` is 1 on the last output of the frame's last
 pass. ``m_axis_tvalid`` stays 1 with stable data until ``m_axis_tready``
-is 1. Backpressure stalls passes and never loses an output.
+is 1. ``m_axis_tready`` reaches the output register enables through one
+gate, so that a transfer can complete in every cycle. Backpressure stalls passes and never loses an output.
 
 Register map
 ------------
 
 Registers are 32 bits wide at word addresses on ``paddr``. A write to a
-read-only register is ignored, and an access to an unmapped address ends with
-``pslverr``. Every register except the memory window resets with the core.
+read-only register is ignored, and an access to an unmapped address, or with
+``paddr[1:0]`` not zero, ends with ``pslverr``. Every register except
+``MEM_SELECT`` resets with the core. ``MEM_SELECT`` stays accessible in
+``bist_mode``; only ``MEM_DATA`` and ``MEM_DATA_HIGH`` end with ``pslverr``
+there. A ``MEM_DATA_HIGH`` write loads the staging register of every tile,
+whatever the tile fields, because each tile has one. ``BIST_CONTROL`` reads
+as 0, and a start while a run is in progress is ignored.
+``prdata`` changes only in the cycle in which ``pready`` ends an access, and
+holds its value between accesses.
 
 .. list-table::
    :header-rows: 1
@@ -155,8 +168,9 @@ read-only register is ignored, and an access to an unmapped address ends with
    * - 0x004
      - ``STATUS``
      - RO, W1C
-     - 0 overrun (sticky, write 1 to clear), 1 frame in progress, 2 BIST done,
-       3 BIST fail (any macro), 4 BIST running
+     - 0 overrun (sticky, write 1 to clear), 1 frame in progress (a pass
+       runs or a pass of the frame has not started), 2 BIST done, 3 BIST fail
+       (any macro), 4 BIST running
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
@@ -292,3 +306,35 @@ clock gate: the top compares each with its own copy.
      - out
      -
      - sticky fail flags, in the order of the ``BIST_FAIL`` map
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` falls
+     - ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as the core's
+       reset synchronizer asserts (two ``clk`` edges); passes, queues,
+       enables and registers return to reset; SRAM contents are kept; an APB
+       access in flight ends with ``pslverr`` and may have taken effect
+   * - ``rst_n`` rises
+     - the core stays in reset for 17 cycles after its synchronizer
+       releases, and tiles one cycle more; APB accesses end with
+       ``pslverr`` until the core-in-reset level, held 32 core cycles after
+       the core reset ends, has crossed into ``pclk``; the first
+       ``frame_sync`` after that starts frame 0
+   * - ``presetn`` falls
+     - the APB side returns to idle and drops its request; the core keeps
+       running, completes or drops an access whose request fell without
+       acknowledging it, and accepts no new request before that
+   * - ``presetn`` rises
+     - the first access is accepted in the next ``pclk`` cycle and waits, with
+       ``pready`` low, until the core has finished any dropped access
+   * - ``bist_mode`` rises or falls
+     - static test control; a BIST run in progress is abandoned when it
+       falls, and SRAM contents are lost
+   * - ``scan_mode``, ``scan_en``
+     - static test controls; every clock gate is open while ``scan_en`` is 1
