@@ -37,4 +37,11 @@ endef
 # one layout script in the flow's environment: $(call layout_run,CONFIG,WORK,SCRIPT,LOG [VARIABLE=VALUE ..])
 layout_run = $(call layout,$(1),$(2),run RUN_SCRIPT=$(abspath $(3)) RUN_LOG_NAME_STEM=$(4))
 
+# the four tools of this folder
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not on PATH"; exit 1; }; \
+	done
+
 endif

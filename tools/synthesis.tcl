@@ -37,7 +37,8 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# inner stages guide the equivalence check
+synthesize -stages [file dirname $netlist]/stages
 report_results
 report_cell_usage > [file rootname $netlist].cells.txt
 report_estimate -path_count 4 > [file rootname $netlist].estimate.txt
