@@ -4,3 +4,8 @@ tile-synth-lanes3,2026-12-20,audio_tile,synthesis,,,,,,7548,2beda95,three lanes;
 tile-place-lanes4,2026-12-20,audio_tile,placement,-0.001,-0.001,,,,,61f894e,scratch four-lane floorplan
 tile-place-1,2026-12-20,audio_tile,placement,0.027,0.000,,,,15200,2beda95,three lanes; 154.7 x 98.3 um die; utilization 54.0% start 57.9% placed; SLVT 7.8%
 top-place-1,2026-12-20,audio_array,placement,0.131,0.000,,,,134424,3adc61c,before repair -0.511 ns; 635.0 x 211.7 um die; 7745 synthesized cells; SLVT 10.5%; placeholder-free tile views from the placed tile
+tile-ci-1,2026-12-20,audio_tile,placement,0.027,0.000,,,,15200,0280091,CI sequence from a clean folder; place 69 s; checks 12 s; equivalence 8 s; floorplan check 2 s; early 143 s
+tile-equivalence-1,2026-12-20,audio_tile,placement,,,,,,15200,0280091,placed netlist against RTL; golden_x free undecided after 600 s; dont_care equivalent in 10 s
+tile-route-1,2026-12-20,audio_tile,route,0.020,0.000,0.014,33,5,15200,0280091,SRAM clock pins on register leaves; 5 spacing markers between abutting SRAMs
+tile-route-2,2026-12-20,audio_tile,route,0.021,0.000,0.014,41,0,15200,0280091,SRAMs 0.216 um apart; sign-off clock slew 84.9 ps at TT on 69 channel registers
+tile-route-3,2026-12-20,audio_tile,route,0.018,0.000,0.014,32,0,15200,5dc804f,own clock buffer at each SRAM; sign-off setup 0.020 hold 0.014 and slack electrical clocks placement routing pass; cell area 4376.7 um2

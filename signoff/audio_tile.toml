@@ -1,6 +1,11 @@
 include = "signoff/audio_tile.limits.toml"
 design = "designs/audio_tile.json"
 
+[files]
+synth = "build/audio_tile/synth/audio_tile.v"
+def = "build/audio_tile/results/asap7/audio_tile/base/6_final.def"
+gds = "build/audio_tile/results/asap7/audio_tile/base/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]

@@ -1,15 +1,17 @@
-# one corner a session; the views come from the placed tile, before the clock tree
+# one corner a session, from the final layout with its extracted wires
 set view_corner $::env(CORNERS)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
-# timing view from the SDC without driving cells
+# timing view from the SDC without driving cells, through the built tree
+set ::clock_tree_built 1
 read_sdc $::env(TILE_ABSTRACT_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 write_timing_model -scene $view_corner $::env(RESULTS_DIR)/audio_tile_$view_corner.lib
 
 # the top routes over the SRAM row on M6 between the supply straps, so the signal blockage

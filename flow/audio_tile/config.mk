@@ -15,6 +15,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # constraints
 export SDC_FILE = $(TILE_ROOT)/constraints/audio_tile/flow.sdc
@@ -56,7 +57,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
+export PRE_CTS_TCL = $(TILE_FLOW)/cts_prepare.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.02
+# margins are in ps, the libraries' time unit
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# final
+export GDS_ALLOW_EMPTY = fakeram.*

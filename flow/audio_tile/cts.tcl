@@ -1,3 +1,68 @@
+# SRAM clock pins on the register tree
+# Each SRAM gets a buffer of its own at its clock pin, in place of a leaf buffer: it is fed from
+# the net ahead of the leaf buffer of the root gate's tree that lies nearest. Straight on a leaf,
+# two SRAM pins (25 fF each) and the long wire down the pin channel left 69 register clock pins
+# over the 60 ps slew limit.
+set block [ord::get_db_block]
+set root [[[$block findInst u_root_gate.u_cell] findITerm GCLK] getNet]
+set leaves {}
+set nets [list $root]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set leaf 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set master [[$pin getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            foreach output [[$pin getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        } elseif {[string match SDFH* [$master getName]]} {
+            set leaf 1
+        }
+    }
+    if {$leaf} {
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                lassign [$pin getAvgXY] found x y
+                lappend leaves [list [[[$pin getInst] findITerm A] getNet] $x $y]
+            }
+        }
+    }
+}
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set index 0
+foreach pin $::sram_clock_pins {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 910 [format "[[$pin getInst] getName] clocked from [$best getName], %.1f um from its leaf" \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr index
+}
+global_connect
+estimate_parasitics -placement
+
 # port budgets follow the built tree: time again from the mean clock arrival, then repair
 set ::clock_tree_built 1
 source $::env(TILE_SDC_FILE)
@@ -5,7 +70,6 @@ repair_timing_helper
 
 # the buffers that repair put in front of the SRAM pins join the pin channel of their SRAM,
 # or legalization would push them out of the fence
-set block [ord::get_db_block]
 set home {}
 foreach group [$block getGroups] {
     foreach inst [$group getInsts] {

@@ -3,6 +3,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site [expr {round(0.054 * $dbu)}]
 set channel [expr {round($::env(SRAM_PIN_CHANNEL) * $dbu)}]
+set gap [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 
 proc find_sram {name master} {
     set inst [[ord::get_db_block] findInst $name]
@@ -25,12 +26,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # pins are on the west edge in R0: a coefficient memory is mirrored to face its state memory
-# across the lane's channel, and the microcode memory faces a channel of its own
+# across the lane's channel, and the microcode memory faces a channel of its own. A mirrored
+# memory that follows another one keeps a gap, because their edge shapes abutted at 10 to 20 nm
+# and broke metal spacing on M1 to M4.
 set width 0
 foreach member $row {
     lassign $member inst orient
     if {$orient eq "R0"} {
         incr width $channel
+    } elseif {$member ne [lindex $row 0]} {
+        incr width [expr {$gap + $site}]
     }
     incr width [[$inst getMaster] getWidth]
 }
@@ -42,6 +47,8 @@ foreach member $row {
     if {$orient eq "R0"} {
         lappend ::sram_channels [list $owner $x [expr {$x + $channel}] $y [expr {$y + [[$inst getMaster] getHeight]}]]
         incr x $channel
+    } elseif {$member ne [lindex $row 0]} {
+        incr x $gap
     }
     $inst setOrient $orient
     $inst setLocation $x $y

@@ -6,10 +6,16 @@ foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t
 }
 read_def $::env(DEF_FILE)
 
-# cells, macros, regions and pins; the grid would hide the cells
+# cells, macros, regions and pins; the grid would hide the cells, so a routed tile shows
+# its signal and clock wires alone
 proc save_picture {} {
-    gui::set_display_controls "Layers/*" visible false
+    set wires [info exists ::env(PICTURE_WIRES)]
+    gui::set_display_controls "Layers/*" visible $wires
     gui::set_display_controls "Nets/*" visible false
+    if {$wires} {
+        gui::set_display_controls "Nets/Signal" visible true
+        gui::set_display_controls "Nets/Clock" visible true
+    }
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::fit
