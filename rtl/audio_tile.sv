@@ -220,7 +220,7 @@ module audio_tile
         end else if (config_memory_q == MEMORY_MICROCODE) begin
           config_busy <= 1'b1;
           microcode_request <= 1'b1;
-        end else if (config_memory_q == MEMORY_COEFFICIENT) begin
+        end else if (config_memory_q == MEMORY_COEFFICIENT && config_lane_present) begin
           config_busy <= 1'b1;
           coefficient_request <= lane_mask;
         end else if (config_memory_q == MEMORY_STATE) begin
@@ -253,13 +253,17 @@ module audio_tile
     end
   end
 
-  // read data, one cycle after the grant
+  // read data, one cycle after the grant; a lane number past the last lane reads zero
+  logic config_lane_present;
+
+  assign config_lane_present = 32'(config_lane_q) < LANES;
+
   always_comb begin
     if (config_memory_q == MEMORY_MICROCODE) begin
       return_data = config_high_q ? microcode_read_data[63:32] : microcode_read_data[31:0];
-    end else if (config_memory_q == MEMORY_COEFFICIENT) begin
+    end else if (config_memory_q == MEMORY_COEFFICIENT && config_lane_present) begin
       return_data = config_high_q ? coefficient_read_data[config_lane_q][63:32] : coefficient_read_data[config_lane_q][31:0];
-    end else if (config_memory_q == MEMORY_STATE && !config_high_q) begin
+    end else if (config_memory_q == MEMORY_STATE && !config_high_q && config_lane_present) begin
       return_data = state_read_data[config_lane_q];
     end else begin
       return_data = '0;
@@ -406,7 +410,7 @@ module audio_tile
   always_ff @(posedge root_clock) begin
     if (reset_q) begin
       sample_out_data <= '0;
-    end else if (sample_out_request_q) begin
+    end else if (sample_out_request_q && 32'(sample_out_lane_q) < LANES) begin
       sample_out_data <= output_head[sample_out_lane_q];
     end
   end

@@ -54,8 +54,13 @@ module tile_sequencer
   logic [7:0]  inner_last;
   logic        inner_branch;
   logic        outer_branch;
+  logic        control_word;
+  logic        end_word;
+  logic        outer_loop_word;
+  logic        inner_loop_word;
 
-  assign fetch = pass_begin | fetch_active;
+  // no fetch in the cycle that decodes the end word, whose successor would be discarded
+  assign fetch = pass_begin | (fetch_active & ~end_word);
   assign inner_branch = program_counter == inner_last && inner_count != 12'd0;
   assign outer_branch = !inner_branch && program_counter == outer_last && outer_count != 12'd0;
 
@@ -70,10 +75,6 @@ module tile_sequencer
   end
 
   // loop and end decode on the word out of the memory
-  logic control_word;
-  logic end_word;
-  logic outer_loop_word;
-  logic inner_loop_word;
 
   assign control_word = word_pending & microcode_read_data[63];
   assign end_word = control_word && microcode_read_data[62:60] == 3'd2;
