@@ -35,6 +35,7 @@ REG_MEM_DATA_HIGH = 0x048
 REG_BIST_FAIL = 0x054
 
 STATUS_OVERRUN = 0x01
+STATUS_FRAME_IN_PROGRESS = 0x02
 STATUS_BIST_DONE = 0x04
 STATUS_BIST_FAIL = 0x08
 STATUS_BIST_RUNNING = 0x10
@@ -637,6 +638,7 @@ class AudioArray:
         self.irq_enable = 0
         self.overrun = 0
         self.dropped = 0
+        self.check_results = []
         self.trace = None
 
     # register file
@@ -649,8 +651,8 @@ class AudioArray:
         elif address == REG_MEM_SELECT:
             self.mem_select = data & 0x3FFFF
         elif address == REG_MEM_DATA_HIGH:
-            for tile in self.selected_tiles():
-                self.staging[tile] = data & 0xFFFFFFFF
+            # every tile's staging register, whatever the tile fields
+            self.staging = [data & 0xFFFFFFFF] * TILES
         elif address == REG_MEM_DATA:
             self.memory_write(data & 0xFFFFFFFF)
         elif address == REG_IRQ_ENABLE:
@@ -736,7 +738,8 @@ class AudioArray:
             address = input_word_address(channel_slot(channel), parity)
             self.state[channel_lane(channel)][address] = data & 0xFFFFFFFF
 
-    def run(self, frames, period, samples=None, late=None, writes=None, margin=FRAME_SLACK):
+    def run(self, frames, period, samples=None, late=None, writes=None, checks=None,
+            margin=FRAME_SLACK):
         # pass timing is a plain count: a pass starts PASS_START_LATENCY after
         # its pulse or pass_cycles() after the previous start, whichever is
         # later, and is busy for pass_cycles() less the round trip. every
@@ -745,6 +748,8 @@ class AudioArray:
         samples = samples or {}
         late = late or {}
         writes = writes or {}
+        checks = checks or {}
+        self.check_results = []
         trace = self.program_trace()
         problems = check_trace(trace)
         if problems:
@@ -755,29 +760,41 @@ class AudioArray:
         acceptance = 0
         ready = 0
         outputs = []
+        dropped = 0
+        overrun = False
         for frame in range(frames + 1):
             pulse = frame * period
             following = pulse + period if frame < frames else None
             processing = acceptance
             acceptance = self.live
 
+            # the overrun of the previous frame is counted at this pulse
+            if overrun:
+                self.overrun = 1
+                self.dropped = min(self.dropped + dropped, 0xFFFF)
+            dropped = 0
+            overrun = False
+
             slots = active_slots(processing)
             start = max(pulse + PASS_START_LATENCY, ready)
+            frame_end = pulse
             frame_outputs = []
             for slot in slots:
                 if following is not None and start + margin > following:
                     if start < following + margin:
                         raise ModelError('pass start of slot %d in frame %d is within %d cycles '
                                          'of the next pulse' % (slot, frame, margin))
-                    self.dropped += 1
-                    self.overrun = 1
+                    dropped += 1
+                    overrun = True
+                    frame_end = following
                     continue
                 frame_outputs.append(self.run_pass(slot, (frame - 1) & 1, processing))
                 if following is not None and start + busy + margin > following:
                     if start + busy < following + margin:
                         raise ModelError('pass end of slot %d in frame %d is within %d cycles '
                                          'of the next pulse' % (slot, frame, margin))
-                    self.overrun = 1
+                    overrun = True
+                frame_end = max(frame_end, start + busy)
                 ready = start + length
                 start = ready
             if frame_outputs:
@@ -786,12 +803,26 @@ class AudioArray:
                         last = index == len(frame_outputs) - 1 and position == len(pass_outputs) - 1
                         outputs.append((frame, channel, value, int(last)))
 
-            for offset, address, data in writes.get(frame, []):
+            # register writes and reads in the order of their offsets
+            accesses = [(offset, 0, address, data) for offset, address, data in writes.get(frame, [])]
+            accesses += [(offset, 1, address, mask) for offset, address, mask in checks.get(frame, [])]
+            for offset, read, address, value in sorted(accesses):
                 if following is not None and offset + margin > period:
-                    raise ModelError('register write too close to the next pulse')
-                if not REG_CHANNEL_ENABLE <= address < REG_CHANNEL_ENABLE + 32:
-                    raise ModelError('only CHANNEL_ENABLE writes are modelled during frames')
-                self.apb_write(address, data)
+                    raise ModelError('register access too close to the next pulse')
+                if not read:
+                    if not (REG_CHANNEL_ENABLE <= address < REG_CHANNEL_ENABLE + 32
+                            or address in (REG_STATUS, REG_IRQ_ENABLE, REG_DROPPED_PASSES)):
+                        raise ModelError('write to %03x is not modelled during frames' % address)
+                    self.apb_write(address, value)
+                    continue
+                data = self.apb_read(address)
+                if address == REG_STATUS:
+                    if abs(pulse + offset - frame_end) < margin:
+                        raise ModelError('STATUS read within %d cycles of the end of frame %d'
+                                         % (margin, frame))
+                    if pulse + offset < frame_end:
+                        data |= STATUS_FRAME_IN_PROGRESS
+                self.check_results.append((frame, offset, address, value, data & value))
             for channel, data in list(samples.get(frame, [])) + list(late.get(frame, [])):
                 self.accept_sample(acceptance, frame & 1, channel, data)
         return outputs

@@ -25,7 +25,7 @@ LAYOUT = {
     'workload': (8, {'gain': range(0, 8), 'history': range(8, 12)}),
     'overrun': (8, {'gain': range(0, 8), 'history': range(8, 12)}),
     'backpressure': (8, {'gain': range(0, 8), 'history': range(8, 12)}),
-    'statefree': (16, {}),
+    'statefree': (18, {}),
     'shift': (8, {}),
     'config': (4, {'history': range(0, 4)}),
 }
@@ -104,6 +104,14 @@ class Setup:
             self.write(model.REG_CHANNEL_ENABLE + 4 * index, mask >> (32 * index))
 
 
+def cancelling_words(rng, address):
+    # {t, c} and {any, -c}, with t some 20 binary places below c
+    value = scaled(rng, -1, 0)
+    tiny = scaled(rng, -21, -20)
+    return {address: (tiny << 32) | value,
+            address + 1: (scaled(rng, -1, 0) << 32) | (value ^ 0x80000000)}
+
+
 def program_words(name):
     return assembler.assemble_file(os.path.join(PROGRAMS, name + '.s'))
 
@@ -120,6 +128,8 @@ def standard_setup(rng, program, mask, irq_enable=False):
             high = scaled(rng, *scales['coefficient'])
             low = scaled(rng, *scales['coefficient'])
             coefficients[slot * model.WORDS + offset] = (high << 32) | low
+        if program == 'statefree':
+            coefficients.update(cancelling_words(rng, slot * model.WORDS + 16))
     setup.memory(model.MEMORY_COEFFICIENT, coefficients)
 
     state = {}
@@ -156,16 +166,16 @@ def status_reads(array):
             (model.REG_DROPPED_PASSES, 0xFFFF, array.dropped)]
 
 
-def run_case(setup, frames, period, samples, late=None, writes=None, keep=None):
+def run_case(setup, frames, period, samples, late=None, writes=None, keep=None, checks=None):
     array = model.AudioArray()
     for address, data in setup.writes:
         array.apb_write(address, data)
-    outputs = array.run(frames, period, samples, late, writes)
+    outputs = array.run(frames, period, samples, late, writes, checks)
     if keep is not None:
         outputs = [record for record in outputs if record[0] in keep]
     files = {
         'setup': setup.writes,
-        'timing': [(frames, period, SAMPLE_OFFSET)],
+        'timing': [(frames, period, SAMPLE_OFFSET, model.pass_cycles(array.program_trace()))],
         'samples': [(frame, channel, data)
                     for frame in sorted(samples) for channel, data in samples[frame]],
         'expected': outputs,
@@ -177,16 +187,18 @@ def run_case(setup, frames, period, samples, late=None, writes=None, keep=None):
     if writes:
         files['writes'] = [(frame, offset, address, data)
                            for frame in sorted(writes) for offset, address, data in writes[frame]]
+    if checks:
+        files['checks'] = array.check_results
     return files, array
 
 
 # runs
 
 def workload_run(rng, mask, program='workload', frames=2, period=FRAME_PERIOD,
-                 late=None, writes=None, keep=None, irq_enable=False):
+                 late=None, writes=None, keep=None, irq_enable=False, checks=None):
     setup = standard_setup(rng, program, mask, irq_enable)
     samples = frame_samples(rng, frames)
-    files, array = run_case(setup, frames, period, samples, late, writes, keep)
+    files, array = run_case(setup, frames, period, samples, late, writes, keep, checks)
     return files, array
 
 
@@ -194,7 +206,8 @@ def build_workload(rng):
     # late samples go to lanes of tile 7 in slot 0
     late = {0: [(model.ARRAY_LANES - 3, audio_sample(rng))],
             1: [(model.ARRAY_LANES - 1, audio_sample(rng))]}
-    files, array = workload_run(rng, ALL_CHANNELS, late=late)
+    checks = {1: [(4000, model.REG_STATUS, 0x1F), (4000, model.REG_DROPPED_PASSES, 0xFFFF)]}
+    files, array = workload_run(rng, ALL_CHANNELS, late=late, checks=checks)
     trace = array.program_trace()
     slots = model.multiply_accumulate_slots(trace)
     frame = model.SLOTS * model.pass_cycles(trace)
@@ -217,14 +230,37 @@ def build_apb_reset(rng):
     return workload_run(rng, ALL_CHANNELS)[0]
 
 
+# operand classes, one for each slot: NaN, infinities, zeros, a subnormal, squares
+# that overflow and underflow, the largest and smallest normal numbers
+SPECIALS = (0x7FA00000, 0x7F800000, 0xFF800000, 0x00000000, 0x80000000, 0x00000123,
+            0x62800000, 0x1C800000, 0x7F7FFFFF, 0x00800000, 0xFFC00001)
+
+
+def special_samples(rng):
+    records = [(channel, SPECIALS[model.channel_slot(channel) % len(SPECIALS)])
+               for channel in range(model.CHANNELS)]
+    rng.shuffle(records)
+    return records
+
+
 def build_core_reset(rng):
-    return workload_run(rng, ALL_CHANNELS, program='statefree', frames=5,
-                        keep={3, 4, 5})[0]
+    # the samples of frame 5 are special operands in every lane position,
+    # after frames 3 and 4 with ordinary ones
+    frames = 6
+    setup = standard_setup(rng, 'statefree', ALL_CHANNELS)
+    samples = frame_samples(rng, frames)
+    samples[5] = special_samples(rng)
+    return run_case(setup, frames, FRAME_PERIOD, samples, keep={3, 4, 5, 6})[0]
 
 
 def build_overrun(rng):
+    # the counter and the flag after each overrun, with the flag cleared in between
+    writes = {2: [(3500, model.REG_STATUS, model.STATUS_OVERRUN)]}
+    checks = {2: [(3000, model.REG_DROPPED_PASSES, 0xFFFF), (3000, model.REG_STATUS, 0x1F),
+                  (4000, model.REG_STATUS, 0x1F)],
+              3: [(3000, model.REG_DROPPED_PASSES, 0xFFFF), (3000, model.REG_STATUS, 0x1F)]}
     files, array = workload_run(rng, ALL_CHANNELS, program='overrun', frames=3,
-                                period=6000, irq_enable=True)
+                                period=6000, irq_enable=True, writes=writes, checks=checks)
     if array.dropped != 2 * (model.SLOTS - 3) or not array.overrun:
         raise model.ModelError('overrun case drops %d passes' % array.dropped)
     return files
@@ -339,7 +375,8 @@ def build(name):
     return name, RUNS[name](rng)
 
 
-FILE_KINDS = ('setup', 'timing', 'samples', 'writes', 'expected', 'status', 'figures', 'late')
+FILE_KINDS = ('setup', 'timing', 'samples', 'writes', 'checks', 'expected', 'status', 'figures',
+              'late')
 
 
 def write_file(path, records):

@@ -459,6 +459,34 @@ def test_late_output_capture_is_reported():
     assert check_trace(sequence(words)) == ['output capture at word 2 is too late']
 
 
+def test_dropped_passes_counted_at_the_next_pulse():
+    # passes of 500 cycles in frames of 1,300: slots 0-2 start, slot 2 ends
+    # after the next pulse and the other eight are dropped
+    words = assembler.assemble_text('''
+        loop0 238 body_end
+        nop
+    body_end:
+        nop
+        end
+    ''')
+    assert model.pass_cycles(sequence(words)) == 500
+    array = model.AudioArray()
+    for tile in range(model.TILES):
+        array.microcode[tile][:len(words)] = words
+    for index in range(8):
+        array.apb_write(model.REG_CHANNEL_ENABLE + 4 * index, 0xFFFFFFFF)
+    checks = {1: [(600, model.REG_DROPPED_PASSES, 0xFFFF)],
+              2: [(600, model.REG_DROPPED_PASSES, 0xFFFF), (600, model.REG_STATUS, 0x1F)]}
+    outputs = array.run(2, 1300, checks=checks)
+    dropped = model.SLOTS - 3
+    assert array.check_results == [
+        (1, 600, model.REG_DROPPED_PASSES, 0xFFFF, 0),
+        (2, 600, model.REG_STATUS, 0x1F, model.STATUS_OVERRUN | model.STATUS_FRAME_IN_PROGRESS),
+        (2, 600, model.REG_DROPPED_PASSES, 0xFFFF, dropped)]
+    assert array.dropped == dropped and array.overrun == 1
+    assert len(outputs) == 3 * model.ARRAY_LANES + model.CHANNELS
+
+
 # sizes and maps for both lane counts
 
 def test_package_lane_count():

@@ -48,6 +48,8 @@ module audio_array_tb;
   localparam int BACKPRESSURE_PASS = SLOTS - 2;
   localparam int STALL_PERCENT_BACKPRESSURE = 30;
   localparam int MESSAGE_LIMIT = 40;
+  localparam int PASS_SPACING_SLACK = 6;
+  localparam int DRAIN_BOUND_CYCLES = 300;
 
   // design ports
   logic        clk;
@@ -96,6 +98,7 @@ module audio_array_tb;
   bit          core_unknown_reported;
   bit          apb_unknown_reported;
   bit          irq_unknown_reported;
+  bit          prdata_hold_reported;
   bit          reset_window_reported;
   bit          bist_ready_reported;
 
@@ -104,6 +107,7 @@ module audio_array_tb;
   logic [31:0] timing_file [SMALL_WORDS];
   logic [31:0] samples_file [SAMPLE_WORDS];
   logic [31:0] writes_file [SMALL_WORDS];
+  logic [31:0] checks_file [SMALL_WORDS];
   logic [31:0] expected_file [EXPECTED_WORDS];
   logic [31:0] status_file [SMALL_WORDS];
   logic [31:0] figures_file [SMALL_WORDS];
@@ -112,6 +116,7 @@ module audio_array_tb;
   int timing_count;
   int sample_count;
   int write_count;
+  int check_count;
   int expected_file_count;
   int status_count;
   int figure_count;
@@ -121,6 +126,7 @@ module audio_array_tb;
   int frame_count;
   int frame_period;
   int sample_offset;
+  int pass_cycles;
   longint unsigned pulse_edge [MAX_FRAMES + 2];
   bit frames_started;
 
@@ -135,6 +141,13 @@ module audio_array_tb;
   int          output_mismatches;
   int          output_extras;
   int          outputs_skipped;
+  int          pass_frame;
+  int          pass_slot;
+  bit          pass_from_first_lane;
+  longint unsigned pass_first_edge;
+  int          spacing_count;
+  longint unsigned spacing_min;
+  longint unsigned spacing_max;
   longint unsigned skip_outputs_before_edge;
   longint unsigned last_output_edge;
 
@@ -201,6 +214,10 @@ module audio_array_tb;
     $display("%s: %0d of %0d outputs compared, %0d mismatched, %0d extra, %0d skipped, %0d samples accepted",
              test_name, expected_index, expected_count, output_mismatches, output_extras, outputs_skipped,
              samples_accepted);
+    if (spacing_count > 0) begin
+      $display("%s: %0d pass spacings of %0d to %0d cycles, passes of %0d cycles", test_name, spacing_count,
+               spacing_min, spacing_max, pass_cycles);
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -313,7 +330,7 @@ module audio_array_tb;
     timing_file[0] = '1;
     $readmemh(path, timing_file);
     present = (timing_file[0] !== '1);
-    timing_count = record_count("timing.hex", timing_file[0], 3, SMALL_WORDS, present, needs_frames);
+    timing_count = record_count("timing.hex", timing_file[0], 4, SMALL_WORDS, present, needs_frames);
 
     path = {case_folder, "/samples.hex"};
     samples_file[0] = '1;
@@ -326,6 +343,12 @@ module audio_array_tb;
     $readmemh(path, writes_file);
     present = (writes_file[0] !== '1);
     write_count = record_count("writes.hex", writes_file[0], 4, SMALL_WORDS, present, test_name == "enables");
+
+    path = {case_folder, "/checks.hex"};
+    checks_file[0] = '1;
+    $readmemh(path, checks_file);
+    present = (checks_file[0] !== '1);
+    check_count = record_count("checks.hex", checks_file[0], 5, SMALL_WORDS, present, test_name == "overrun");
 
     path = {case_folder, "/expected.hex"};
     expected_file[0] = '1;
@@ -355,10 +378,12 @@ module audio_array_tb;
     frame_count = 0;
     frame_period = FRAME_CYCLES;
     sample_offset = 0;
+    pass_cycles = 0;
     if (timing_count >= 1) begin
       frame_count = int'(timing_file[1]);
       frame_period = int'(timing_file[2]);
       sample_offset = int'(timing_file[3]);
+      pass_cycles = int'(timing_file[4]);
     end
     if (frame_run && (frame_count < 1 || frame_count > MAX_FRAMES || frame_period < 100)) begin
       note_failure($sformatf("timing.hex gives %0d frames of %0d cycles, which the bench cannot run",
@@ -368,8 +393,9 @@ module audio_array_tb;
     if (test_name == "workload" && late_count == 0) begin
       note_failure("workload case has no late sample");
     end
-    $display("%s: %0d setup writes, %0d samples, %0d timed writes, %0d expected outputs, %0d status reads, %0d late samples",
-             test_name, setup_count, sample_count, write_count, expected_file_count, status_count, late_count);
+    $display("%s: %0d setup writes, %0d samples, %0d timed writes, %0d timed reads, %0d expected outputs, %0d status reads, %0d late samples",
+             test_name, setup_count, sample_count, write_count, check_count, expected_file_count, status_count,
+             late_count);
     $display("%s: %0d frames of %0d cycles, samples from cycle %0d of each frame", test_name, frame_count,
              frame_period, sample_offset);
   endtask
@@ -441,7 +467,7 @@ module audio_array_tb;
     case (address)
       REGISTER_MEM_SELECT: select_shadow = data;
       REGISTER_MEM_DATA_HIGH: begin
-        for (int tile = first_tile; tile <= last_tile; tile++) begin
+        for (int tile = 0; tile < TILES; tile++) begin
           staging_shadow[tile] = data;
         end
       end
@@ -654,6 +680,25 @@ module audio_array_tb;
     end
   end
 
+  // prdata changes only where pready ends an access
+  logic [31:0] previous_prdata;
+  int          preset_high_periods = 0;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      preset_high_periods = 0;
+    end else if (preset_high_periods < 4) begin
+      preset_high_periods++;
+    end
+    if (preset_high_periods >= 4 && pready !== 1'b1) begin
+      assert (prdata === previous_prdata)
+      else note_repeated_failure(prdata_hold_reported,
+                                 $sformatf("prdata changed from 0x%08h to 0x%08h without pready", previous_prdata,
+                                           prdata));
+    end
+    previous_prdata = prdata;
+  end
+
   // core output checks
   always @(posedge clk) begin
     longint unsigned this_edge;
@@ -777,6 +822,33 @@ module audio_array_tb;
     if (edge_number <= pulse_edge[expected_frame[index]]) begin
       note_failure($sformatf("output %0d of frame %0d seen before its frame_sync", index, expected_frame[index]));
     end
+    pass_spacing(edge_number, expected_frame[index], int'(channel) / CHANNELS_PER_PASS,
+                 int'(channel) % CHANNELS_PER_PASS == 0);
+  endfunction
+
+  // pass spacing, from first outputs at lane 0 of tile 0 with the sink never stalled
+  // No pass is shorter than its program. Only a long pass must follow the previous one at once, because a
+  // short one can wait for the router to take the outputs of the pass two before.
+  function automatic void pass_spacing(longint unsigned edge_number, int frame, int slot, bit first_lane);
+    longint unsigned spacing;
+    if (frame == pass_frame && slot == pass_slot) begin
+      return;
+    end
+    if (stall_percent == 0 && frame == pass_frame && pass_from_first_lane && first_lane && pass_cycles > 0) begin
+      spacing = edge_number - pass_first_edge;
+      spacing_count++;
+      if (spacing < spacing_min) spacing_min = spacing;
+      if (spacing > spacing_max) spacing_max = spacing;
+      if (spacing + longint'(PASS_SPACING_SLACK) < longint'(pass_cycles)
+          || (pass_cycles >= DRAIN_BOUND_CYCLES && spacing > longint'(pass_cycles))) begin
+        note_failure($sformatf("passes of slots %0d and %0d in frame %0d are %0d cycles apart, expected %0d to %0d",
+                               pass_slot, slot, frame, spacing, pass_cycles - PASS_SPACING_SLACK, pass_cycles));
+      end
+    end
+    pass_frame = frame;
+    pass_slot = slot;
+    pass_from_first_lane = first_lane;
+    pass_first_edge = edge_number;
   endfunction
 
   always @(posedge clk) begin
@@ -908,13 +980,34 @@ module audio_array_tb;
     end
   endtask
 
-  // timed register writes
+  // timed register writes and reads, in the order of their start cycles
   task automatic send_timed_writes();
-    longint unsigned start_edge;
-    for (int index = 0; index < write_count; index++) begin
-      start_edge = pulse_edge[int'(writes_file[1 + 4 * index])] + longint'(writes_file[2 + 4 * index]);
-      wait_for_edge(start_edge);
-      apb_write(writes_file[3 + 4 * index][11:0], writes_file[4 + 4 * index]);
+    longint unsigned write_edge;
+    longint unsigned check_edge;
+    int write_index;
+    int check_index;
+    write_index = 0;
+    check_index = 0;
+    while (write_index < write_count || check_index < check_count) begin
+      write_edge = '1;
+      check_edge = '1;
+      if (write_index < write_count) begin
+        write_edge = pulse_edge[int'(writes_file[1 + 4 * write_index])] + longint'(writes_file[2 + 4 * write_index]);
+      end
+      if (check_index < check_count) begin
+        check_edge = pulse_edge[int'(checks_file[1 + 5 * check_index])] + longint'(checks_file[2 + 5 * check_index]);
+      end
+      if (write_edge <= check_edge) begin
+        wait_for_edge(write_edge);
+        apb_write(writes_file[3 + 4 * write_index][11:0], writes_file[4 + 4 * write_index]);
+        write_index++;
+      end else begin
+        wait_for_edge(check_edge);
+        apb_check(checks_file[3 + 5 * check_index][11:0], checks_file[4 + 5 * check_index],
+                  checks_file[5 + 5 * check_index],
+                  $sformatf("checks.hex record %0d (frame %0d)", check_index, checks_file[1 + 5 * check_index]));
+        check_index++;
+      end
     end
     writes_done = 1'b1;
   endtask
@@ -1000,6 +1093,110 @@ module audio_array_tb;
     end
   endtask
 
+  // patterns that set and clear every bit over a few indices
+  function automatic logic [31:0] bit_pattern(int index);
+    logic [31:0] mixed;
+    mixed = 32'(index + 1) * 32'h9E37_79B9;
+    case (index % 4)
+      0: return mixed;
+      1: return ~mixed;
+      2: return 32'hAAAA_AAAA ^ (32'd1 << (index % 32));
+      default: return 32'h5555_5555 ^ (32'd1 << (index % 32));
+    endcase
+  endfunction
+
+  // register read-back over all 32 bits, then the setup values again
+  task automatic check_register_patterns();
+    logic [31:0] saved_enables [8];
+    logic [31:0] saved_irq_enable;
+    logic [31:0] pattern;
+
+    saved_enables = channel_enable_shadow;
+    saved_irq_enable = irq_enable_shadow;
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 8; index++) begin
+        apb_write(REGISTER_CHANNEL_ENABLE + 12'(4 * index), bit_pattern(8 * round + index));
+      end
+      for (int index = 0; index < 8; index++) begin
+        apb_check(REGISTER_CHANNEL_ENABLE + 12'(4 * index), 32'hFFFF_FFFF, bit_pattern(8 * round + index),
+                  $sformatf("CHANNEL_ENABLE[%0d] pattern %0d", index, round));
+      end
+      pattern = bit_pattern(round);
+      apb_write(REGISTER_IRQ_ENABLE, pattern);
+      apb_check(REGISTER_IRQ_ENABLE, 32'hFFFF_FFFF, {31'd0, pattern[0]}, $sformatf("IRQ_ENABLE pattern %0d", round));
+      apb_write(REGISTER_MEM_SELECT, pattern);
+      apb_check(REGISTER_MEM_SELECT, 32'hFFFF_FFFF, pattern & 32'h0003_7FFF, $sformatf("MEM_SELECT pattern %0d", round));
+    end
+    for (int index = 0; index < 8; index++) begin
+      apb_write(REGISTER_CHANNEL_ENABLE + 12'(4 * index), saved_enables[index]);
+    end
+    apb_write(REGISTER_IRQ_ENABLE, saved_irq_enable);
+
+    // clears with nothing set, idle status
+    apb_write(REGISTER_STATUS, 32'hFFFF_FFFF);
+    apb_write(REGISTER_DROPPED_PASSES, 32'hFFFF_FFFF);
+    apb_check(REGISTER_STATUS, 32'hFFFF_FFFF, 32'd0, "STATUS before the first frame");
+    apb_check(REGISTER_DROPPED_PASSES, 32'hFFFF_FFFF, 32'd0, "DROPPED_PASSES before the first frame");
+    for (int index = 0; index < (FAIL_MAP_BITS + 31) / 32; index++) begin
+      apb_check(REGISTER_BIST_FAIL + 12'(4 * index), 32'hFFFF_FFFF, 32'd0, $sformatf("BIST_FAIL[%0d]", index));
+    end
+  endtask
+
+  // single-tile words of every tile, written and read back in turn where the program never reads
+  function automatic logic [31:0] window_select(int tile, logic [1:0] memory, int lane, int address);
+    return 32'((tile << 12) | (lane << 10) | (int'(memory) << 8) | (address & 255));
+  endfunction
+
+  task automatic window_word(int tile, logic [1:0] memory, int lane, int address, int index);
+    logic [31:0] select;
+    logic [31:0] high;
+    logic [31:0] low;
+    select = window_select(tile, memory, lane, address);
+    high = bit_pattern(2 * index);
+    low = bit_pattern(2 * index + 1);
+
+    // the staging register is loaded with another tile selected
+    if (memory != MEMORY_STATE) begin
+      apb_write(REGISTER_MEM_SELECT, window_select((tile + 1) % TILES, memory, lane, address));
+      apb_write(REGISTER_MEM_DATA_HIGH, high);
+    end
+    apb_write(REGISTER_MEM_SELECT, select);
+    apb_write(REGISTER_MEM_DATA, low);
+    apb_check(REGISTER_MEM_SELECT, 32'hFFFF_FFFF, window_select(tile, memory, lane, address + 1),
+              $sformatf("MEM_SELECT after a write to tile %0d memory %0d", tile, memory));
+    apb_write(REGISTER_MEM_SELECT, select);
+    apb_check(REGISTER_MEM_DATA_HIGH, 32'hFFFF_FFFF, (memory == MEMORY_STATE) ? 32'd0 : high,
+              $sformatf("tile %0d memory %0d lane %0d word %0d bits 63:32", tile, memory, lane, address));
+    apb_check(REGISTER_MEM_DATA, 32'hFFFF_FFFF, low,
+              $sformatf("tile %0d memory %0d lane %0d word %0d bits 31:0", tile, memory, lane, address));
+    apb_check(REGISTER_MEM_SELECT, 32'hFFFF_FFFF, window_select(tile, memory, lane, address + 1),
+              $sformatf("MEM_SELECT after a read of tile %0d memory %0d", tile, memory));
+  endtask
+
+  task automatic check_window_alternation();
+    int address;
+    int previous;
+    for (int tile = 0; tile < TILES; tile++) begin
+      address = int'(slot_base(SLOT_BITS'(tile % SLOTS))) + 8 + tile;
+      window_word(tile, MEMORY_MICROCODE, 0, 248 + tile, 3 * tile);
+      window_word(tile, MEMORY_COEFFICIENT, tile % LANES, address, 3 * tile + 1);
+      window_word(tile, MEMORY_STATE, (tile + 1) % LANES, address, 3 * tile + 2);
+
+      // previous tile's words untouched
+      if (tile > 0) begin
+        previous = int'(slot_base(SLOT_BITS'((tile - 1) % SLOTS))) + 8 + tile - 1;
+        apb_write(REGISTER_MEM_SELECT, window_select(tile - 1, MEMORY_COEFFICIENT, (tile - 1) % LANES, previous));
+        apb_check(REGISTER_MEM_DATA_HIGH, 32'hFFFF_FFFF, bit_pattern(2 * (3 * tile - 2)),
+                  $sformatf("tile %0d coefficient word after writes to tile %0d", tile - 1, tile));
+        apb_check(REGISTER_MEM_DATA, 32'hFFFF_FFFF, bit_pattern(2 * (3 * tile - 2) + 1),
+                  $sformatf("tile %0d coefficient word after writes to tile %0d", tile - 1, tile));
+        apb_write(REGISTER_MEM_SELECT, window_select(tile - 1, MEMORY_MICROCODE, 0, 248 + tile - 1));
+        apb_check(REGISTER_MEM_DATA, 32'hFFFF_FFFF, bit_pattern(2 * (3 * tile - 3) + 1),
+                  $sformatf("tile %0d microcode word after writes to tile %0d", tile - 1, tile));
+      end
+    end
+  endtask
+
   task automatic check_configuration();
     logic [31:0] data;
 
@@ -1009,6 +1206,9 @@ module audio_array_tb;
     apb_expect_error(1'b0, 12'h04C, 32'd0, "unmapped address");
     apb_expect_error(1'b0, 12'h060, 32'd0, "unmapped address");
     apb_expect_error(1'b0, 12'hFFC, 32'd0, "unmapped address");
+    apb_expect_error(1'b0, REGISTER_STATUS + 12'd2, 32'd0, "unaligned address");
+    apb_expect_error(1'b1, REGISTER_CHANNEL_ENABLE + 12'd1, 32'hFFFF_FFFF, "unaligned address");
+    apb_check(REGISTER_BIST_CONTROL, 32'hFFFF_FFFF, 32'd0, "BIST_CONTROL read");
 
     // read-only and ignored writes
     apb_write(REGISTER_ARRAY_INFO, 32'hFFFF_FFFF);
@@ -1026,6 +1226,8 @@ module audio_array_tb;
     apb_check(REGISTER_IRQ_ENABLE, 32'h0000_0001, irq_enable_shadow, "IRQ_ENABLE");
 
     read_back_memories();
+    check_register_patterns();
+    check_window_alternation();
   endtask
 
   // core reset in mid-traffic
@@ -1193,6 +1395,8 @@ module audio_array_tb;
     apb_expect_error(1'b0, REGISTER_MEM_DATA, 32'd0, "memory read in bist_mode");
     apb_expect_error(1'b0, REGISTER_MEM_DATA_HIGH, 32'd0, "memory read in bist_mode");
     apb_expect_error(1'b1, REGISTER_MEM_DATA, 32'h0F0F_0F0F, "memory write in bist_mode");
+    apb_write(REGISTER_MEM_SELECT, 32'h0002_5A5A);
+    apb_check(REGISTER_MEM_SELECT, 32'hFFFF_FFFF, 32'h0002_5A5A, "MEM_SELECT in bist_mode");
 
     // march
     apb_write(REGISTER_BIST_CONTROL, 32'd1);
@@ -1377,6 +1581,7 @@ module audio_array_tb;
     core_unknown_reported = 1'b0;
     apb_unknown_reported = 1'b0;
     irq_unknown_reported = 1'b0;
+    prdata_hold_reported = 1'b0;
     reset_window_reported = 1'b0;
     bist_ready_reported = 1'b0;
     cycle = 0;
@@ -1395,6 +1600,13 @@ module audio_array_tb;
     output_mismatches = 0;
     output_extras = 0;
     outputs_skipped = 0;
+    pass_frame = -1;
+    pass_slot = -1;
+    pass_from_first_lane = 1'b0;
+    pass_first_edge = 0;
+    spacing_count = 0;
+    spacing_min = '1;
+    spacing_max = 0;
     skip_outputs_before_edge = 0;
     last_output_edge = 0;
     backpressure_remaining = 0;
