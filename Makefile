@@ -9,6 +9,8 @@ all: tile-place top-place
 
 include flow/audio_tile/rules.mk
 include flow/audio_array/rules.mk
+include scripts/simulation.mk
+include scripts/targets.mk
 
 # reference model and vectors
 model-check:

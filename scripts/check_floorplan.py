@@ -200,6 +200,10 @@ def check_outline(report, layout, synthesized_area):
     utilization = 100.0 * synthesized_area / (width * height)
     report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"starting utilization {utilization:.1f}% ({synthesized_area:.0f} um2 of synthesized cells and SRAMs)")
+    print(f"FIGURE tile_core_width_um {width:.3f}")
+    print(f"FIGURE tile_core_height_um {height:.3f}")
+    print(f"FIGURE tile_aspect_ratio {width / height:.3f}")
+    print(f"FIGURE tile_start_utilization_pct {utilization:.1f}")
 
 
 def check_srams(report, layout, sizes, channel):

@@ -102,11 +102,13 @@ foreach row {0 4} {
   }
 }
 verdict channels $channel_ok "[join $channels { }] um, at most 12"
+puts "FIGURE top_channel_max_um [format %.3f [tcl::mathfunc::max {*}$channels]]"
 
 set spine_low [tcl::mathfunc::max {*}[lmap index {0 1 2 3} { [[dict get $tiles $index] getBBox] yMax }]]
 set spine_high [tcl::mathfunc::min {*}[lmap index {4 5 6 7} { [[dict get $tiles $index] getBBox] yMin }]]
 set spine [expr {$spine_high - $spine_low}]
 verdict spine [expr {$spine > 0 && $spine <= $limit}] "[um $spine] um, at most 12"
+puts "FIGURE top_spine_um [um $spine]"
 
 # tile ports face the spine
 set facing_ok 1
