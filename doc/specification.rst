@@ -488,6 +488,12 @@ the RTL with outputs tied low and are stitched after placement. Every clock
 gate's test enable is ``scan_en``. No chain ends on a synchronizer's first
 stage.
 
+With ``scan_mode`` and ``scan_en`` at 1, a bit driven on ``scan_in[n]``
+appears at ``scan_out[n]`` after exactly as many clock cycles as chain n has
+flip-flops. It appears inverted when the chain holds an odd number of
+inverting stages, counting every flip-flop (SDFH drives only QN) and every
+inverter that the layout inserted on the chain.
+
 With ``bist_mode`` at 1 and ``BIST_CONTROL.start`` written, the BIST
 controller runs March C- on all 72 SRAMs in parallel over a broadcast
 command bus: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0),

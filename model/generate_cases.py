@@ -298,7 +298,7 @@ def build_enables(rng):
 
 def build_config(rng):
     program = 'config'
-    channels = [0, 5, 42, 60, 85, 127, 130, 173, 203, 255]
+    channels = [0, 5, 25, 42, 60, 85, 127, 130, 173, 203, 255]
     setup = standard_setup(rng, program, enable_mask(channels))
     enables = setup.writes[-8:]
     del setup.writes[-8:]
@@ -321,9 +321,19 @@ def build_config(rng):
     base = model.slot_base(slot)
     state = {base + offset: scaled(rng, -3, 0) for offset in range(3)}
     setup.memory(model.MEMORY_STATE, state, tile=tile, lane=None)
+
+    # channel 25 (tile 0, lane 1) multiplies a sample below 1 by an infinite coefficient
+    # word, which reaches the multiplier only as operand B. Without the infinity flag of B
+    # the product would be finite.
+    slot, tile, lane = model.channel_position(25)
+    base = model.slot_base(slot)
+    coefficient = {base + offset: (scaled(rng, -3, 0) << 32) | scaled(rng, -3, 0)
+                   for offset in range(4)}
+    coefficient[base + 2] = (coefficient[base + 2] & 0xFFFFFFFF00000000) | 0x7F800000
+    setup.memory(model.MEMORY_COEFFICIENT, coefficient, tile=tile, lane=lane)
     setup.writes.extend(enables)
 
-    special = {5: 0x80000000, 60: 0x7FA00000, 130: 0x7F800000, 173: 0x71800000,
+    special = {5: 0x80000000, 25: 0x3F400000, 60: 0x7FA00000, 130: 0x7F800000, 173: 0x71800000,
                203: 0x00000123, 255: 0x1C800000}
     records = []
     for channel in range(0, model.CHANNELS, 3):

@@ -1,4 +1,5 @@
 include tools/sim.mk
+include scripts/scan_shift.mk
 
 XCHECK_RTL ?= rtl
 XCHECK_WORK ?= build/xcheck
