@@ -42,3 +42,15 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# scan is stitched after placement; functional mode holds scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into two chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "static test control kept on the port list for the chip's test access; no logic of the tile needs it, since every gate's test enable is scan_en"
