@@ -54,3 +54,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched into t
 what = "unread_input"
 names = ["scan_mode"]
 reason = "static test control kept on the port list for the chip's test access; no logic of the tile needs it, since every gate's test enable is scan_en"
+
+[[crossing]]
+scheme = "static"
+from = ["shift_west_end", "shift_east_end"]
+reason = "row-end straps, tied to constants at the top level"
