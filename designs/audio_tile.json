@@ -57,7 +57,7 @@
       "backpressure": "+test=backpressure",
       "shift": "+test=shift",
       "bist": "+test=bist",
-      "bist_fault": "+test=bist_fault +sram_fault=u_tile_5.lane_slot[2].u_lane.u_state_memory +sram_fault_bit=7",
+      "bist_fault": "+test=bist_fault +sram_fault=u_tile_5.*lane_slot[2].u_lane.u_state_memory +sram_fault_bit=7",
       "enables": "+test=enables"
     }
   },

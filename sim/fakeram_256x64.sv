@@ -16,6 +16,11 @@ module fakeram_256x64 (
     string path;
     string name;
     int    fault_bit;
+    string piece;
+    int    position;
+    int    piece_start;
+    int    found;
+    bit    matched;
     fault_mask = '0;
     if ($value$plusargs("sram_fault=%s", fragment) && $value$plusargs("sram_fault_bit=%d", fault_bit)) begin
       path = $sformatf("%m");
@@ -25,10 +30,31 @@ module fakeram_256x64 (
           name = {name, path.substr(index, index)};
         end
       end
-      for (int index = 0; index + fragment.len() <= name.len(); index++) begin
-        if (fault_bit >= 0 && fault_bit < 64 && name.substr(index, index + fragment.len() - 1) == fragment) begin
-          fault_mask[fault_bit] = 1'b1;
+      // pieces of the fragment between '*' must appear in the path in order
+      matched = 1'b1;
+      position = 0;
+      piece_start = 0;
+      for (int index = 0; index <= fragment.len(); index++) begin
+        if (index == fragment.len() || fragment[index] == "*") begin
+          if (index > piece_start) begin
+            piece = fragment.substr(piece_start, index - 1);
+            found = -1;
+            for (int at = position; at + piece.len() <= name.len() && found < 0; at++) begin
+              if (name.substr(at, at + piece.len() - 1) == piece) begin
+                found = at;
+              end
+            end
+            if (found < 0) begin
+              matched = 1'b0;
+            end else begin
+              position = found + piece.len();
+            end
+          end
+          piece_start = index + 1;
         end
+      end
+      if (matched && fault_bit >= 0 && fault_bit < $bits(fault_mask)) begin
+        fault_mask[fault_bit] = 1'b1;
       end
     end
   end
