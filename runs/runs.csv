@@ -9,3 +9,5 @@ tile-equivalence-1,2026-12-20,audio_tile,placement,,,,,,15200,0280091,placed net
 tile-route-1,2026-12-20,audio_tile,route,0.020,0.000,0.014,33,5,15200,0280091,SRAM clock pins on register leaves; 5 spacing markers between abutting SRAMs
 tile-route-2,2026-12-20,audio_tile,route,0.021,0.000,0.014,41,0,15200,0280091,SRAMs 0.216 um apart; sign-off clock slew 84.9 ps at TT on 69 channel registers
 tile-route-3,2026-12-20,audio_tile,route,0.018,0.000,0.014,32,0,15200,5dc804f,own clock buffer at each SRAM; sign-off setup 0.020 hold 0.014 and slack electrical clocks placement routing pass; cell area 4376.7 um2
+tile-route-4,2026-12-20,audio_tile,route,0.022,0.000,,,5,15200,64d3524,RTL with the end-word fetch removed; 5 router markers at one pin-channel mouth (41.2 44.1 um on M1 and M3)
+tile-eco-1,2026-12-20,audio_tile,route,0.023,0.000,0.015,,0,15200,64d3524,routing ECO on tile-route-4: 3 marked nets rerouted; sign-off setup 0.027 hold 0.015 and routing slack electrical clocks pass

@@ -13,7 +13,7 @@ TILE_FLOORPLAN_SCRIPTS := $(TILE_CONFIG) $(addprefix flow/audio_tile/,floorplan.
 	taps.tcl pdn.tcl band.tcl load.tcl)
 TILE_PLACE_SCRIPTS := $(addprefix flow/audio_tile/,scan_stitch.tcl pins.tcl report_place.tcl picture.tcl)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract tile-checks \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-abstract tile-checks \
 	tile-equivalence tile-check-floorplan early-tile early-array FORCE
 
 # content stamps
@@ -36,6 +36,7 @@ $(eval $(call tile_stamp,place,$(TILE_PLACE_SCRIPTS)))
 $(eval $(call tile_stamp,cts,flow/audio_tile/cts_prepare.tcl flow/audio_tile/cts.tcl flow/audio_tile/report_timing.tcl))
 $(eval $(call tile_stamp,grt,))
 $(eval $(call tile_stamp,route,flow/audio_tile/picture.tcl))
+$(eval $(call tile_stamp,eco,flow/audio_tile/eco_route.tcl))
 $(eval $(call tile_stamp,final,flow/audio_tile/report_timing.tcl))
 $(eval $(call tile_stamp,abstract,flow/audio_tile/abstract.tcl constraints/audio_tile/abstract.sdc))
 $(eval $(call tile_stamp,equivalence,flow/audio_tile/netlist.tcl tools/equivalence.mk))
@@ -48,6 +49,7 @@ tile-place: $(TILE_WORK)/place.done
 tile-cts: $(TILE_WORK)/cts.done
 tile-grt: $(TILE_WORK)/grt.done
 tile-route: $(TILE_WORK)/route.done
+tile-eco: $(TILE_WORK)/eco.done
 tile-final: $(TILE_WORK)/final.done
 tile-abstract: $(TILE_WORK)/abstract.done
 
@@ -93,8 +95,17 @@ $(TILE_WORK)/route.done: $(TILE_WORK)/grt.done $(TILE_WORK)/stamps/route
 	  PICTURE_WIRES=1 openroad -no_splash -exit flow/audio_tile/picture.tcl > $(TILE_WORK)/picture_route.log 2>&1
 	touch $@
 
+# The routing ECO starts from the router's own 5_2_route.odb, which it leaves as it is, and
+# writes 5_route.odb with fill, from which the final steps go on. The DEF of 5_route.odb is
+# removed first because the flow's rule for it does not look at the database's date.
+$(TILE_WORK)/eco.done: $(TILE_WORK)/route.done $(TILE_WORK)/stamps/eco
+	$(call layout_run,$(TILE_CONFIG),$(TILE_WORK),flow/audio_tile/eco_route.tcl,5_4_eco)
+	rm -f $(TILE_RESULTS)/5_route.odb.def
+	$(call layout,$(TILE_CONFIG),$(TILE_WORK),5_route.odb.def)
+	touch $@
+
 # GDS, DEF and netlist with scan, and the timing of the final layout at each corner
-$(TILE_WORK)/final.done: $(TILE_WORK)/route.done $(TILE_WORK)/stamps/final
+$(TILE_WORK)/final.done: $(TILE_WORK)/eco.done $(TILE_WORK)/stamps/final
 	$(call layout,$(TILE_CONFIG),$(TILE_WORK),clean_finish)
 	$(call layout,$(TILE_CONFIG),$(TILE_WORK),finish)
 	$(call layout_run,$(TILE_CONFIG),$(TILE_WORK),flow/audio_tile/report_timing.tcl,6_report_corners \
