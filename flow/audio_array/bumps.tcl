@@ -1,6 +1,6 @@
 # the bump map: a 50 um array centred on the die, VDD and VSS alternating in both
-# directions, each bump entered at points on its net's M9 straps under its 16 um pad;
-# written as the [power] sources for the sign-off configuration
+# directions, each bump entered at points on the M9 straps of its net that lie wholly
+# under its 16 um pad; written as the [power] sources for the sign-off configuration
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -30,7 +30,7 @@ for {set column 0} {$x_first + $column * $pitch < [$die xMax]} {incr column} {
     dict incr bumps $net_name
     foreach strap [dict get $straps $net_name] {
       lassign $strap x0 y0 x1 y1
-      if {$x1 <= $x - $pad / 2 || $x0 >= $x + $pad / 2} {
+      if {$x0 < $x - $pad / 2 || $x1 > $x + $pad / 2} {
         continue
       }
       foreach offset {-6 -2 2 6} {

@@ -8,6 +8,7 @@ AUDIO_ARRAY_ROOT := $(abspath $(AUDIO_ARRAY_FLOW)/../..)
 # design
 export VERILOG_FILES = $(sort $(wildcard $(AUDIO_ARRAY_ROOT)/rtl/*.sv))
 export SDC_FILE = $(AUDIO_ARRAY_ROOT)/constraints/audio_array/flow.sdc
+export AUDIO_ARRAY_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # tile views, from the tile flow or the placeholder
@@ -49,7 +50,34 @@ export PLACE_PINS_ARGS = -exclude top:* -exclude bottom:*
 export PRE_IO_PLACEMENT_TCL = $(AUDIO_ARRAY_FLOW)/pins.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# Timing-driven placement spread the logic along its critical paths and gave 44% more
+# wire in the spine (793 against 549 mm at global route), with no better slack after the tree.
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.75
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AUDIO_ARRAY_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(AUDIO_ARRAY_FLOW)/place_repair.tcl
+
+# clock tree
+export LAYER_PARASITICS_FILE = $(AUDIO_ARRAY_FLOW)/parasitics.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(AUDIO_ARRAY_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(AUDIO_ARRAY_FLOW)/bands.tcl
+export POST_GLOBAL_ROUTE_TCL = $(AUDIO_ARRAY_FLOW)/band_guides.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export BAND_MIN_SPAN_UM = 60
+export BAND_MAX_RUN_UM = 300
+export BAND_DEPTH_UM = 42
+export BAND_REACH_UM = 8
+export BAND_ESCAPE_UM = 1.5
+export BAND_ROW_NETS = 6
+export BAND_BUFFER = BUFx6f_ASAP7_75t_R
+
+# final
+export GDS_ALLOW_EMPTY = fakeram.*
+export ADDITIONAL_GDS = $(TILE_GDS)

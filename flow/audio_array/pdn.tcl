@@ -23,19 +23,27 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$spine_height /
   -pitch [expr {$spine_height / 2}] -offset [expr {$spine_offset + $spine_height / 8}] \
   -number_of_straps 2
 
-# M7 over tiles and spine
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M7 over tiles and spine, a pair every 5.4 um: the tiles draw their current through the
+# crossings with their M6 pins, and at a 10.8 um pitch these set most of the top's drop
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # M8 and M9 mesh from the bumps, ten pairs of straps to a bump pitch, so that every
-# 16 um pad covers straps of both nets; they carry no signals, so they are as wide as
-# the layers allow and fill four fifths of each layer, since their sheet resistance
-# sets most of the top's drop
+# 16 um pad covers straps of both nets. They carry no signals and fill three fifths of
+# each layer, at the 1 um spacing that wires of the die's length need. Each bump centre
+# lies midway between a VDD and a VSS strap, so that every pad covers three straps of its
+# own net; the offset counts from the core edge to the first strap's centre.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
 set bump_pitch $::env(BUMP_PITCH_UM)
 set strap_pitch [expr {$bump_pitch / 10.0}]
-set strap_width 2.0
-foreach layer {M8 M9} {
+set strap_width 1.5
+foreach layer {M8 M9} die_size [list [$die dy] [$die dx]] core_start [list [$core yMin] [$core xMin]] {
+  set pitch [expr {round($bump_pitch * $dbu)}]
+  set first_bump [expr {($die_size % $pitch) / 2 + $pitch / 2}]
+  set first_center [expr {$first_bump + round($strap_pitch / 4 * $dbu) - $core_start}]
+  set offset [expr {fmod($first_center / double($dbu), $strap_pitch)}]
   add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-    -pitch $strap_pitch -offset 0.5 -extend_to_boundary
+    -pitch $strap_pitch -offset $offset -extend_to_boundary
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

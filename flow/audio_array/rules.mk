@@ -8,37 +8,39 @@ TOP_NETLIST := $(TOP_WORK)/synth/audio_array.v
 TOP_SDC := constraints/audio_array/flow.sdc
 TOP_THREADS := 4
 
-# tile views: a copy of the tile flow's abstract, refreshed whenever the tile flow writes a
-# newer one, so that a tile run never changes the views under a top run; before the first
-# abstract, a placeholder of the estimated size
+# tile views: a copy of the tile flow's abstract and GDS, taken as one set whenever the tile flow
+# writes a newer one, so that a tile run never changes the views under a top run; before the
+# first abstract, a placeholder of the estimated size
 TILE_VIEWS := build/audio_tile/results/asap7/audio_tile/base
 TILE_COPY := $(abspath $(TOP_WORK)/tile)
-TILE_VIEW_FILES := audio_tile.lef audio_tile_slow.lib audio_tile_fast.lib
 TILE_PLACEHOLDER := $(abspath $(TOP_WORK)/placeholder)
 TILE_PLACEHOLDER_SIZE := 158.112 99.090
 ifneq ($(wildcard $(TILE_VIEWS)/audio_tile.lef $(TILE_COPY)/audio_tile.lef),)
 export TILE_LEF := $(TILE_COPY)/audio_tile.lef
 export TILE_SLOW_LIB := $(TILE_COPY)/audio_tile_slow.lib
 export TILE_FAST_LIB := $(TILE_COPY)/audio_tile_fast.lib
+export TILE_GDS := $(TILE_COPY)/audio_tile.gds
 else
 export TILE_LEF := $(TILE_PLACEHOLDER)/audio_tile.lef
 export TILE_SLOW_LIB := $(TILE_PLACEHOLDER)/audio_tile.lib
 export TILE_FAST_LIB := $(TILE_SLOW_LIB)
 endif
 
-define tile_copy
-$(TILE_COPY)/$(1): $(wildcard $(TILE_VIEWS)/$(1))
+$(TILE_COPY)/audio_tile.lef: $(wildcard $(TILE_VIEWS)/audio_tile.lef $(TILE_VIEWS)/audio_tile_*.lib $(TILE_VIEWS)/6_final.gds)
 	mkdir -p $(TILE_COPY)
-	cp $(TILE_VIEWS)/$(1) $$@
-endef
-$(foreach file,$(TILE_VIEW_FILES),$(eval $(call tile_copy,$(file))))
+	rm -f $(TILE_COPY)/audio_tile_*.lib
+	cp $(TILE_VIEWS)/audio_tile.lef $(TILE_VIEWS)/audio_tile_*.lib $(TILE_COPY)/
+	cp $(TILE_VIEWS)/6_final.gds $(TILE_COPY)/audio_tile.gds
+	touch $@
+
+$(TILE_COPY)/audio_tile_slow.lib $(TILE_COPY)/audio_tile_fast.lib $(TILE_COPY)/audio_tile.gds: $(TILE_COPY)/audio_tile.lef
 
 $(TILE_PLACEHOLDER)/audio_tile.lef $(TILE_PLACEHOLDER)/audio_tile.lib: flow/audio_array/tile_placeholder.tcl rtl/audio_pkg.sv
 	tclsh $< rtl/audio_pkg.sv $(TILE_PLACEHOLDER) $(TILE_PLACEHOLDER_SIZE)
 
-.PHONY: top-synth top-floorplan top-place top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check-floorplan
 
-top-synth top-floorplan top-place top-check-floorplan: THREADS = $(TOP_THREADS)
+top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check-floorplan: THREADS = $(TOP_THREADS)
 
 top-synth: $(TOP_WORK)/1_synth.done
 
@@ -61,6 +63,31 @@ top-place: top-floorplan
 	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/report_place.tcl,3_report)
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/3_place.odb.def IMAGE=$(abspath $(TOP_WORK))/place.png \
 	  openroad -no_init -threads $(TOP_THREADS) -gui flow/audio_array/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+
+# each stage keeps its database and a DEF of it; the reports time the stage at both corners
+top-cts: top-place
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),cts)
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),4_cts.odb.def)
+	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/report_timing.tcl,4_report \
+	  REPORT_STAGE=4_cts REPORT_PARASITICS=placement)
+
+# global route alone, to be judged (overflow, congestion and timing) before the detailed route
+top-grt: top-cts
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),grt)
+	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/report_timing.tcl,5_report \
+	  REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing)
+
+top-route: top-grt
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),route)
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),5_route.odb.def)
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/5_route.odb.def IMAGE=$(abspath $(TOP_WORK))/route.png \
+	  openroad -no_init -threads $(TOP_THREADS) -gui flow/audio_array/picture.tcl > $(TOP_WORK)/picture_route.log 2>&1
+
+# GDS merged with the tile's, final DEF and netlist, and the timing of the extracted layout
+top-final: top-route
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),finish)
+	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/report_timing.tcl,6_report_corners \
+	  REPORT_STAGE=6_final REPORT_PARASITICS=extracted)
 
 top-check-floorplan:
 	DEF=$(TOP_RESULTS)/3_place.odb.def openroad -no_init -threads $(TOP_THREADS) -exit scripts/check_top_floorplan.tcl
