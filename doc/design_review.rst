@@ -69,14 +69,19 @@ reading of the plan.
      - serious
      - Long buses in the M6 bands over the tiles, 32-bit configuration path,
        track budget kept in the specification.
-     - top placement and global route congestion report
+     - top routing record: at 11.88 um the spine is crossed by about 919
+       nets against 736 tracks, and detailed routing left 22,197 violations
+       at best with 714 long nets guided through the bands; open
    * - DR-8
      - Without tile M6 over the band the SRAMs are fed only along M5 and
        drop 2.6%.
      - serious
      - Band covers the SRAM row with M6 straps on at most a fifth of its
        tracks, dense M5 over the SRAMs, IR split 0.7% tile and 1.7% top.
-     - tile and top static IR at placement
+     - tile sign-off IR (passes, tile share); top grid estimate at
+       placement: 2.27% to the tile pins with the tile's M6 straps at 5.4 um,
+       0.92% with 5.4 um M7 straps and wider tile straps; open until the top's
+       sign-off IR
    * - DR-9
      - A dependent product read back through the register file arrives at
        R+10.
@@ -191,3 +196,13 @@ reading of the plan.
      - Enables are latched at ``frame_sync`` for acceptance and used one
        frame later for processing and outputs.
      - ``enables``
+   * - R3-1
+     - Every tile drives its own 32-bit output and configuration read-back
+       buses to one select in the spine, so a cut at the middle of the spine
+       carries 32 wires for every tile beyond it; with the shift ports over
+       the outer lanes, the 12 um spine does not route.
+     - serious
+     - Not yet fixed: chain the read-back selects along the spine (32 wires
+       a row at every cut), place the shift ports at the tile's own ends, or
+       widen the spine, which moves the die height of the floorplan.
+     - top routing record
