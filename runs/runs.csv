@@ -11,3 +11,4 @@ tile-route-2,2026-12-20,audio_tile,route,0.021,0.000,0.014,41,0,15200,0280091,SR
 tile-route-3,2026-12-20,audio_tile,route,0.018,0.000,0.014,32,0,15200,5dc804f,own clock buffer at each SRAM; sign-off setup 0.020 hold 0.014 and slack electrical clocks placement routing pass; cell area 4376.7 um2
 tile-route-4,2026-12-20,audio_tile,route,0.022,0.000,,,5,15200,64d3524,RTL with the end-word fetch removed; 5 router markers at one pin-channel mouth (41.2 44.1 um on M1 and M3)
 tile-eco-1,2026-12-20,audio_tile,route,0.023,0.000,0.015,,0,15200,64d3524,routing ECO on tile-route-4: 3 marked nets rerouted; sign-off setup 0.027 hold 0.015 and routing slack electrical clocks pass
+tile-signoff-2,2026-12-20,audio_tile,signoff,0.027,0.000,0.015,,0,15200,ab18e04,whole sign-off: 26 checks pass; drc 1 marker V0.M1.AUX.3 (pending); power 19.3 mW
