@@ -72,6 +72,10 @@ Survivors at the top, each of which changes nothing seen at the ports:
      - the copy toggles but holds the right value whenever the tiles sample
        it, two cycles after the start
 
-The top therefore stays one short of the bar (listed as pending). At the
-tile, mutant 28 (an infinite operand B) could be caught by a program that
-uses the input only as operand B; that test is not written yet.
+With the last tests (an infinity reaching a multiplier only as operand B, in
+the config run) and the tile RTL of commit 64d3524, the CI run of commit
+d5c1d47 catches 26 of 30 at the top, so the top meets the bar; mutant 10 is
+caught there now and the four others above remain, with mutant 104 of the
+control draw (a tile that captures ``config_high`` every cycle, which only
+changes when a new window access starts). The whole tile run of commit
+ab18e04 passes both bars, and tile mutant 28 is caught by the config run.
