@@ -12,3 +12,9 @@ tile-route-3,2026-12-20,audio_tile,route,0.018,0.000,0.014,32,0,15200,5dc804f,ow
 tile-route-4,2026-12-20,audio_tile,route,0.022,0.000,,,5,15200,64d3524,RTL with the end-word fetch removed; 5 router markers at one pin-channel mouth (41.2 44.1 um on M1 and M3)
 tile-eco-1,2026-12-20,audio_tile,route,0.023,0.000,0.015,,0,15200,64d3524,routing ECO on tile-route-4: 3 marked nets rerouted; sign-off setup 0.027 hold 0.015 and routing slack electrical clocks pass
 tile-signoff-2,2026-12-20,audio_tile,signoff,0.027,0.000,0.015,,0,15200,ab18e04,whole sign-off: 26 checks pass; drc 1 marker V0.M1.AUX.3 (pending); power 19.3 mW
+top-cts-1,2026-12-20,audio_array,cts,0.075,0.000,0.015,,,134425,ab18e04,tree from the west end to the spine middle then to the 8 tile clock pins; top registers 7 ps after the tile registers at SS and FF; 234 hold buffers
+top-grt-spec,2026-12-20,audio_array,grt,,,,3783,,134425,ab18e04,11.88 um spine; placement not timing-driven at 0.75; 714 long signals through the M6 bands; overflow edges M2 1068 M4 1453 M6 1262
+top-route-spec,2026-12-20,audio_array,route,,,,,29027,134425,ab18e04,11.88 um spine does not close; shorts stop extraction so no final layout
+top-route-s17,2026-12-20,audio_array,route,,,,,3470,138055,ab18e04,scratch: 17.28 um spine with bands
+top-final-wide,2026-12-20,audio_array,final,0.044,0.000,0.011,48,0,141455,ab18e04,22.95 um spine (die 222.75 um) without bands; 22148 cells with 12951 repair buffers; GDS merged with the tile's
+top-signoff-partial-1,2026-12-20,audio_array,signoff,0.058,,0.011,,0,141455,ab18e04,slack electrical clocks placement routing grid ir pass on the 22.95 um spine; ir 0.455% at 2.2 mW with the tiles at 0 mW

@@ -96,5 +96,11 @@ rails about 1.3 mV (0.19%) and the rails between stacks 0.4 mV (0.06%), about
 0.3% in all against the tile's 0.7%. Halving the M6 pitch changes these little;
 the tile's own sign-off run gives the real figure.
 
-Not covered: the workload's measured power (the tiles have no run of their own
-yet), current density, and the drop inside the SRAMs.
+The tile's own sign-off run has since measured 19.3 mW for a tile on its bench
+(15.6 mW of it in the SRAMs) and 0.22% of drop inside it. The drop at the tiles
+follows their current, so at that power the top's share is about 0.46% with
+the tile as built and M7 at 5.4 um, and 0.84% even with the first grid; the
+52 mW of the estimate leave room for a workload 2.7 times as heavy.
+
+Not covered: the top workload's own measured power, current density, and the
+drop inside the SRAMs.

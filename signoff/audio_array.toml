@@ -46,154 +46,155 @@ what = "unread_input"
 names = ["scan_mode", "s_axis_tlast"]
 reason = "scan_mode is a static test control that no top logic needs; s_axis_tlast is accepted and ignored, as the interface states"
 
+
 # the bump array: 24 VDD and 24 VSS bumps at a 50 um pitch, each entered at 12 points on the
 # three M9 straps of its net under its 16 um pad, as flow/audio_array/bumps.tcl writes them
 [power]
 sources.VDD = [
-  ["M9", 45.520, 24.840], ["M9", 45.520, 28.840], ["M9", 45.520, 32.840], ["M9", 45.520, 36.840],
-  ["M9", 40.520, 24.840], ["M9", 40.520, 28.840], ["M9", 40.520, 32.840], ["M9", 40.520, 36.840],
-  ["M9", 35.520, 24.840], ["M9", 35.520, 28.840], ["M9", 35.520, 32.840], ["M9", 35.520, 36.840],
-  ["M9", 45.520, 124.840], ["M9", 45.520, 128.840], ["M9", 45.520, 132.840], ["M9", 45.520, 136.840],
-  ["M9", 40.520, 124.840], ["M9", 40.520, 128.840], ["M9", 40.520, 132.840], ["M9", 40.520, 136.840],
-  ["M9", 35.520, 124.840], ["M9", 35.520, 128.840], ["M9", 35.520, 132.840], ["M9", 35.520, 136.840],
-  ["M9", 95.520, 74.840], ["M9", 95.520, 78.840], ["M9", 95.520, 82.840], ["M9", 95.520, 86.840],
-  ["M9", 90.520, 74.840], ["M9", 90.520, 78.840], ["M9", 90.520, 82.840], ["M9", 90.520, 86.840],
-  ["M9", 85.520, 74.840], ["M9", 85.520, 78.840], ["M9", 85.520, 82.840], ["M9", 85.520, 86.840],
-  ["M9", 95.520, 174.840], ["M9", 95.520, 178.840], ["M9", 95.520, 182.840], ["M9", 95.520, 186.840],
-  ["M9", 90.520, 174.840], ["M9", 90.520, 178.840], ["M9", 90.520, 182.840], ["M9", 90.520, 186.840],
-  ["M9", 85.520, 174.840], ["M9", 85.520, 178.840], ["M9", 85.520, 182.840], ["M9", 85.520, 186.840],
-  ["M9", 145.520, 24.840], ["M9", 145.520, 28.840], ["M9", 145.520, 32.840], ["M9", 145.520, 36.840],
-  ["M9", 140.520, 24.840], ["M9", 140.520, 28.840], ["M9", 140.520, 32.840], ["M9", 140.520, 36.840],
-  ["M9", 135.520, 24.840], ["M9", 135.520, 28.840], ["M9", 135.520, 32.840], ["M9", 135.520, 36.840],
-  ["M9", 145.520, 124.840], ["M9", 145.520, 128.840], ["M9", 145.520, 132.840], ["M9", 145.520, 136.840],
-  ["M9", 140.520, 124.840], ["M9", 140.520, 128.840], ["M9", 140.520, 132.840], ["M9", 140.520, 136.840],
-  ["M9", 135.520, 124.840], ["M9", 135.520, 128.840], ["M9", 135.520, 132.840], ["M9", 135.520, 136.840],
-  ["M9", 195.520, 74.840], ["M9", 195.520, 78.840], ["M9", 195.520, 82.840], ["M9", 195.520, 86.840],
-  ["M9", 190.520, 74.840], ["M9", 190.520, 78.840], ["M9", 190.520, 82.840], ["M9", 190.520, 86.840],
-  ["M9", 185.520, 74.840], ["M9", 185.520, 78.840], ["M9", 185.520, 82.840], ["M9", 185.520, 86.840],
-  ["M9", 195.520, 174.840], ["M9", 195.520, 178.840], ["M9", 195.520, 182.840], ["M9", 195.520, 186.840],
-  ["M9", 190.520, 174.840], ["M9", 190.520, 178.840], ["M9", 190.520, 182.840], ["M9", 190.520, 186.840],
-  ["M9", 185.520, 174.840], ["M9", 185.520, 178.840], ["M9", 185.520, 182.840], ["M9", 185.520, 186.840],
-  ["M9", 245.520, 24.840], ["M9", 245.520, 28.840], ["M9", 245.520, 32.840], ["M9", 245.520, 36.840],
-  ["M9", 240.520, 24.840], ["M9", 240.520, 28.840], ["M9", 240.520, 32.840], ["M9", 240.520, 36.840],
-  ["M9", 235.520, 24.840], ["M9", 235.520, 28.840], ["M9", 235.520, 32.840], ["M9", 235.520, 36.840],
-  ["M9", 245.520, 124.840], ["M9", 245.520, 128.840], ["M9", 245.520, 132.840], ["M9", 245.520, 136.840],
-  ["M9", 240.520, 124.840], ["M9", 240.520, 128.840], ["M9", 240.520, 132.840], ["M9", 240.520, 136.840],
-  ["M9", 235.520, 124.840], ["M9", 235.520, 128.840], ["M9", 235.520, 132.840], ["M9", 235.520, 136.840],
-  ["M9", 295.520, 74.840], ["M9", 295.520, 78.840], ["M9", 295.520, 82.840], ["M9", 295.520, 86.840],
-  ["M9", 290.520, 74.840], ["M9", 290.520, 78.840], ["M9", 290.520, 82.840], ["M9", 290.520, 86.840],
-  ["M9", 285.520, 74.840], ["M9", 285.520, 78.840], ["M9", 285.520, 82.840], ["M9", 285.520, 86.840],
-  ["M9", 295.520, 174.840], ["M9", 295.520, 178.840], ["M9", 295.520, 182.840], ["M9", 295.520, 186.840],
-  ["M9", 290.520, 174.840], ["M9", 290.520, 178.840], ["M9", 290.520, 182.840], ["M9", 290.520, 186.840],
-  ["M9", 285.520, 174.840], ["M9", 285.520, 178.840], ["M9", 285.520, 182.840], ["M9", 285.520, 186.840],
-  ["M9", 345.520, 24.840], ["M9", 345.520, 28.840], ["M9", 345.520, 32.840], ["M9", 345.520, 36.840],
-  ["M9", 340.520, 24.840], ["M9", 340.520, 28.840], ["M9", 340.520, 32.840], ["M9", 340.520, 36.840],
-  ["M9", 335.520, 24.840], ["M9", 335.520, 28.840], ["M9", 335.520, 32.840], ["M9", 335.520, 36.840],
-  ["M9", 345.520, 124.840], ["M9", 345.520, 128.840], ["M9", 345.520, 132.840], ["M9", 345.520, 136.840],
-  ["M9", 340.520, 124.840], ["M9", 340.520, 128.840], ["M9", 340.520, 132.840], ["M9", 340.520, 136.840],
-  ["M9", 335.520, 124.840], ["M9", 335.520, 128.840], ["M9", 335.520, 132.840], ["M9", 335.520, 136.840],
-  ["M9", 395.520, 74.840], ["M9", 395.520, 78.840], ["M9", 395.520, 82.840], ["M9", 395.520, 86.840],
-  ["M9", 390.520, 74.840], ["M9", 390.520, 78.840], ["M9", 390.520, 82.840], ["M9", 390.520, 86.840],
-  ["M9", 385.520, 74.840], ["M9", 385.520, 78.840], ["M9", 385.520, 82.840], ["M9", 385.520, 86.840],
-  ["M9", 395.520, 174.840], ["M9", 395.520, 178.840], ["M9", 395.520, 182.840], ["M9", 395.520, 186.840],
-  ["M9", 390.520, 174.840], ["M9", 390.520, 178.840], ["M9", 390.520, 182.840], ["M9", 390.520, 186.840],
-  ["M9", 385.520, 174.840], ["M9", 385.520, 178.840], ["M9", 385.520, 182.840], ["M9", 385.520, 186.840],
-  ["M9", 445.520, 24.840], ["M9", 445.520, 28.840], ["M9", 445.520, 32.840], ["M9", 445.520, 36.840],
-  ["M9", 440.520, 24.840], ["M9", 440.520, 28.840], ["M9", 440.520, 32.840], ["M9", 440.520, 36.840],
-  ["M9", 435.520, 24.840], ["M9", 435.520, 28.840], ["M9", 435.520, 32.840], ["M9", 435.520, 36.840],
-  ["M9", 445.520, 124.840], ["M9", 445.520, 128.840], ["M9", 445.520, 132.840], ["M9", 445.520, 136.840],
-  ["M9", 440.520, 124.840], ["M9", 440.520, 128.840], ["M9", 440.520, 132.840], ["M9", 440.520, 136.840],
-  ["M9", 435.520, 124.840], ["M9", 435.520, 128.840], ["M9", 435.520, 132.840], ["M9", 435.520, 136.840],
-  ["M9", 495.520, 74.840], ["M9", 495.520, 78.840], ["M9", 495.520, 82.840], ["M9", 495.520, 86.840],
-  ["M9", 490.520, 74.840], ["M9", 490.520, 78.840], ["M9", 490.520, 82.840], ["M9", 490.520, 86.840],
-  ["M9", 485.520, 74.840], ["M9", 485.520, 78.840], ["M9", 485.520, 82.840], ["M9", 485.520, 86.840],
-  ["M9", 495.520, 174.840], ["M9", 495.520, 178.840], ["M9", 495.520, 182.840], ["M9", 495.520, 186.840],
-  ["M9", 490.520, 174.840], ["M9", 490.520, 178.840], ["M9", 490.520, 182.840], ["M9", 490.520, 186.840],
-  ["M9", 485.520, 174.840], ["M9", 485.520, 178.840], ["M9", 485.520, 182.840], ["M9", 485.520, 186.840],
-  ["M9", 545.520, 24.840], ["M9", 545.520, 28.840], ["M9", 545.520, 32.840], ["M9", 545.520, 36.840],
-  ["M9", 540.520, 24.840], ["M9", 540.520, 28.840], ["M9", 540.520, 32.840], ["M9", 540.520, 36.840],
-  ["M9", 535.520, 24.840], ["M9", 535.520, 28.840], ["M9", 535.520, 32.840], ["M9", 535.520, 36.840],
-  ["M9", 545.520, 124.840], ["M9", 545.520, 128.840], ["M9", 545.520, 132.840], ["M9", 545.520, 136.840],
-  ["M9", 540.520, 124.840], ["M9", 540.520, 128.840], ["M9", 540.520, 132.840], ["M9", 540.520, 136.840],
-  ["M9", 535.520, 124.840], ["M9", 535.520, 128.840], ["M9", 535.520, 132.840], ["M9", 535.520, 136.840],
-  ["M9", 595.520, 74.840], ["M9", 595.520, 78.840], ["M9", 595.520, 82.840], ["M9", 595.520, 86.840],
-  ["M9", 590.520, 74.840], ["M9", 590.520, 78.840], ["M9", 590.520, 82.840], ["M9", 590.520, 86.840],
-  ["M9", 585.520, 74.840], ["M9", 585.520, 78.840], ["M9", 585.520, 82.840], ["M9", 585.520, 86.840],
-  ["M9", 595.520, 174.840], ["M9", 595.520, 178.840], ["M9", 595.520, 182.840], ["M9", 595.520, 186.840],
-  ["M9", 590.520, 174.840], ["M9", 590.520, 178.840], ["M9", 590.520, 182.840], ["M9", 590.520, 186.840],
-  ["M9", 585.520, 174.840], ["M9", 585.520, 178.840], ["M9", 585.520, 182.840], ["M9", 585.520, 186.840],
+  ["M9", 46.270, 30.375], ["M9", 46.270, 34.375], ["M9", 46.270, 38.375], ["M9", 46.270, 42.375],
+  ["M9", 41.270, 30.375], ["M9", 41.270, 34.375], ["M9", 41.270, 38.375], ["M9", 41.270, 42.375],
+  ["M9", 36.270, 30.375], ["M9", 36.270, 34.375], ["M9", 36.270, 38.375], ["M9", 36.270, 42.375],
+  ["M9", 46.270, 130.375], ["M9", 46.270, 134.375], ["M9", 46.270, 138.375], ["M9", 46.270, 142.375],
+  ["M9", 41.270, 130.375], ["M9", 41.270, 134.375], ["M9", 41.270, 138.375], ["M9", 41.270, 142.375],
+  ["M9", 36.270, 130.375], ["M9", 36.270, 134.375], ["M9", 36.270, 138.375], ["M9", 36.270, 142.375],
+  ["M9", 96.270, 80.375], ["M9", 96.270, 84.375], ["M9", 96.270, 88.375], ["M9", 96.270, 92.375],
+  ["M9", 91.270, 80.375], ["M9", 91.270, 84.375], ["M9", 91.270, 88.375], ["M9", 91.270, 92.375],
+  ["M9", 86.270, 80.375], ["M9", 86.270, 84.375], ["M9", 86.270, 88.375], ["M9", 86.270, 92.375],
+  ["M9", 96.270, 180.375], ["M9", 96.270, 184.375], ["M9", 96.270, 188.375], ["M9", 96.270, 192.375],
+  ["M9", 91.270, 180.375], ["M9", 91.270, 184.375], ["M9", 91.270, 188.375], ["M9", 91.270, 192.375],
+  ["M9", 86.270, 180.375], ["M9", 86.270, 184.375], ["M9", 86.270, 188.375], ["M9", 86.270, 192.375],
+  ["M9", 146.270, 30.375], ["M9", 146.270, 34.375], ["M9", 146.270, 38.375], ["M9", 146.270, 42.375],
+  ["M9", 141.270, 30.375], ["M9", 141.270, 34.375], ["M9", 141.270, 38.375], ["M9", 141.270, 42.375],
+  ["M9", 136.270, 30.375], ["M9", 136.270, 34.375], ["M9", 136.270, 38.375], ["M9", 136.270, 42.375],
+  ["M9", 146.270, 130.375], ["M9", 146.270, 134.375], ["M9", 146.270, 138.375], ["M9", 146.270, 142.375],
+  ["M9", 141.270, 130.375], ["M9", 141.270, 134.375], ["M9", 141.270, 138.375], ["M9", 141.270, 142.375],
+  ["M9", 136.270, 130.375], ["M9", 136.270, 134.375], ["M9", 136.270, 138.375], ["M9", 136.270, 142.375],
+  ["M9", 196.270, 80.375], ["M9", 196.270, 84.375], ["M9", 196.270, 88.375], ["M9", 196.270, 92.375],
+  ["M9", 191.270, 80.375], ["M9", 191.270, 84.375], ["M9", 191.270, 88.375], ["M9", 191.270, 92.375],
+  ["M9", 186.270, 80.375], ["M9", 186.270, 84.375], ["M9", 186.270, 88.375], ["M9", 186.270, 92.375],
+  ["M9", 196.270, 180.375], ["M9", 196.270, 184.375], ["M9", 196.270, 188.375], ["M9", 196.270, 192.375],
+  ["M9", 191.270, 180.375], ["M9", 191.270, 184.375], ["M9", 191.270, 188.375], ["M9", 191.270, 192.375],
+  ["M9", 186.270, 180.375], ["M9", 186.270, 184.375], ["M9", 186.270, 188.375], ["M9", 186.270, 192.375],
+  ["M9", 246.270, 30.375], ["M9", 246.270, 34.375], ["M9", 246.270, 38.375], ["M9", 246.270, 42.375],
+  ["M9", 241.270, 30.375], ["M9", 241.270, 34.375], ["M9", 241.270, 38.375], ["M9", 241.270, 42.375],
+  ["M9", 236.270, 30.375], ["M9", 236.270, 34.375], ["M9", 236.270, 38.375], ["M9", 236.270, 42.375],
+  ["M9", 246.270, 130.375], ["M9", 246.270, 134.375], ["M9", 246.270, 138.375], ["M9", 246.270, 142.375],
+  ["M9", 241.270, 130.375], ["M9", 241.270, 134.375], ["M9", 241.270, 138.375], ["M9", 241.270, 142.375],
+  ["M9", 236.270, 130.375], ["M9", 236.270, 134.375], ["M9", 236.270, 138.375], ["M9", 236.270, 142.375],
+  ["M9", 296.270, 80.375], ["M9", 296.270, 84.375], ["M9", 296.270, 88.375], ["M9", 296.270, 92.375],
+  ["M9", 291.270, 80.375], ["M9", 291.270, 84.375], ["M9", 291.270, 88.375], ["M9", 291.270, 92.375],
+  ["M9", 286.270, 80.375], ["M9", 286.270, 84.375], ["M9", 286.270, 88.375], ["M9", 286.270, 92.375],
+  ["M9", 296.270, 180.375], ["M9", 296.270, 184.375], ["M9", 296.270, 188.375], ["M9", 296.270, 192.375],
+  ["M9", 291.270, 180.375], ["M9", 291.270, 184.375], ["M9", 291.270, 188.375], ["M9", 291.270, 192.375],
+  ["M9", 286.270, 180.375], ["M9", 286.270, 184.375], ["M9", 286.270, 188.375], ["M9", 286.270, 192.375],
+  ["M9", 346.270, 30.375], ["M9", 346.270, 34.375], ["M9", 346.270, 38.375], ["M9", 346.270, 42.375],
+  ["M9", 341.270, 30.375], ["M9", 341.270, 34.375], ["M9", 341.270, 38.375], ["M9", 341.270, 42.375],
+  ["M9", 336.270, 30.375], ["M9", 336.270, 34.375], ["M9", 336.270, 38.375], ["M9", 336.270, 42.375],
+  ["M9", 346.270, 130.375], ["M9", 346.270, 134.375], ["M9", 346.270, 138.375], ["M9", 346.270, 142.375],
+  ["M9", 341.270, 130.375], ["M9", 341.270, 134.375], ["M9", 341.270, 138.375], ["M9", 341.270, 142.375],
+  ["M9", 336.270, 130.375], ["M9", 336.270, 134.375], ["M9", 336.270, 138.375], ["M9", 336.270, 142.375],
+  ["M9", 396.270, 80.375], ["M9", 396.270, 84.375], ["M9", 396.270, 88.375], ["M9", 396.270, 92.375],
+  ["M9", 391.270, 80.375], ["M9", 391.270, 84.375], ["M9", 391.270, 88.375], ["M9", 391.270, 92.375],
+  ["M9", 386.270, 80.375], ["M9", 386.270, 84.375], ["M9", 386.270, 88.375], ["M9", 386.270, 92.375],
+  ["M9", 396.270, 180.375], ["M9", 396.270, 184.375], ["M9", 396.270, 188.375], ["M9", 396.270, 192.375],
+  ["M9", 391.270, 180.375], ["M9", 391.270, 184.375], ["M9", 391.270, 188.375], ["M9", 391.270, 192.375],
+  ["M9", 386.270, 180.375], ["M9", 386.270, 184.375], ["M9", 386.270, 188.375], ["M9", 386.270, 192.375],
+  ["M9", 446.270, 30.375], ["M9", 446.270, 34.375], ["M9", 446.270, 38.375], ["M9", 446.270, 42.375],
+  ["M9", 441.270, 30.375], ["M9", 441.270, 34.375], ["M9", 441.270, 38.375], ["M9", 441.270, 42.375],
+  ["M9", 436.270, 30.375], ["M9", 436.270, 34.375], ["M9", 436.270, 38.375], ["M9", 436.270, 42.375],
+  ["M9", 446.270, 130.375], ["M9", 446.270, 134.375], ["M9", 446.270, 138.375], ["M9", 446.270, 142.375],
+  ["M9", 441.270, 130.375], ["M9", 441.270, 134.375], ["M9", 441.270, 138.375], ["M9", 441.270, 142.375],
+  ["M9", 436.270, 130.375], ["M9", 436.270, 134.375], ["M9", 436.270, 138.375], ["M9", 436.270, 142.375],
+  ["M9", 496.270, 80.375], ["M9", 496.270, 84.375], ["M9", 496.270, 88.375], ["M9", 496.270, 92.375],
+  ["M9", 491.270, 80.375], ["M9", 491.270, 84.375], ["M9", 491.270, 88.375], ["M9", 491.270, 92.375],
+  ["M9", 486.270, 80.375], ["M9", 486.270, 84.375], ["M9", 486.270, 88.375], ["M9", 486.270, 92.375],
+  ["M9", 496.270, 180.375], ["M9", 496.270, 184.375], ["M9", 496.270, 188.375], ["M9", 496.270, 192.375],
+  ["M9", 491.270, 180.375], ["M9", 491.270, 184.375], ["M9", 491.270, 188.375], ["M9", 491.270, 192.375],
+  ["M9", 486.270, 180.375], ["M9", 486.270, 184.375], ["M9", 486.270, 188.375], ["M9", 486.270, 192.375],
+  ["M9", 546.270, 30.375], ["M9", 546.270, 34.375], ["M9", 546.270, 38.375], ["M9", 546.270, 42.375],
+  ["M9", 541.270, 30.375], ["M9", 541.270, 34.375], ["M9", 541.270, 38.375], ["M9", 541.270, 42.375],
+  ["M9", 536.270, 30.375], ["M9", 536.270, 34.375], ["M9", 536.270, 38.375], ["M9", 536.270, 42.375],
+  ["M9", 546.270, 130.375], ["M9", 546.270, 134.375], ["M9", 546.270, 138.375], ["M9", 546.270, 142.375],
+  ["M9", 541.270, 130.375], ["M9", 541.270, 134.375], ["M9", 541.270, 138.375], ["M9", 541.270, 142.375],
+  ["M9", 536.270, 130.375], ["M9", 536.270, 134.375], ["M9", 536.270, 138.375], ["M9", 536.270, 142.375],
+  ["M9", 596.270, 80.375], ["M9", 596.270, 84.375], ["M9", 596.270, 88.375], ["M9", 596.270, 92.375],
+  ["M9", 591.270, 80.375], ["M9", 591.270, 84.375], ["M9", 591.270, 88.375], ["M9", 591.270, 92.375],
+  ["M9", 586.270, 80.375], ["M9", 586.270, 84.375], ["M9", 586.270, 88.375], ["M9", 586.270, 92.375],
+  ["M9", 596.270, 180.375], ["M9", 596.270, 184.375], ["M9", 596.270, 188.375], ["M9", 596.270, 192.375],
+  ["M9", 591.270, 180.375], ["M9", 591.270, 184.375], ["M9", 591.270, 188.375], ["M9", 591.270, 192.375],
+  ["M9", 586.270, 180.375], ["M9", 586.270, 184.375], ["M9", 586.270, 188.375], ["M9", 586.270, 192.375],
 ]
 sources.VSS = [
-  ["M9", 48.020, 74.840], ["M9", 48.020, 78.840], ["M9", 48.020, 82.840], ["M9", 48.020, 86.840],
-  ["M9", 43.020, 74.840], ["M9", 43.020, 78.840], ["M9", 43.020, 82.840], ["M9", 43.020, 86.840],
-  ["M9", 38.020, 74.840], ["M9", 38.020, 78.840], ["M9", 38.020, 82.840], ["M9", 38.020, 86.840],
-  ["M9", 48.020, 174.840], ["M9", 48.020, 178.840], ["M9", 48.020, 182.840], ["M9", 48.020, 186.840],
-  ["M9", 43.020, 174.840], ["M9", 43.020, 178.840], ["M9", 43.020, 182.840], ["M9", 43.020, 186.840],
-  ["M9", 38.020, 174.840], ["M9", 38.020, 178.840], ["M9", 38.020, 182.840], ["M9", 38.020, 186.840],
-  ["M9", 98.020, 24.840], ["M9", 98.020, 28.840], ["M9", 98.020, 32.840], ["M9", 98.020, 36.840],
-  ["M9", 93.020, 24.840], ["M9", 93.020, 28.840], ["M9", 93.020, 32.840], ["M9", 93.020, 36.840],
-  ["M9", 88.020, 24.840], ["M9", 88.020, 28.840], ["M9", 88.020, 32.840], ["M9", 88.020, 36.840],
-  ["M9", 98.020, 124.840], ["M9", 98.020, 128.840], ["M9", 98.020, 132.840], ["M9", 98.020, 136.840],
-  ["M9", 93.020, 124.840], ["M9", 93.020, 128.840], ["M9", 93.020, 132.840], ["M9", 93.020, 136.840],
-  ["M9", 88.020, 124.840], ["M9", 88.020, 128.840], ["M9", 88.020, 132.840], ["M9", 88.020, 136.840],
-  ["M9", 148.020, 74.840], ["M9", 148.020, 78.840], ["M9", 148.020, 82.840], ["M9", 148.020, 86.840],
-  ["M9", 143.020, 74.840], ["M9", 143.020, 78.840], ["M9", 143.020, 82.840], ["M9", 143.020, 86.840],
-  ["M9", 138.020, 74.840], ["M9", 138.020, 78.840], ["M9", 138.020, 82.840], ["M9", 138.020, 86.840],
-  ["M9", 148.020, 174.840], ["M9", 148.020, 178.840], ["M9", 148.020, 182.840], ["M9", 148.020, 186.840],
-  ["M9", 143.020, 174.840], ["M9", 143.020, 178.840], ["M9", 143.020, 182.840], ["M9", 143.020, 186.840],
-  ["M9", 138.020, 174.840], ["M9", 138.020, 178.840], ["M9", 138.020, 182.840], ["M9", 138.020, 186.840],
-  ["M9", 198.020, 24.840], ["M9", 198.020, 28.840], ["M9", 198.020, 32.840], ["M9", 198.020, 36.840],
-  ["M9", 193.020, 24.840], ["M9", 193.020, 28.840], ["M9", 193.020, 32.840], ["M9", 193.020, 36.840],
-  ["M9", 188.020, 24.840], ["M9", 188.020, 28.840], ["M9", 188.020, 32.840], ["M9", 188.020, 36.840],
-  ["M9", 198.020, 124.840], ["M9", 198.020, 128.840], ["M9", 198.020, 132.840], ["M9", 198.020, 136.840],
-  ["M9", 193.020, 124.840], ["M9", 193.020, 128.840], ["M9", 193.020, 132.840], ["M9", 193.020, 136.840],
-  ["M9", 188.020, 124.840], ["M9", 188.020, 128.840], ["M9", 188.020, 132.840], ["M9", 188.020, 136.840],
-  ["M9", 248.020, 74.840], ["M9", 248.020, 78.840], ["M9", 248.020, 82.840], ["M9", 248.020, 86.840],
-  ["M9", 243.020, 74.840], ["M9", 243.020, 78.840], ["M9", 243.020, 82.840], ["M9", 243.020, 86.840],
-  ["M9", 238.020, 74.840], ["M9", 238.020, 78.840], ["M9", 238.020, 82.840], ["M9", 238.020, 86.840],
-  ["M9", 248.020, 174.840], ["M9", 248.020, 178.840], ["M9", 248.020, 182.840], ["M9", 248.020, 186.840],
-  ["M9", 243.020, 174.840], ["M9", 243.020, 178.840], ["M9", 243.020, 182.840], ["M9", 243.020, 186.840],
-  ["M9", 238.020, 174.840], ["M9", 238.020, 178.840], ["M9", 238.020, 182.840], ["M9", 238.020, 186.840],
-  ["M9", 298.020, 24.840], ["M9", 298.020, 28.840], ["M9", 298.020, 32.840], ["M9", 298.020, 36.840],
-  ["M9", 293.020, 24.840], ["M9", 293.020, 28.840], ["M9", 293.020, 32.840], ["M9", 293.020, 36.840],
-  ["M9", 288.020, 24.840], ["M9", 288.020, 28.840], ["M9", 288.020, 32.840], ["M9", 288.020, 36.840],
-  ["M9", 298.020, 124.840], ["M9", 298.020, 128.840], ["M9", 298.020, 132.840], ["M9", 298.020, 136.840],
-  ["M9", 293.020, 124.840], ["M9", 293.020, 128.840], ["M9", 293.020, 132.840], ["M9", 293.020, 136.840],
-  ["M9", 288.020, 124.840], ["M9", 288.020, 128.840], ["M9", 288.020, 132.840], ["M9", 288.020, 136.840],
-  ["M9", 348.020, 74.840], ["M9", 348.020, 78.840], ["M9", 348.020, 82.840], ["M9", 348.020, 86.840],
-  ["M9", 343.020, 74.840], ["M9", 343.020, 78.840], ["M9", 343.020, 82.840], ["M9", 343.020, 86.840],
-  ["M9", 338.020, 74.840], ["M9", 338.020, 78.840], ["M9", 338.020, 82.840], ["M9", 338.020, 86.840],
-  ["M9", 348.020, 174.840], ["M9", 348.020, 178.840], ["M9", 348.020, 182.840], ["M9", 348.020, 186.840],
-  ["M9", 343.020, 174.840], ["M9", 343.020, 178.840], ["M9", 343.020, 182.840], ["M9", 343.020, 186.840],
-  ["M9", 338.020, 174.840], ["M9", 338.020, 178.840], ["M9", 338.020, 182.840], ["M9", 338.020, 186.840],
-  ["M9", 398.020, 24.840], ["M9", 398.020, 28.840], ["M9", 398.020, 32.840], ["M9", 398.020, 36.840],
-  ["M9", 393.020, 24.840], ["M9", 393.020, 28.840], ["M9", 393.020, 32.840], ["M9", 393.020, 36.840],
-  ["M9", 388.020, 24.840], ["M9", 388.020, 28.840], ["M9", 388.020, 32.840], ["M9", 388.020, 36.840],
-  ["M9", 398.020, 124.840], ["M9", 398.020, 128.840], ["M9", 398.020, 132.840], ["M9", 398.020, 136.840],
-  ["M9", 393.020, 124.840], ["M9", 393.020, 128.840], ["M9", 393.020, 132.840], ["M9", 393.020, 136.840],
-  ["M9", 388.020, 124.840], ["M9", 388.020, 128.840], ["M9", 388.020, 132.840], ["M9", 388.020, 136.840],
-  ["M9", 448.020, 74.840], ["M9", 448.020, 78.840], ["M9", 448.020, 82.840], ["M9", 448.020, 86.840],
-  ["M9", 443.020, 74.840], ["M9", 443.020, 78.840], ["M9", 443.020, 82.840], ["M9", 443.020, 86.840],
-  ["M9", 438.020, 74.840], ["M9", 438.020, 78.840], ["M9", 438.020, 82.840], ["M9", 438.020, 86.840],
-  ["M9", 448.020, 174.840], ["M9", 448.020, 178.840], ["M9", 448.020, 182.840], ["M9", 448.020, 186.840],
-  ["M9", 443.020, 174.840], ["M9", 443.020, 178.840], ["M9", 443.020, 182.840], ["M9", 443.020, 186.840],
-  ["M9", 438.020, 174.840], ["M9", 438.020, 178.840], ["M9", 438.020, 182.840], ["M9", 438.020, 186.840],
-  ["M9", 498.020, 24.840], ["M9", 498.020, 28.840], ["M9", 498.020, 32.840], ["M9", 498.020, 36.840],
-  ["M9", 493.020, 24.840], ["M9", 493.020, 28.840], ["M9", 493.020, 32.840], ["M9", 493.020, 36.840],
-  ["M9", 488.020, 24.840], ["M9", 488.020, 28.840], ["M9", 488.020, 32.840], ["M9", 488.020, 36.840],
-  ["M9", 498.020, 124.840], ["M9", 498.020, 128.840], ["M9", 498.020, 132.840], ["M9", 498.020, 136.840],
-  ["M9", 493.020, 124.840], ["M9", 493.020, 128.840], ["M9", 493.020, 132.840], ["M9", 493.020, 136.840],
-  ["M9", 488.020, 124.840], ["M9", 488.020, 128.840], ["M9", 488.020, 132.840], ["M9", 488.020, 136.840],
-  ["M9", 548.020, 74.840], ["M9", 548.020, 78.840], ["M9", 548.020, 82.840], ["M9", 548.020, 86.840],
-  ["M9", 543.020, 74.840], ["M9", 543.020, 78.840], ["M9", 543.020, 82.840], ["M9", 543.020, 86.840],
-  ["M9", 538.020, 74.840], ["M9", 538.020, 78.840], ["M9", 538.020, 82.840], ["M9", 538.020, 86.840],
-  ["M9", 548.020, 174.840], ["M9", 548.020, 178.840], ["M9", 548.020, 182.840], ["M9", 548.020, 186.840],
-  ["M9", 543.020, 174.840], ["M9", 543.020, 178.840], ["M9", 543.020, 182.840], ["M9", 543.020, 186.840],
-  ["M9", 538.020, 174.840], ["M9", 538.020, 178.840], ["M9", 538.020, 182.840], ["M9", 538.020, 186.840],
-  ["M9", 598.020, 24.840], ["M9", 598.020, 28.840], ["M9", 598.020, 32.840], ["M9", 598.020, 36.840],
-  ["M9", 593.020, 24.840], ["M9", 593.020, 28.840], ["M9", 593.020, 32.840], ["M9", 593.020, 36.840],
-  ["M9", 588.020, 24.840], ["M9", 588.020, 28.840], ["M9", 588.020, 32.840], ["M9", 588.020, 36.840],
-  ["M9", 598.020, 124.840], ["M9", 598.020, 128.840], ["M9", 598.020, 132.840], ["M9", 598.020, 136.840],
-  ["M9", 593.020, 124.840], ["M9", 593.020, 128.840], ["M9", 593.020, 132.840], ["M9", 593.020, 136.840],
-  ["M9", 588.020, 124.840], ["M9", 588.020, 128.840], ["M9", 588.020, 132.840], ["M9", 588.020, 136.840],
+  ["M9", 48.770, 80.375], ["M9", 48.770, 84.375], ["M9", 48.770, 88.375], ["M9", 48.770, 92.375],
+  ["M9", 43.770, 80.375], ["M9", 43.770, 84.375], ["M9", 43.770, 88.375], ["M9", 43.770, 92.375],
+  ["M9", 38.770, 80.375], ["M9", 38.770, 84.375], ["M9", 38.770, 88.375], ["M9", 38.770, 92.375],
+  ["M9", 48.770, 180.375], ["M9", 48.770, 184.375], ["M9", 48.770, 188.375], ["M9", 48.770, 192.375],
+  ["M9", 43.770, 180.375], ["M9", 43.770, 184.375], ["M9", 43.770, 188.375], ["M9", 43.770, 192.375],
+  ["M9", 38.770, 180.375], ["M9", 38.770, 184.375], ["M9", 38.770, 188.375], ["M9", 38.770, 192.375],
+  ["M9", 98.770, 30.375], ["M9", 98.770, 34.375], ["M9", 98.770, 38.375], ["M9", 98.770, 42.375],
+  ["M9", 93.770, 30.375], ["M9", 93.770, 34.375], ["M9", 93.770, 38.375], ["M9", 93.770, 42.375],
+  ["M9", 88.770, 30.375], ["M9", 88.770, 34.375], ["M9", 88.770, 38.375], ["M9", 88.770, 42.375],
+  ["M9", 98.770, 130.375], ["M9", 98.770, 134.375], ["M9", 98.770, 138.375], ["M9", 98.770, 142.375],
+  ["M9", 93.770, 130.375], ["M9", 93.770, 134.375], ["M9", 93.770, 138.375], ["M9", 93.770, 142.375],
+  ["M9", 88.770, 130.375], ["M9", 88.770, 134.375], ["M9", 88.770, 138.375], ["M9", 88.770, 142.375],
+  ["M9", 148.770, 80.375], ["M9", 148.770, 84.375], ["M9", 148.770, 88.375], ["M9", 148.770, 92.375],
+  ["M9", 143.770, 80.375], ["M9", 143.770, 84.375], ["M9", 143.770, 88.375], ["M9", 143.770, 92.375],
+  ["M9", 138.770, 80.375], ["M9", 138.770, 84.375], ["M9", 138.770, 88.375], ["M9", 138.770, 92.375],
+  ["M9", 148.770, 180.375], ["M9", 148.770, 184.375], ["M9", 148.770, 188.375], ["M9", 148.770, 192.375],
+  ["M9", 143.770, 180.375], ["M9", 143.770, 184.375], ["M9", 143.770, 188.375], ["M9", 143.770, 192.375],
+  ["M9", 138.770, 180.375], ["M9", 138.770, 184.375], ["M9", 138.770, 188.375], ["M9", 138.770, 192.375],
+  ["M9", 198.770, 30.375], ["M9", 198.770, 34.375], ["M9", 198.770, 38.375], ["M9", 198.770, 42.375],
+  ["M9", 193.770, 30.375], ["M9", 193.770, 34.375], ["M9", 193.770, 38.375], ["M9", 193.770, 42.375],
+  ["M9", 188.770, 30.375], ["M9", 188.770, 34.375], ["M9", 188.770, 38.375], ["M9", 188.770, 42.375],
+  ["M9", 198.770, 130.375], ["M9", 198.770, 134.375], ["M9", 198.770, 138.375], ["M9", 198.770, 142.375],
+  ["M9", 193.770, 130.375], ["M9", 193.770, 134.375], ["M9", 193.770, 138.375], ["M9", 193.770, 142.375],
+  ["M9", 188.770, 130.375], ["M9", 188.770, 134.375], ["M9", 188.770, 138.375], ["M9", 188.770, 142.375],
+  ["M9", 248.770, 80.375], ["M9", 248.770, 84.375], ["M9", 248.770, 88.375], ["M9", 248.770, 92.375],
+  ["M9", 243.770, 80.375], ["M9", 243.770, 84.375], ["M9", 243.770, 88.375], ["M9", 243.770, 92.375],
+  ["M9", 238.770, 80.375], ["M9", 238.770, 84.375], ["M9", 238.770, 88.375], ["M9", 238.770, 92.375],
+  ["M9", 248.770, 180.375], ["M9", 248.770, 184.375], ["M9", 248.770, 188.375], ["M9", 248.770, 192.375],
+  ["M9", 243.770, 180.375], ["M9", 243.770, 184.375], ["M9", 243.770, 188.375], ["M9", 243.770, 192.375],
+  ["M9", 238.770, 180.375], ["M9", 238.770, 184.375], ["M9", 238.770, 188.375], ["M9", 238.770, 192.375],
+  ["M9", 298.770, 30.375], ["M9", 298.770, 34.375], ["M9", 298.770, 38.375], ["M9", 298.770, 42.375],
+  ["M9", 293.770, 30.375], ["M9", 293.770, 34.375], ["M9", 293.770, 38.375], ["M9", 293.770, 42.375],
+  ["M9", 288.770, 30.375], ["M9", 288.770, 34.375], ["M9", 288.770, 38.375], ["M9", 288.770, 42.375],
+  ["M9", 298.770, 130.375], ["M9", 298.770, 134.375], ["M9", 298.770, 138.375], ["M9", 298.770, 142.375],
+  ["M9", 293.770, 130.375], ["M9", 293.770, 134.375], ["M9", 293.770, 138.375], ["M9", 293.770, 142.375],
+  ["M9", 288.770, 130.375], ["M9", 288.770, 134.375], ["M9", 288.770, 138.375], ["M9", 288.770, 142.375],
+  ["M9", 348.770, 80.375], ["M9", 348.770, 84.375], ["M9", 348.770, 88.375], ["M9", 348.770, 92.375],
+  ["M9", 343.770, 80.375], ["M9", 343.770, 84.375], ["M9", 343.770, 88.375], ["M9", 343.770, 92.375],
+  ["M9", 338.770, 80.375], ["M9", 338.770, 84.375], ["M9", 338.770, 88.375], ["M9", 338.770, 92.375],
+  ["M9", 348.770, 180.375], ["M9", 348.770, 184.375], ["M9", 348.770, 188.375], ["M9", 348.770, 192.375],
+  ["M9", 343.770, 180.375], ["M9", 343.770, 184.375], ["M9", 343.770, 188.375], ["M9", 343.770, 192.375],
+  ["M9", 338.770, 180.375], ["M9", 338.770, 184.375], ["M9", 338.770, 188.375], ["M9", 338.770, 192.375],
+  ["M9", 398.770, 30.375], ["M9", 398.770, 34.375], ["M9", 398.770, 38.375], ["M9", 398.770, 42.375],
+  ["M9", 393.770, 30.375], ["M9", 393.770, 34.375], ["M9", 393.770, 38.375], ["M9", 393.770, 42.375],
+  ["M9", 388.770, 30.375], ["M9", 388.770, 34.375], ["M9", 388.770, 38.375], ["M9", 388.770, 42.375],
+  ["M9", 398.770, 130.375], ["M9", 398.770, 134.375], ["M9", 398.770, 138.375], ["M9", 398.770, 142.375],
+  ["M9", 393.770, 130.375], ["M9", 393.770, 134.375], ["M9", 393.770, 138.375], ["M9", 393.770, 142.375],
+  ["M9", 388.770, 130.375], ["M9", 388.770, 134.375], ["M9", 388.770, 138.375], ["M9", 388.770, 142.375],
+  ["M9", 448.770, 80.375], ["M9", 448.770, 84.375], ["M9", 448.770, 88.375], ["M9", 448.770, 92.375],
+  ["M9", 443.770, 80.375], ["M9", 443.770, 84.375], ["M9", 443.770, 88.375], ["M9", 443.770, 92.375],
+  ["M9", 438.770, 80.375], ["M9", 438.770, 84.375], ["M9", 438.770, 88.375], ["M9", 438.770, 92.375],
+  ["M9", 448.770, 180.375], ["M9", 448.770, 184.375], ["M9", 448.770, 188.375], ["M9", 448.770, 192.375],
+  ["M9", 443.770, 180.375], ["M9", 443.770, 184.375], ["M9", 443.770, 188.375], ["M9", 443.770, 192.375],
+  ["M9", 438.770, 180.375], ["M9", 438.770, 184.375], ["M9", 438.770, 188.375], ["M9", 438.770, 192.375],
+  ["M9", 498.770, 30.375], ["M9", 498.770, 34.375], ["M9", 498.770, 38.375], ["M9", 498.770, 42.375],
+  ["M9", 493.770, 30.375], ["M9", 493.770, 34.375], ["M9", 493.770, 38.375], ["M9", 493.770, 42.375],
+  ["M9", 488.770, 30.375], ["M9", 488.770, 34.375], ["M9", 488.770, 38.375], ["M9", 488.770, 42.375],
+  ["M9", 498.770, 130.375], ["M9", 498.770, 134.375], ["M9", 498.770, 138.375], ["M9", 498.770, 142.375],
+  ["M9", 493.770, 130.375], ["M9", 493.770, 134.375], ["M9", 493.770, 138.375], ["M9", 493.770, 142.375],
+  ["M9", 488.770, 130.375], ["M9", 488.770, 134.375], ["M9", 488.770, 138.375], ["M9", 488.770, 142.375],
+  ["M9", 548.770, 80.375], ["M9", 548.770, 84.375], ["M9", 548.770, 88.375], ["M9", 548.770, 92.375],
+  ["M9", 543.770, 80.375], ["M9", 543.770, 84.375], ["M9", 543.770, 88.375], ["M9", 543.770, 92.375],
+  ["M9", 538.770, 80.375], ["M9", 538.770, 84.375], ["M9", 538.770, 88.375], ["M9", 538.770, 92.375],
+  ["M9", 548.770, 180.375], ["M9", 548.770, 184.375], ["M9", 548.770, 188.375], ["M9", 548.770, 192.375],
+  ["M9", 543.770, 180.375], ["M9", 543.770, 184.375], ["M9", 543.770, 188.375], ["M9", 543.770, 192.375],
+  ["M9", 538.770, 180.375], ["M9", 538.770, 184.375], ["M9", 538.770, 188.375], ["M9", 538.770, 192.375],
+  ["M9", 598.770, 30.375], ["M9", 598.770, 34.375], ["M9", 598.770, 38.375], ["M9", 598.770, 42.375],
+  ["M9", 593.770, 30.375], ["M9", 593.770, 34.375], ["M9", 593.770, 38.375], ["M9", 593.770, 42.375],
+  ["M9", 588.770, 30.375], ["M9", 588.770, 34.375], ["M9", 588.770, 38.375], ["M9", 588.770, 42.375],
+  ["M9", 598.770, 130.375], ["M9", 598.770, 134.375], ["M9", 598.770, 138.375], ["M9", 598.770, 142.375],
+  ["M9", 593.770, 130.375], ["M9", 593.770, 134.375], ["M9", 593.770, 138.375], ["M9", 593.770, 142.375],
+  ["M9", 588.770, 130.375], ["M9", 588.770, 134.375], ["M9", 588.770, 138.375], ["M9", 588.770, 142.375],
 ]

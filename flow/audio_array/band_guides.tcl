@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(BAND_REACH_UM) * $dbu)}]
 set escape [expr {round($::env(BAND_ESCAPE_UM) * $dbu)}]
+set edge [expr {round(0.6 * $dbu)}]
 set row_height [expr {round(0.57 * $dbu)}]
 set row_load $::env(BAND_ROW_NETS)
 lassign [spine_bounds] spine_low spine_high
@@ -148,8 +149,10 @@ foreach route $routes {
   puts $file "("
   foreach pin $pins {
     lassign $pin x pin_y iterm
+    set pin_low [expr {max($pin_y - $escape, $spine_low - $edge)}]
+    set pin_high [expr {min($pin_y + $escape, $spine_high + $edge)}]
     foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-      puts $file [guide [expr {$x - $reach}] [expr {$pin_y - $escape}] [expr {$x + $reach}] [expr {$pin_y + $escape}] $layer]
+      puts $file [guide [expr {$x - $reach}] $pin_low [expr {$x + $reach}] $pin_high $layer]
     }
     puts $file [guide [expr {$x - $reach}] [expr {min($pin_y, $y) - $row_height}] [expr {$x + $reach}] \
       [expr {max($pin_y, $y + $row_height) + $row_height}] M7]

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set min_span [expr {round($::env(BAND_MIN_SPAN_UM) * $dbu)}]
 set load_spread [expr {round(10.0 * $dbu)}]
+set repeater_step [expr {round(3.0 * $dbu)}]
 set max_run [expr {round($::env(BAND_MAX_RUN_UM) * $dbu)}]
 lassign [spine_bounds] spine_low spine_high
 set spine_middle [expr {($spine_low + $spine_high) / 2}]
@@ -87,8 +88,9 @@ foreach net [$block getNets] {
   }
 }
 
-# the chains give way to a buffer at the source, since tile ports and gates drive a band
-# wire too slowly, and to repeaters at even steps in the spine
+# The chains give way to a buffer at the source, since tile ports and gates drive a band
+# wire too slowly, and to repeaters at even steps in the spine. Repeaters of signals with
+# the same ends are spread along the spine, since each needs an M7 track where it stands.
 set removed 0
 set inserted 0
 set sources {}
@@ -108,8 +110,9 @@ foreach signal $signals {
   lappend sources [get_full_name $source]
   incr inserted
   set steps [expr {int(ceil(double($span + $detour) / $max_run))}]
+  set spread [expr {(($inserted % 9) - 4) * $repeater_step}]
   for {set step 1} {$step < $steps} {incr step} {
-    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+    set x [expr {$x0 + ($x1 - $x0) * $step / $steps + $spread}]
     insert_buffer -load_pins $load_pins -buffer_cell $::env(BAND_BUFFER) \
       -location [list [expr {double($x) / $dbu}] [expr {double($spine_middle) / $dbu}]] \
       -buffer_name band_repeater -net_name band

@@ -19,9 +19,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset
 # two pairs of M6 straps along the spine, so that the M6 tracks over the tiles stay free
 set spine_offset [microns [expr {$spine_low - [$core yMin]}]]
 set spine_height [expr {[microns $spine_high] - [microns $spine_low]}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$spine_height / 4 - 0.288}] \
-  -pitch [expr {$spine_height / 2}] -offset [expr {$spine_offset + $spine_height / 8}] \
-  -number_of_straps 2
+set m6_pitch [expr {floor($spine_height / 2 * 1000) / 1000}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288 - 0.004}] \
+  -pitch $m6_pitch -offset [expr {$spine_offset + $spine_height / 8}] -number_of_straps 2
 
 # M7 over tiles and spine, a pair every 5.4 um: the tiles draw their current through the
 # crossings with their M6 pins, and at a 10.8 um pitch these set most of the top's drop
