@@ -18,3 +18,6 @@ top-route-spec,2026-12-20,audio_array,route,,,,,29027,134425,ab18e04,11.88 um sp
 top-route-s17,2026-12-20,audio_array,route,,,,,3470,138055,ab18e04,scratch: 17.28 um spine with bands
 top-final-wide,2026-12-20,audio_array,final,0.044,0.000,0.011,48,0,141455,ab18e04,22.95 um spine (die 222.75 um) without bands; 22148 cells with 12951 repair buffers; GDS merged with the tile's
 top-signoff-partial-1,2026-12-20,audio_array,signoff,0.058,,0.011,,0,141455,ab18e04,slack electrical clocks placement routing grid ir pass on the 22.95 um spine; ir 0.455% at 2.2 mW with the tiles at 0 mW
+top-route-s20,2026-12-20,audio_array,route,,,,,29,139740,65f2173,scratch: 20.25 um spine without bands; 29 violations left after 22 rounds
+top-final-1,2026-12-20,audio_array,final,0.113,0.000,0.015,495,0,140598,65f2173,21.6 um spine (die 221.40 um); no flow repair after global route; setup and hold repaired on global routes; 13516 cells with 4375 repair buffers
+top-signoff-partial-2,2026-12-20,audio_array,signoff,0.113,,0.014,,0,140598,65f2173,slack electrical clocks placement routing grid ir pass; ir VDD 1.01% VSS 0.98% at 157 mW with the tiles at their own run's 19.3 mW; insertion 603 ps at SS

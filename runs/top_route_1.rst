@@ -4,16 +4,18 @@ Top routing, first runs
 The top was routed from its clock tree with the tile's routed abstract. Every
 try was first judged at global route (overflow, the crowded places, wire
 length) and only the promising ones were taken to detailed routing. With the
-specified 11.88 um spine none of them closed; the top routes clean with a
-spine of 22.95 um.
+specified 11.88 um spine none of them closed. The flow now builds a 21.6 um
+spine, which routes clean; that makes the die 635.04 x 221.40 um instead of
+211.68 um high and breaks the 12 um limit of the floorplan check, which the
+specification's owner has to settle.
 
 Demand across the spine
 -----------------------
 
 All top cells and all tile pins lie in the spine, so every connection runs
-east or west along it. The spine offers 304 M2, 247 M4 and 185 M6 tracks
-(736, less the supply rails and the two pairs of M6 straps). Nets whose pins
-lie on both sides of a vertical cut through its middle, after placement:
+east or west along it. In 11.88 um the spine offers 304 M2, 247 M4 and 185 M6
+tracks (736, less the supply rails and the two pairs of M6 straps). Nets whose
+pins lie on both sides of a vertical cut through its middle, after placement:
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,7 @@ lie on both sides of a vertical cut through its middle, after placement:
    * - Group
      - Nets across x = 300 um
    * - logic of the scheduler, router and register file (broadcast buses,
-       enables, read muxes), through repeaters
+       enables, read selects), through repeaters
      - 362
    * - ``sample_out_data`` of tiles 0, 1, 4 and 5, to the output select near
        x = 370 um
@@ -41,14 +43,14 @@ That is 25% more than the spine's tracks before any local wiring. The plan's
 own count of 446 bus wires already exceeded the 432 M4 and M6 tracks, which
 is why it puts the read-back buses into the M6 bands over the SRAM rows. Those
 bands offer about 575 free M6 tracks in each row of tiles, but the global
-router does not take a detour of 110 um or more through them of its own
-accord, even with the spine's M6 closed to those nets, and the repeaters that
-placement put into every long net return each piece to the spine.
+router took no detour of 110 um or more through them, even for nets kept to
+M6 and M7 with the spine's M6 closed, and the repeaters that placement puts
+into every long net bring each piece back to the spine.
 
 The first tile abstract also held 64 shift pins within 2.6 um (``shift_east_out``
 and ``shift_west_in`` at x = 105.0 to 107.6 um), 90 um from the pins they join
 on the next tile. The tile's later abstract spreads them over 11 um, at x =
-110.9 to 121.8 um; the runs below from the flow run on use it.
+110.9 to 121.8 um; the runs from the flow run on use it.
 
 Runs
 ----
@@ -64,14 +66,14 @@ Runs
      - 34,329 / 30,191 / 29,017, stopped
      - 839
      -
-   * - same, no reserve
-     - 2,111 / 3,682 / 4,169
-     - 762
-     - 92,721, no progress
    * - same, 10% reserve
      - 20,119 / 18,694 / 18,310
      - 793
      -
+   * - same, no reserve
+     - 2,111 / 3,682 / 4,169
+     - 762
+     - 92,721, no progress
    * - placement not timing-driven, 10% reserve
      - 8,803 / 10,613 / 7,704
      - 549
@@ -91,19 +93,31 @@ Runs
    * - flow run, new tile abstract, bands (714 signals)
      - 1,068 / 1,453 / 1,262
      - 289 and 106 in the bands
-     - 25,540, then 29,027
-   * - same, density 0.9
+     - 29,027; extraction refused the shorts
+   * - bands with spread repeaters, no repair after global route
      -
      -
-     - 22,197
+     - 5,733 (scratch), 28,588 (flow)
    * - spine 17.28 um, bands
      - 0.2% of the die over capacity
      -
      - 3,470
+   * - spine 20.25 um, no bands
+     - 2.2% of the die over capacity
+     -
+     - 29 after 22 rounds
+   * - spine 21.6 um, no bands
+     - 181 / 227 / 85
+     - 384
+     - 0
    * - spine 22.95 um, no bands
      - 12 / 25 / 11
      - 376
      - 0
+   * - spine 22.95 um, bands
+     -
+     -
+     - 4,654
 
 Timing-driven placement spread the logic along its critical paths: with it off
 the wire fell by 31% and the slack after the tree was the same (+87 ps), with a
@@ -113,42 +127,54 @@ third fewer hold buffers. A density of 0.75 packs the logic between x = 200 and
 The bands
 ---------
 
-Long two-point connections now leave the spine. Before global routing, each
-signal that runs from a cell or tile port through single repeaters to one
-pin 60 um or more away loses its repeaters and gets a BUFx6f at its source and
-one more in the spine for every 300 um of wire. These nets are kept out of the
-global route and get guides of their own: up to M7 at each pin, down over the
-tile beside the spine to a row of the M6 band over its SRAM row, along the band
-and back. The detailed router follows them (714 signals, 106 mm in the bands).
-This halved what detailed routing leaves,
-but the middle of the spine, where the logic sits, still did not close, and
-the extractor refuses a layout with shorts, so there is no final layout at
-11.88 um.
+The long two-point connections were taken out of the spine by script: each
+signal that ran from a cell or tile port through single repeaters to pins 60 um
+or more away lost its repeaters, got a BUFx6f at its source and one more in the
+spine for every 300 um of wire, and was kept out of the global route. Guides of
+its own took it up to M7 at each pin, down over the tile beside the spine to a
+row of the M6 band over the SRAM row, clear of the tile's straps, along the band
+and back. The detailed router followed them (up to 1,500 signals, 177 mm in the
+bands). In a scratch run from one clock tree the violations fell to 5,733;
+a run of the flow from a new placement with the tile's later abstract left
+28,588. What was left sat where the band wires cross the tile edges and where
+up to eight of them meet at one cell of the output select, and in a 22.95 um
+spine, which routes clean without them, the bands left 4,654. They are not in
+the flow.
 
-With the spine at 22.95 um (die 635.04 x 222.75 um, made with
-``make top-final SPINE_MAX_UM=23 BAND_MIN_SPAN_UM=1000``) global routing had 48
-edges short and detailed routing ended clean. The final timing, extracted, at
-both corners:
+The routed top
+--------------
+
+The flow builds the spine at 21.6 um, places without timing at a density of
+0.75, keeps a 10% reserve in global routing and leaves out the flow's repair
+after global routing, which put 9,035 buffers on nets into or over the tiles
+for edges that no limit asks for. Setup and hold are repaired on the global
+routes instead (899 hold buffers and resizing), and the routes of the nets that
+changed are updated. The extracted timing below is the flow's own, at both
+corners.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Run
      - Setup WNS (ps)
      - Hold WNS (ps)
-   * - clock tree
-     - +75
-     - +15
-   * - global route
-     - +13
-     - +15
-   * - final, extracted
+     - Cells
+     - Repair buffers
+   * - 22.95 um, with the flow's repair after global routing
      - +44.0
      - +11.0
-
-The global route's repair added 9,035 buffers on nets into or over the tiles,
-for edges that no limit asks for; they make up most of the 12,951 repair
-buffers of the final netlist.
+     - 22,148
+     - 12,951
+   * - 21.6 um, no repair after global routing
+     - +3.1
+     - +9.9
+     - 12,617
+     - 3,476
+   * - 21.6 um, setup and hold repaired on the global routes (the flow)
+     - +112.9
+     - +14.7
+     - 13,516
+     - 4,375
 
 What would close the specified floorplan
 ----------------------------------------
@@ -160,9 +186,5 @@ What would close the specified floorplan
   tile's data joining the chain beside its tile, so that 32 wires a row cross
   each cut instead of 32 for each tile beyond it (about 150 nets fewer at the
   middle).
-- Otherwise a spine between 17.3 um (3,470 violations left with the bands) and
-  23 um (clean), which changes the die height that the specification gives and
-  the 12 um limit of the floorplan check.
 
-Not done: antenna checks (ASAP7 has no antenna rules), metal fill, and a
-detailed route of the bands with the final tile abstract at 17.28 um.
+Not done: antenna checks (ASAP7 has no antenna rules) and metal fill.

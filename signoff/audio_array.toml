@@ -47,154 +47,155 @@ names = ["scan_mode", "s_axis_tlast"]
 reason = "scan_mode is a static test control that no top logic needs; s_axis_tlast is accepted and ignored, as the interface states"
 
 
+
 # the bump array: 24 VDD and 24 VSS bumps at a 50 um pitch, each entered at 12 points on the
 # three M9 straps of its net under its 16 um pad, as flow/audio_array/bumps.tcl writes them
 [power]
 sources.VDD = [
-  ["M9", 46.270, 30.375], ["M9", 46.270, 34.375], ["M9", 46.270, 38.375], ["M9", 46.270, 42.375],
-  ["M9", 41.270, 30.375], ["M9", 41.270, 34.375], ["M9", 41.270, 38.375], ["M9", 41.270, 42.375],
-  ["M9", 36.270, 30.375], ["M9", 36.270, 34.375], ["M9", 36.270, 38.375], ["M9", 36.270, 42.375],
-  ["M9", 46.270, 130.375], ["M9", 46.270, 134.375], ["M9", 46.270, 138.375], ["M9", 46.270, 142.375],
-  ["M9", 41.270, 130.375], ["M9", 41.270, 134.375], ["M9", 41.270, 138.375], ["M9", 41.270, 142.375],
-  ["M9", 36.270, 130.375], ["M9", 36.270, 134.375], ["M9", 36.270, 138.375], ["M9", 36.270, 142.375],
-  ["M9", 96.270, 80.375], ["M9", 96.270, 84.375], ["M9", 96.270, 88.375], ["M9", 96.270, 92.375],
-  ["M9", 91.270, 80.375], ["M9", 91.270, 84.375], ["M9", 91.270, 88.375], ["M9", 91.270, 92.375],
-  ["M9", 86.270, 80.375], ["M9", 86.270, 84.375], ["M9", 86.270, 88.375], ["M9", 86.270, 92.375],
-  ["M9", 96.270, 180.375], ["M9", 96.270, 184.375], ["M9", 96.270, 188.375], ["M9", 96.270, 192.375],
-  ["M9", 91.270, 180.375], ["M9", 91.270, 184.375], ["M9", 91.270, 188.375], ["M9", 91.270, 192.375],
-  ["M9", 86.270, 180.375], ["M9", 86.270, 184.375], ["M9", 86.270, 188.375], ["M9", 86.270, 192.375],
-  ["M9", 146.270, 30.375], ["M9", 146.270, 34.375], ["M9", 146.270, 38.375], ["M9", 146.270, 42.375],
-  ["M9", 141.270, 30.375], ["M9", 141.270, 34.375], ["M9", 141.270, 38.375], ["M9", 141.270, 42.375],
-  ["M9", 136.270, 30.375], ["M9", 136.270, 34.375], ["M9", 136.270, 38.375], ["M9", 136.270, 42.375],
-  ["M9", 146.270, 130.375], ["M9", 146.270, 134.375], ["M9", 146.270, 138.375], ["M9", 146.270, 142.375],
-  ["M9", 141.270, 130.375], ["M9", 141.270, 134.375], ["M9", 141.270, 138.375], ["M9", 141.270, 142.375],
-  ["M9", 136.270, 130.375], ["M9", 136.270, 134.375], ["M9", 136.270, 138.375], ["M9", 136.270, 142.375],
-  ["M9", 196.270, 80.375], ["M9", 196.270, 84.375], ["M9", 196.270, 88.375], ["M9", 196.270, 92.375],
-  ["M9", 191.270, 80.375], ["M9", 191.270, 84.375], ["M9", 191.270, 88.375], ["M9", 191.270, 92.375],
-  ["M9", 186.270, 80.375], ["M9", 186.270, 84.375], ["M9", 186.270, 88.375], ["M9", 186.270, 92.375],
-  ["M9", 196.270, 180.375], ["M9", 196.270, 184.375], ["M9", 196.270, 188.375], ["M9", 196.270, 192.375],
-  ["M9", 191.270, 180.375], ["M9", 191.270, 184.375], ["M9", 191.270, 188.375], ["M9", 191.270, 192.375],
-  ["M9", 186.270, 180.375], ["M9", 186.270, 184.375], ["M9", 186.270, 188.375], ["M9", 186.270, 192.375],
-  ["M9", 246.270, 30.375], ["M9", 246.270, 34.375], ["M9", 246.270, 38.375], ["M9", 246.270, 42.375],
-  ["M9", 241.270, 30.375], ["M9", 241.270, 34.375], ["M9", 241.270, 38.375], ["M9", 241.270, 42.375],
-  ["M9", 236.270, 30.375], ["M9", 236.270, 34.375], ["M9", 236.270, 38.375], ["M9", 236.270, 42.375],
-  ["M9", 246.270, 130.375], ["M9", 246.270, 134.375], ["M9", 246.270, 138.375], ["M9", 246.270, 142.375],
-  ["M9", 241.270, 130.375], ["M9", 241.270, 134.375], ["M9", 241.270, 138.375], ["M9", 241.270, 142.375],
-  ["M9", 236.270, 130.375], ["M9", 236.270, 134.375], ["M9", 236.270, 138.375], ["M9", 236.270, 142.375],
-  ["M9", 296.270, 80.375], ["M9", 296.270, 84.375], ["M9", 296.270, 88.375], ["M9", 296.270, 92.375],
-  ["M9", 291.270, 80.375], ["M9", 291.270, 84.375], ["M9", 291.270, 88.375], ["M9", 291.270, 92.375],
-  ["M9", 286.270, 80.375], ["M9", 286.270, 84.375], ["M9", 286.270, 88.375], ["M9", 286.270, 92.375],
-  ["M9", 296.270, 180.375], ["M9", 296.270, 184.375], ["M9", 296.270, 188.375], ["M9", 296.270, 192.375],
-  ["M9", 291.270, 180.375], ["M9", 291.270, 184.375], ["M9", 291.270, 188.375], ["M9", 291.270, 192.375],
-  ["M9", 286.270, 180.375], ["M9", 286.270, 184.375], ["M9", 286.270, 188.375], ["M9", 286.270, 192.375],
-  ["M9", 346.270, 30.375], ["M9", 346.270, 34.375], ["M9", 346.270, 38.375], ["M9", 346.270, 42.375],
-  ["M9", 341.270, 30.375], ["M9", 341.270, 34.375], ["M9", 341.270, 38.375], ["M9", 341.270, 42.375],
-  ["M9", 336.270, 30.375], ["M9", 336.270, 34.375], ["M9", 336.270, 38.375], ["M9", 336.270, 42.375],
-  ["M9", 346.270, 130.375], ["M9", 346.270, 134.375], ["M9", 346.270, 138.375], ["M9", 346.270, 142.375],
-  ["M9", 341.270, 130.375], ["M9", 341.270, 134.375], ["M9", 341.270, 138.375], ["M9", 341.270, 142.375],
-  ["M9", 336.270, 130.375], ["M9", 336.270, 134.375], ["M9", 336.270, 138.375], ["M9", 336.270, 142.375],
-  ["M9", 396.270, 80.375], ["M9", 396.270, 84.375], ["M9", 396.270, 88.375], ["M9", 396.270, 92.375],
-  ["M9", 391.270, 80.375], ["M9", 391.270, 84.375], ["M9", 391.270, 88.375], ["M9", 391.270, 92.375],
-  ["M9", 386.270, 80.375], ["M9", 386.270, 84.375], ["M9", 386.270, 88.375], ["M9", 386.270, 92.375],
-  ["M9", 396.270, 180.375], ["M9", 396.270, 184.375], ["M9", 396.270, 188.375], ["M9", 396.270, 192.375],
-  ["M9", 391.270, 180.375], ["M9", 391.270, 184.375], ["M9", 391.270, 188.375], ["M9", 391.270, 192.375],
-  ["M9", 386.270, 180.375], ["M9", 386.270, 184.375], ["M9", 386.270, 188.375], ["M9", 386.270, 192.375],
-  ["M9", 446.270, 30.375], ["M9", 446.270, 34.375], ["M9", 446.270, 38.375], ["M9", 446.270, 42.375],
-  ["M9", 441.270, 30.375], ["M9", 441.270, 34.375], ["M9", 441.270, 38.375], ["M9", 441.270, 42.375],
-  ["M9", 436.270, 30.375], ["M9", 436.270, 34.375], ["M9", 436.270, 38.375], ["M9", 436.270, 42.375],
-  ["M9", 446.270, 130.375], ["M9", 446.270, 134.375], ["M9", 446.270, 138.375], ["M9", 446.270, 142.375],
-  ["M9", 441.270, 130.375], ["M9", 441.270, 134.375], ["M9", 441.270, 138.375], ["M9", 441.270, 142.375],
-  ["M9", 436.270, 130.375], ["M9", 436.270, 134.375], ["M9", 436.270, 138.375], ["M9", 436.270, 142.375],
-  ["M9", 496.270, 80.375], ["M9", 496.270, 84.375], ["M9", 496.270, 88.375], ["M9", 496.270, 92.375],
-  ["M9", 491.270, 80.375], ["M9", 491.270, 84.375], ["M9", 491.270, 88.375], ["M9", 491.270, 92.375],
-  ["M9", 486.270, 80.375], ["M9", 486.270, 84.375], ["M9", 486.270, 88.375], ["M9", 486.270, 92.375],
-  ["M9", 496.270, 180.375], ["M9", 496.270, 184.375], ["M9", 496.270, 188.375], ["M9", 496.270, 192.375],
-  ["M9", 491.270, 180.375], ["M9", 491.270, 184.375], ["M9", 491.270, 188.375], ["M9", 491.270, 192.375],
-  ["M9", 486.270, 180.375], ["M9", 486.270, 184.375], ["M9", 486.270, 188.375], ["M9", 486.270, 192.375],
-  ["M9", 546.270, 30.375], ["M9", 546.270, 34.375], ["M9", 546.270, 38.375], ["M9", 546.270, 42.375],
-  ["M9", 541.270, 30.375], ["M9", 541.270, 34.375], ["M9", 541.270, 38.375], ["M9", 541.270, 42.375],
-  ["M9", 536.270, 30.375], ["M9", 536.270, 34.375], ["M9", 536.270, 38.375], ["M9", 536.270, 42.375],
-  ["M9", 546.270, 130.375], ["M9", 546.270, 134.375], ["M9", 546.270, 138.375], ["M9", 546.270, 142.375],
-  ["M9", 541.270, 130.375], ["M9", 541.270, 134.375], ["M9", 541.270, 138.375], ["M9", 541.270, 142.375],
-  ["M9", 536.270, 130.375], ["M9", 536.270, 134.375], ["M9", 536.270, 138.375], ["M9", 536.270, 142.375],
-  ["M9", 596.270, 80.375], ["M9", 596.270, 84.375], ["M9", 596.270, 88.375], ["M9", 596.270, 92.375],
-  ["M9", 591.270, 80.375], ["M9", 591.270, 84.375], ["M9", 591.270, 88.375], ["M9", 591.270, 92.375],
-  ["M9", 586.270, 80.375], ["M9", 586.270, 84.375], ["M9", 586.270, 88.375], ["M9", 586.270, 92.375],
-  ["M9", 596.270, 180.375], ["M9", 596.270, 184.375], ["M9", 596.270, 188.375], ["M9", 596.270, 192.375],
-  ["M9", 591.270, 180.375], ["M9", 591.270, 184.375], ["M9", 591.270, 188.375], ["M9", 591.270, 192.375],
-  ["M9", 586.270, 180.375], ["M9", 586.270, 184.375], ["M9", 586.270, 188.375], ["M9", 586.270, 192.375],
+  ["M9", 46.270, 29.700], ["M9", 46.270, 33.700], ["M9", 46.270, 37.700], ["M9", 46.270, 41.700],
+  ["M9", 41.270, 29.700], ["M9", 41.270, 33.700], ["M9", 41.270, 37.700], ["M9", 41.270, 41.700],
+  ["M9", 36.270, 29.700], ["M9", 36.270, 33.700], ["M9", 36.270, 37.700], ["M9", 36.270, 41.700],
+  ["M9", 46.270, 129.700], ["M9", 46.270, 133.700], ["M9", 46.270, 137.700], ["M9", 46.270, 141.700],
+  ["M9", 41.270, 129.700], ["M9", 41.270, 133.700], ["M9", 41.270, 137.700], ["M9", 41.270, 141.700],
+  ["M9", 36.270, 129.700], ["M9", 36.270, 133.700], ["M9", 36.270, 137.700], ["M9", 36.270, 141.700],
+  ["M9", 96.270, 79.700], ["M9", 96.270, 83.700], ["M9", 96.270, 87.700], ["M9", 96.270, 91.700],
+  ["M9", 91.270, 79.700], ["M9", 91.270, 83.700], ["M9", 91.270, 87.700], ["M9", 91.270, 91.700],
+  ["M9", 86.270, 79.700], ["M9", 86.270, 83.700], ["M9", 86.270, 87.700], ["M9", 86.270, 91.700],
+  ["M9", 96.270, 179.700], ["M9", 96.270, 183.700], ["M9", 96.270, 187.700], ["M9", 96.270, 191.700],
+  ["M9", 91.270, 179.700], ["M9", 91.270, 183.700], ["M9", 91.270, 187.700], ["M9", 91.270, 191.700],
+  ["M9", 86.270, 179.700], ["M9", 86.270, 183.700], ["M9", 86.270, 187.700], ["M9", 86.270, 191.700],
+  ["M9", 146.270, 29.700], ["M9", 146.270, 33.700], ["M9", 146.270, 37.700], ["M9", 146.270, 41.700],
+  ["M9", 141.270, 29.700], ["M9", 141.270, 33.700], ["M9", 141.270, 37.700], ["M9", 141.270, 41.700],
+  ["M9", 136.270, 29.700], ["M9", 136.270, 33.700], ["M9", 136.270, 37.700], ["M9", 136.270, 41.700],
+  ["M9", 146.270, 129.700], ["M9", 146.270, 133.700], ["M9", 146.270, 137.700], ["M9", 146.270, 141.700],
+  ["M9", 141.270, 129.700], ["M9", 141.270, 133.700], ["M9", 141.270, 137.700], ["M9", 141.270, 141.700],
+  ["M9", 136.270, 129.700], ["M9", 136.270, 133.700], ["M9", 136.270, 137.700], ["M9", 136.270, 141.700],
+  ["M9", 196.270, 79.700], ["M9", 196.270, 83.700], ["M9", 196.270, 87.700], ["M9", 196.270, 91.700],
+  ["M9", 191.270, 79.700], ["M9", 191.270, 83.700], ["M9", 191.270, 87.700], ["M9", 191.270, 91.700],
+  ["M9", 186.270, 79.700], ["M9", 186.270, 83.700], ["M9", 186.270, 87.700], ["M9", 186.270, 91.700],
+  ["M9", 196.270, 179.700], ["M9", 196.270, 183.700], ["M9", 196.270, 187.700], ["M9", 196.270, 191.700],
+  ["M9", 191.270, 179.700], ["M9", 191.270, 183.700], ["M9", 191.270, 187.700], ["M9", 191.270, 191.700],
+  ["M9", 186.270, 179.700], ["M9", 186.270, 183.700], ["M9", 186.270, 187.700], ["M9", 186.270, 191.700],
+  ["M9", 246.270, 29.700], ["M9", 246.270, 33.700], ["M9", 246.270, 37.700], ["M9", 246.270, 41.700],
+  ["M9", 241.270, 29.700], ["M9", 241.270, 33.700], ["M9", 241.270, 37.700], ["M9", 241.270, 41.700],
+  ["M9", 236.270, 29.700], ["M9", 236.270, 33.700], ["M9", 236.270, 37.700], ["M9", 236.270, 41.700],
+  ["M9", 246.270, 129.700], ["M9", 246.270, 133.700], ["M9", 246.270, 137.700], ["M9", 246.270, 141.700],
+  ["M9", 241.270, 129.700], ["M9", 241.270, 133.700], ["M9", 241.270, 137.700], ["M9", 241.270, 141.700],
+  ["M9", 236.270, 129.700], ["M9", 236.270, 133.700], ["M9", 236.270, 137.700], ["M9", 236.270, 141.700],
+  ["M9", 296.270, 79.700], ["M9", 296.270, 83.700], ["M9", 296.270, 87.700], ["M9", 296.270, 91.700],
+  ["M9", 291.270, 79.700], ["M9", 291.270, 83.700], ["M9", 291.270, 87.700], ["M9", 291.270, 91.700],
+  ["M9", 286.270, 79.700], ["M9", 286.270, 83.700], ["M9", 286.270, 87.700], ["M9", 286.270, 91.700],
+  ["M9", 296.270, 179.700], ["M9", 296.270, 183.700], ["M9", 296.270, 187.700], ["M9", 296.270, 191.700],
+  ["M9", 291.270, 179.700], ["M9", 291.270, 183.700], ["M9", 291.270, 187.700], ["M9", 291.270, 191.700],
+  ["M9", 286.270, 179.700], ["M9", 286.270, 183.700], ["M9", 286.270, 187.700], ["M9", 286.270, 191.700],
+  ["M9", 346.270, 29.700], ["M9", 346.270, 33.700], ["M9", 346.270, 37.700], ["M9", 346.270, 41.700],
+  ["M9", 341.270, 29.700], ["M9", 341.270, 33.700], ["M9", 341.270, 37.700], ["M9", 341.270, 41.700],
+  ["M9", 336.270, 29.700], ["M9", 336.270, 33.700], ["M9", 336.270, 37.700], ["M9", 336.270, 41.700],
+  ["M9", 346.270, 129.700], ["M9", 346.270, 133.700], ["M9", 346.270, 137.700], ["M9", 346.270, 141.700],
+  ["M9", 341.270, 129.700], ["M9", 341.270, 133.700], ["M9", 341.270, 137.700], ["M9", 341.270, 141.700],
+  ["M9", 336.270, 129.700], ["M9", 336.270, 133.700], ["M9", 336.270, 137.700], ["M9", 336.270, 141.700],
+  ["M9", 396.270, 79.700], ["M9", 396.270, 83.700], ["M9", 396.270, 87.700], ["M9", 396.270, 91.700],
+  ["M9", 391.270, 79.700], ["M9", 391.270, 83.700], ["M9", 391.270, 87.700], ["M9", 391.270, 91.700],
+  ["M9", 386.270, 79.700], ["M9", 386.270, 83.700], ["M9", 386.270, 87.700], ["M9", 386.270, 91.700],
+  ["M9", 396.270, 179.700], ["M9", 396.270, 183.700], ["M9", 396.270, 187.700], ["M9", 396.270, 191.700],
+  ["M9", 391.270, 179.700], ["M9", 391.270, 183.700], ["M9", 391.270, 187.700], ["M9", 391.270, 191.700],
+  ["M9", 386.270, 179.700], ["M9", 386.270, 183.700], ["M9", 386.270, 187.700], ["M9", 386.270, 191.700],
+  ["M9", 446.270, 29.700], ["M9", 446.270, 33.700], ["M9", 446.270, 37.700], ["M9", 446.270, 41.700],
+  ["M9", 441.270, 29.700], ["M9", 441.270, 33.700], ["M9", 441.270, 37.700], ["M9", 441.270, 41.700],
+  ["M9", 436.270, 29.700], ["M9", 436.270, 33.700], ["M9", 436.270, 37.700], ["M9", 436.270, 41.700],
+  ["M9", 446.270, 129.700], ["M9", 446.270, 133.700], ["M9", 446.270, 137.700], ["M9", 446.270, 141.700],
+  ["M9", 441.270, 129.700], ["M9", 441.270, 133.700], ["M9", 441.270, 137.700], ["M9", 441.270, 141.700],
+  ["M9", 436.270, 129.700], ["M9", 436.270, 133.700], ["M9", 436.270, 137.700], ["M9", 436.270, 141.700],
+  ["M9", 496.270, 79.700], ["M9", 496.270, 83.700], ["M9", 496.270, 87.700], ["M9", 496.270, 91.700],
+  ["M9", 491.270, 79.700], ["M9", 491.270, 83.700], ["M9", 491.270, 87.700], ["M9", 491.270, 91.700],
+  ["M9", 486.270, 79.700], ["M9", 486.270, 83.700], ["M9", 486.270, 87.700], ["M9", 486.270, 91.700],
+  ["M9", 496.270, 179.700], ["M9", 496.270, 183.700], ["M9", 496.270, 187.700], ["M9", 496.270, 191.700],
+  ["M9", 491.270, 179.700], ["M9", 491.270, 183.700], ["M9", 491.270, 187.700], ["M9", 491.270, 191.700],
+  ["M9", 486.270, 179.700], ["M9", 486.270, 183.700], ["M9", 486.270, 187.700], ["M9", 486.270, 191.700],
+  ["M9", 546.270, 29.700], ["M9", 546.270, 33.700], ["M9", 546.270, 37.700], ["M9", 546.270, 41.700],
+  ["M9", 541.270, 29.700], ["M9", 541.270, 33.700], ["M9", 541.270, 37.700], ["M9", 541.270, 41.700],
+  ["M9", 536.270, 29.700], ["M9", 536.270, 33.700], ["M9", 536.270, 37.700], ["M9", 536.270, 41.700],
+  ["M9", 546.270, 129.700], ["M9", 546.270, 133.700], ["M9", 546.270, 137.700], ["M9", 546.270, 141.700],
+  ["M9", 541.270, 129.700], ["M9", 541.270, 133.700], ["M9", 541.270, 137.700], ["M9", 541.270, 141.700],
+  ["M9", 536.270, 129.700], ["M9", 536.270, 133.700], ["M9", 536.270, 137.700], ["M9", 536.270, 141.700],
+  ["M9", 596.270, 79.700], ["M9", 596.270, 83.700], ["M9", 596.270, 87.700], ["M9", 596.270, 91.700],
+  ["M9", 591.270, 79.700], ["M9", 591.270, 83.700], ["M9", 591.270, 87.700], ["M9", 591.270, 91.700],
+  ["M9", 586.270, 79.700], ["M9", 586.270, 83.700], ["M9", 586.270, 87.700], ["M9", 586.270, 91.700],
+  ["M9", 596.270, 179.700], ["M9", 596.270, 183.700], ["M9", 596.270, 187.700], ["M9", 596.270, 191.700],
+  ["M9", 591.270, 179.700], ["M9", 591.270, 183.700], ["M9", 591.270, 187.700], ["M9", 591.270, 191.700],
+  ["M9", 586.270, 179.700], ["M9", 586.270, 183.700], ["M9", 586.270, 187.700], ["M9", 586.270, 191.700],
 ]
 sources.VSS = [
-  ["M9", 48.770, 80.375], ["M9", 48.770, 84.375], ["M9", 48.770, 88.375], ["M9", 48.770, 92.375],
-  ["M9", 43.770, 80.375], ["M9", 43.770, 84.375], ["M9", 43.770, 88.375], ["M9", 43.770, 92.375],
-  ["M9", 38.770, 80.375], ["M9", 38.770, 84.375], ["M9", 38.770, 88.375], ["M9", 38.770, 92.375],
-  ["M9", 48.770, 180.375], ["M9", 48.770, 184.375], ["M9", 48.770, 188.375], ["M9", 48.770, 192.375],
-  ["M9", 43.770, 180.375], ["M9", 43.770, 184.375], ["M9", 43.770, 188.375], ["M9", 43.770, 192.375],
-  ["M9", 38.770, 180.375], ["M9", 38.770, 184.375], ["M9", 38.770, 188.375], ["M9", 38.770, 192.375],
-  ["M9", 98.770, 30.375], ["M9", 98.770, 34.375], ["M9", 98.770, 38.375], ["M9", 98.770, 42.375],
-  ["M9", 93.770, 30.375], ["M9", 93.770, 34.375], ["M9", 93.770, 38.375], ["M9", 93.770, 42.375],
-  ["M9", 88.770, 30.375], ["M9", 88.770, 34.375], ["M9", 88.770, 38.375], ["M9", 88.770, 42.375],
-  ["M9", 98.770, 130.375], ["M9", 98.770, 134.375], ["M9", 98.770, 138.375], ["M9", 98.770, 142.375],
-  ["M9", 93.770, 130.375], ["M9", 93.770, 134.375], ["M9", 93.770, 138.375], ["M9", 93.770, 142.375],
-  ["M9", 88.770, 130.375], ["M9", 88.770, 134.375], ["M9", 88.770, 138.375], ["M9", 88.770, 142.375],
-  ["M9", 148.770, 80.375], ["M9", 148.770, 84.375], ["M9", 148.770, 88.375], ["M9", 148.770, 92.375],
-  ["M9", 143.770, 80.375], ["M9", 143.770, 84.375], ["M9", 143.770, 88.375], ["M9", 143.770, 92.375],
-  ["M9", 138.770, 80.375], ["M9", 138.770, 84.375], ["M9", 138.770, 88.375], ["M9", 138.770, 92.375],
-  ["M9", 148.770, 180.375], ["M9", 148.770, 184.375], ["M9", 148.770, 188.375], ["M9", 148.770, 192.375],
-  ["M9", 143.770, 180.375], ["M9", 143.770, 184.375], ["M9", 143.770, 188.375], ["M9", 143.770, 192.375],
-  ["M9", 138.770, 180.375], ["M9", 138.770, 184.375], ["M9", 138.770, 188.375], ["M9", 138.770, 192.375],
-  ["M9", 198.770, 30.375], ["M9", 198.770, 34.375], ["M9", 198.770, 38.375], ["M9", 198.770, 42.375],
-  ["M9", 193.770, 30.375], ["M9", 193.770, 34.375], ["M9", 193.770, 38.375], ["M9", 193.770, 42.375],
-  ["M9", 188.770, 30.375], ["M9", 188.770, 34.375], ["M9", 188.770, 38.375], ["M9", 188.770, 42.375],
-  ["M9", 198.770, 130.375], ["M9", 198.770, 134.375], ["M9", 198.770, 138.375], ["M9", 198.770, 142.375],
-  ["M9", 193.770, 130.375], ["M9", 193.770, 134.375], ["M9", 193.770, 138.375], ["M9", 193.770, 142.375],
-  ["M9", 188.770, 130.375], ["M9", 188.770, 134.375], ["M9", 188.770, 138.375], ["M9", 188.770, 142.375],
-  ["M9", 248.770, 80.375], ["M9", 248.770, 84.375], ["M9", 248.770, 88.375], ["M9", 248.770, 92.375],
-  ["M9", 243.770, 80.375], ["M9", 243.770, 84.375], ["M9", 243.770, 88.375], ["M9", 243.770, 92.375],
-  ["M9", 238.770, 80.375], ["M9", 238.770, 84.375], ["M9", 238.770, 88.375], ["M9", 238.770, 92.375],
-  ["M9", 248.770, 180.375], ["M9", 248.770, 184.375], ["M9", 248.770, 188.375], ["M9", 248.770, 192.375],
-  ["M9", 243.770, 180.375], ["M9", 243.770, 184.375], ["M9", 243.770, 188.375], ["M9", 243.770, 192.375],
-  ["M9", 238.770, 180.375], ["M9", 238.770, 184.375], ["M9", 238.770, 188.375], ["M9", 238.770, 192.375],
-  ["M9", 298.770, 30.375], ["M9", 298.770, 34.375], ["M9", 298.770, 38.375], ["M9", 298.770, 42.375],
-  ["M9", 293.770, 30.375], ["M9", 293.770, 34.375], ["M9", 293.770, 38.375], ["M9", 293.770, 42.375],
-  ["M9", 288.770, 30.375], ["M9", 288.770, 34.375], ["M9", 288.770, 38.375], ["M9", 288.770, 42.375],
-  ["M9", 298.770, 130.375], ["M9", 298.770, 134.375], ["M9", 298.770, 138.375], ["M9", 298.770, 142.375],
-  ["M9", 293.770, 130.375], ["M9", 293.770, 134.375], ["M9", 293.770, 138.375], ["M9", 293.770, 142.375],
-  ["M9", 288.770, 130.375], ["M9", 288.770, 134.375], ["M9", 288.770, 138.375], ["M9", 288.770, 142.375],
-  ["M9", 348.770, 80.375], ["M9", 348.770, 84.375], ["M9", 348.770, 88.375], ["M9", 348.770, 92.375],
-  ["M9", 343.770, 80.375], ["M9", 343.770, 84.375], ["M9", 343.770, 88.375], ["M9", 343.770, 92.375],
-  ["M9", 338.770, 80.375], ["M9", 338.770, 84.375], ["M9", 338.770, 88.375], ["M9", 338.770, 92.375],
-  ["M9", 348.770, 180.375], ["M9", 348.770, 184.375], ["M9", 348.770, 188.375], ["M9", 348.770, 192.375],
-  ["M9", 343.770, 180.375], ["M9", 343.770, 184.375], ["M9", 343.770, 188.375], ["M9", 343.770, 192.375],
-  ["M9", 338.770, 180.375], ["M9", 338.770, 184.375], ["M9", 338.770, 188.375], ["M9", 338.770, 192.375],
-  ["M9", 398.770, 30.375], ["M9", 398.770, 34.375], ["M9", 398.770, 38.375], ["M9", 398.770, 42.375],
-  ["M9", 393.770, 30.375], ["M9", 393.770, 34.375], ["M9", 393.770, 38.375], ["M9", 393.770, 42.375],
-  ["M9", 388.770, 30.375], ["M9", 388.770, 34.375], ["M9", 388.770, 38.375], ["M9", 388.770, 42.375],
-  ["M9", 398.770, 130.375], ["M9", 398.770, 134.375], ["M9", 398.770, 138.375], ["M9", 398.770, 142.375],
-  ["M9", 393.770, 130.375], ["M9", 393.770, 134.375], ["M9", 393.770, 138.375], ["M9", 393.770, 142.375],
-  ["M9", 388.770, 130.375], ["M9", 388.770, 134.375], ["M9", 388.770, 138.375], ["M9", 388.770, 142.375],
-  ["M9", 448.770, 80.375], ["M9", 448.770, 84.375], ["M9", 448.770, 88.375], ["M9", 448.770, 92.375],
-  ["M9", 443.770, 80.375], ["M9", 443.770, 84.375], ["M9", 443.770, 88.375], ["M9", 443.770, 92.375],
-  ["M9", 438.770, 80.375], ["M9", 438.770, 84.375], ["M9", 438.770, 88.375], ["M9", 438.770, 92.375],
-  ["M9", 448.770, 180.375], ["M9", 448.770, 184.375], ["M9", 448.770, 188.375], ["M9", 448.770, 192.375],
-  ["M9", 443.770, 180.375], ["M9", 443.770, 184.375], ["M9", 443.770, 188.375], ["M9", 443.770, 192.375],
-  ["M9", 438.770, 180.375], ["M9", 438.770, 184.375], ["M9", 438.770, 188.375], ["M9", 438.770, 192.375],
-  ["M9", 498.770, 30.375], ["M9", 498.770, 34.375], ["M9", 498.770, 38.375], ["M9", 498.770, 42.375],
-  ["M9", 493.770, 30.375], ["M9", 493.770, 34.375], ["M9", 493.770, 38.375], ["M9", 493.770, 42.375],
-  ["M9", 488.770, 30.375], ["M9", 488.770, 34.375], ["M9", 488.770, 38.375], ["M9", 488.770, 42.375],
-  ["M9", 498.770, 130.375], ["M9", 498.770, 134.375], ["M9", 498.770, 138.375], ["M9", 498.770, 142.375],
-  ["M9", 493.770, 130.375], ["M9", 493.770, 134.375], ["M9", 493.770, 138.375], ["M9", 493.770, 142.375],
-  ["M9", 488.770, 130.375], ["M9", 488.770, 134.375], ["M9", 488.770, 138.375], ["M9", 488.770, 142.375],
-  ["M9", 548.770, 80.375], ["M9", 548.770, 84.375], ["M9", 548.770, 88.375], ["M9", 548.770, 92.375],
-  ["M9", 543.770, 80.375], ["M9", 543.770, 84.375], ["M9", 543.770, 88.375], ["M9", 543.770, 92.375],
-  ["M9", 538.770, 80.375], ["M9", 538.770, 84.375], ["M9", 538.770, 88.375], ["M9", 538.770, 92.375],
-  ["M9", 548.770, 180.375], ["M9", 548.770, 184.375], ["M9", 548.770, 188.375], ["M9", 548.770, 192.375],
-  ["M9", 543.770, 180.375], ["M9", 543.770, 184.375], ["M9", 543.770, 188.375], ["M9", 543.770, 192.375],
-  ["M9", 538.770, 180.375], ["M9", 538.770, 184.375], ["M9", 538.770, 188.375], ["M9", 538.770, 192.375],
-  ["M9", 598.770, 30.375], ["M9", 598.770, 34.375], ["M9", 598.770, 38.375], ["M9", 598.770, 42.375],
-  ["M9", 593.770, 30.375], ["M9", 593.770, 34.375], ["M9", 593.770, 38.375], ["M9", 593.770, 42.375],
-  ["M9", 588.770, 30.375], ["M9", 588.770, 34.375], ["M9", 588.770, 38.375], ["M9", 588.770, 42.375],
-  ["M9", 598.770, 130.375], ["M9", 598.770, 134.375], ["M9", 598.770, 138.375], ["M9", 598.770, 142.375],
-  ["M9", 593.770, 130.375], ["M9", 593.770, 134.375], ["M9", 593.770, 138.375], ["M9", 593.770, 142.375],
-  ["M9", 588.770, 130.375], ["M9", 588.770, 134.375], ["M9", 588.770, 138.375], ["M9", 588.770, 142.375],
+  ["M9", 48.770, 79.700], ["M9", 48.770, 83.700], ["M9", 48.770, 87.700], ["M9", 48.770, 91.700],
+  ["M9", 43.770, 79.700], ["M9", 43.770, 83.700], ["M9", 43.770, 87.700], ["M9", 43.770, 91.700],
+  ["M9", 38.770, 79.700], ["M9", 38.770, 83.700], ["M9", 38.770, 87.700], ["M9", 38.770, 91.700],
+  ["M9", 48.770, 179.700], ["M9", 48.770, 183.700], ["M9", 48.770, 187.700], ["M9", 48.770, 191.700],
+  ["M9", 43.770, 179.700], ["M9", 43.770, 183.700], ["M9", 43.770, 187.700], ["M9", 43.770, 191.700],
+  ["M9", 38.770, 179.700], ["M9", 38.770, 183.700], ["M9", 38.770, 187.700], ["M9", 38.770, 191.700],
+  ["M9", 98.770, 29.700], ["M9", 98.770, 33.700], ["M9", 98.770, 37.700], ["M9", 98.770, 41.700],
+  ["M9", 93.770, 29.700], ["M9", 93.770, 33.700], ["M9", 93.770, 37.700], ["M9", 93.770, 41.700],
+  ["M9", 88.770, 29.700], ["M9", 88.770, 33.700], ["M9", 88.770, 37.700], ["M9", 88.770, 41.700],
+  ["M9", 98.770, 129.700], ["M9", 98.770, 133.700], ["M9", 98.770, 137.700], ["M9", 98.770, 141.700],
+  ["M9", 93.770, 129.700], ["M9", 93.770, 133.700], ["M9", 93.770, 137.700], ["M9", 93.770, 141.700],
+  ["M9", 88.770, 129.700], ["M9", 88.770, 133.700], ["M9", 88.770, 137.700], ["M9", 88.770, 141.700],
+  ["M9", 148.770, 79.700], ["M9", 148.770, 83.700], ["M9", 148.770, 87.700], ["M9", 148.770, 91.700],
+  ["M9", 143.770, 79.700], ["M9", 143.770, 83.700], ["M9", 143.770, 87.700], ["M9", 143.770, 91.700],
+  ["M9", 138.770, 79.700], ["M9", 138.770, 83.700], ["M9", 138.770, 87.700], ["M9", 138.770, 91.700],
+  ["M9", 148.770, 179.700], ["M9", 148.770, 183.700], ["M9", 148.770, 187.700], ["M9", 148.770, 191.700],
+  ["M9", 143.770, 179.700], ["M9", 143.770, 183.700], ["M9", 143.770, 187.700], ["M9", 143.770, 191.700],
+  ["M9", 138.770, 179.700], ["M9", 138.770, 183.700], ["M9", 138.770, 187.700], ["M9", 138.770, 191.700],
+  ["M9", 198.770, 29.700], ["M9", 198.770, 33.700], ["M9", 198.770, 37.700], ["M9", 198.770, 41.700],
+  ["M9", 193.770, 29.700], ["M9", 193.770, 33.700], ["M9", 193.770, 37.700], ["M9", 193.770, 41.700],
+  ["M9", 188.770, 29.700], ["M9", 188.770, 33.700], ["M9", 188.770, 37.700], ["M9", 188.770, 41.700],
+  ["M9", 198.770, 129.700], ["M9", 198.770, 133.700], ["M9", 198.770, 137.700], ["M9", 198.770, 141.700],
+  ["M9", 193.770, 129.700], ["M9", 193.770, 133.700], ["M9", 193.770, 137.700], ["M9", 193.770, 141.700],
+  ["M9", 188.770, 129.700], ["M9", 188.770, 133.700], ["M9", 188.770, 137.700], ["M9", 188.770, 141.700],
+  ["M9", 248.770, 79.700], ["M9", 248.770, 83.700], ["M9", 248.770, 87.700], ["M9", 248.770, 91.700],
+  ["M9", 243.770, 79.700], ["M9", 243.770, 83.700], ["M9", 243.770, 87.700], ["M9", 243.770, 91.700],
+  ["M9", 238.770, 79.700], ["M9", 238.770, 83.700], ["M9", 238.770, 87.700], ["M9", 238.770, 91.700],
+  ["M9", 248.770, 179.700], ["M9", 248.770, 183.700], ["M9", 248.770, 187.700], ["M9", 248.770, 191.700],
+  ["M9", 243.770, 179.700], ["M9", 243.770, 183.700], ["M9", 243.770, 187.700], ["M9", 243.770, 191.700],
+  ["M9", 238.770, 179.700], ["M9", 238.770, 183.700], ["M9", 238.770, 187.700], ["M9", 238.770, 191.700],
+  ["M9", 298.770, 29.700], ["M9", 298.770, 33.700], ["M9", 298.770, 37.700], ["M9", 298.770, 41.700],
+  ["M9", 293.770, 29.700], ["M9", 293.770, 33.700], ["M9", 293.770, 37.700], ["M9", 293.770, 41.700],
+  ["M9", 288.770, 29.700], ["M9", 288.770, 33.700], ["M9", 288.770, 37.700], ["M9", 288.770, 41.700],
+  ["M9", 298.770, 129.700], ["M9", 298.770, 133.700], ["M9", 298.770, 137.700], ["M9", 298.770, 141.700],
+  ["M9", 293.770, 129.700], ["M9", 293.770, 133.700], ["M9", 293.770, 137.700], ["M9", 293.770, 141.700],
+  ["M9", 288.770, 129.700], ["M9", 288.770, 133.700], ["M9", 288.770, 137.700], ["M9", 288.770, 141.700],
+  ["M9", 348.770, 79.700], ["M9", 348.770, 83.700], ["M9", 348.770, 87.700], ["M9", 348.770, 91.700],
+  ["M9", 343.770, 79.700], ["M9", 343.770, 83.700], ["M9", 343.770, 87.700], ["M9", 343.770, 91.700],
+  ["M9", 338.770, 79.700], ["M9", 338.770, 83.700], ["M9", 338.770, 87.700], ["M9", 338.770, 91.700],
+  ["M9", 348.770, 179.700], ["M9", 348.770, 183.700], ["M9", 348.770, 187.700], ["M9", 348.770, 191.700],
+  ["M9", 343.770, 179.700], ["M9", 343.770, 183.700], ["M9", 343.770, 187.700], ["M9", 343.770, 191.700],
+  ["M9", 338.770, 179.700], ["M9", 338.770, 183.700], ["M9", 338.770, 187.700], ["M9", 338.770, 191.700],
+  ["M9", 398.770, 29.700], ["M9", 398.770, 33.700], ["M9", 398.770, 37.700], ["M9", 398.770, 41.700],
+  ["M9", 393.770, 29.700], ["M9", 393.770, 33.700], ["M9", 393.770, 37.700], ["M9", 393.770, 41.700],
+  ["M9", 388.770, 29.700], ["M9", 388.770, 33.700], ["M9", 388.770, 37.700], ["M9", 388.770, 41.700],
+  ["M9", 398.770, 129.700], ["M9", 398.770, 133.700], ["M9", 398.770, 137.700], ["M9", 398.770, 141.700],
+  ["M9", 393.770, 129.700], ["M9", 393.770, 133.700], ["M9", 393.770, 137.700], ["M9", 393.770, 141.700],
+  ["M9", 388.770, 129.700], ["M9", 388.770, 133.700], ["M9", 388.770, 137.700], ["M9", 388.770, 141.700],
+  ["M9", 448.770, 79.700], ["M9", 448.770, 83.700], ["M9", 448.770, 87.700], ["M9", 448.770, 91.700],
+  ["M9", 443.770, 79.700], ["M9", 443.770, 83.700], ["M9", 443.770, 87.700], ["M9", 443.770, 91.700],
+  ["M9", 438.770, 79.700], ["M9", 438.770, 83.700], ["M9", 438.770, 87.700], ["M9", 438.770, 91.700],
+  ["M9", 448.770, 179.700], ["M9", 448.770, 183.700], ["M9", 448.770, 187.700], ["M9", 448.770, 191.700],
+  ["M9", 443.770, 179.700], ["M9", 443.770, 183.700], ["M9", 443.770, 187.700], ["M9", 443.770, 191.700],
+  ["M9", 438.770, 179.700], ["M9", 438.770, 183.700], ["M9", 438.770, 187.700], ["M9", 438.770, 191.700],
+  ["M9", 498.770, 29.700], ["M9", 498.770, 33.700], ["M9", 498.770, 37.700], ["M9", 498.770, 41.700],
+  ["M9", 493.770, 29.700], ["M9", 493.770, 33.700], ["M9", 493.770, 37.700], ["M9", 493.770, 41.700],
+  ["M9", 488.770, 29.700], ["M9", 488.770, 33.700], ["M9", 488.770, 37.700], ["M9", 488.770, 41.700],
+  ["M9", 498.770, 129.700], ["M9", 498.770, 133.700], ["M9", 498.770, 137.700], ["M9", 498.770, 141.700],
+  ["M9", 493.770, 129.700], ["M9", 493.770, 133.700], ["M9", 493.770, 137.700], ["M9", 493.770, 141.700],
+  ["M9", 488.770, 129.700], ["M9", 488.770, 133.700], ["M9", 488.770, 137.700], ["M9", 488.770, 141.700],
+  ["M9", 548.770, 79.700], ["M9", 548.770, 83.700], ["M9", 548.770, 87.700], ["M9", 548.770, 91.700],
+  ["M9", 543.770, 79.700], ["M9", 543.770, 83.700], ["M9", 543.770, 87.700], ["M9", 543.770, 91.700],
+  ["M9", 538.770, 79.700], ["M9", 538.770, 83.700], ["M9", 538.770, 87.700], ["M9", 538.770, 91.700],
+  ["M9", 548.770, 179.700], ["M9", 548.770, 183.700], ["M9", 548.770, 187.700], ["M9", 548.770, 191.700],
+  ["M9", 543.770, 179.700], ["M9", 543.770, 183.700], ["M9", 543.770, 187.700], ["M9", 543.770, 191.700],
+  ["M9", 538.770, 179.700], ["M9", 538.770, 183.700], ["M9", 538.770, 187.700], ["M9", 538.770, 191.700],
+  ["M9", 598.770, 29.700], ["M9", 598.770, 33.700], ["M9", 598.770, 37.700], ["M9", 598.770, 41.700],
+  ["M9", 593.770, 29.700], ["M9", 593.770, 33.700], ["M9", 593.770, 37.700], ["M9", 593.770, 41.700],
+  ["M9", 588.770, 29.700], ["M9", 588.770, 33.700], ["M9", 588.770, 37.700], ["M9", 588.770, 41.700],
+  ["M9", 598.770, 129.700], ["M9", 598.770, 133.700], ["M9", 598.770, 137.700], ["M9", 598.770, 141.700],
+  ["M9", 593.770, 129.700], ["M9", 593.770, 133.700], ["M9", 593.770, 137.700], ["M9", 593.770, 141.700],
+  ["M9", 588.770, 129.700], ["M9", 588.770, 133.700], ["M9", 588.770, 137.700], ["M9", 588.770, 141.700],
 ]
