@@ -33,7 +33,7 @@ export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/scan_swap.tcl
-export MIN_ROUTING_LAYER = M1
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # macros and taps
