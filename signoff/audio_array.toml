@@ -43,8 +43,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched into 1
 
 [[allow]]
 what = "unread_input"
-names = ["scan_mode", "s_axis_tlast"]
-reason = "scan_mode is a static test control that no top logic needs; s_axis_tlast is accepted and ignored, as the interface states"
+names = ["s_axis_tlast"]
+reason = "s_axis_tlast is accepted and ignored, as the interface states"
 
 
 

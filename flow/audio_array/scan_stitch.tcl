@@ -163,17 +163,36 @@ proc release {iterm} {
   }
 }
 
+# Synthesis drives a tied output port through a buffer. That buffer and its tie cell go with
+# the port's old net, which otherwise keeps the port's name and gives it a second driver in
+# the written netlist.
+proc remove_tied {net} {
+  while {$net ne "" && [llength [input_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set next ""
+    if {[string match BUF* $master]} {
+      set next [[$inst findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 proc drive_port {name net} {
   set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
   if {$old ne "NULL" && $old ne ""} {
     $bterm disconnect
-    set driver [net_driver $old]
-    if {[llength [$old getITerms]] == 1 && $driver ne "" &&
-        [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $old
-    }
+    remove_tied $old
   }
   $bterm connect $net
 }
