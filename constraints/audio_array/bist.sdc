@@ -6,5 +6,6 @@ set_case_analysis 1 [get_ports bist_mode]
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 set port_budgets 1
+set port_drivers 1
 
 source [file join [file dirname [info script]] interface.sdc]

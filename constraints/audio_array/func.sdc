@@ -5,5 +5,6 @@ create_clock -name apb_clk -period 10000 [get_ports pclk]
 set_case_analysis 0 [get_ports {scan_en scan_mode bist_mode}]
 
 set port_budgets 1
+set port_drivers 1
 
 source [file join [file dirname [info script]] interface.sdc]

@@ -9,6 +9,7 @@ AUDIO_ARRAY_ROOT := $(abspath $(AUDIO_ARRAY_FLOW)/../..)
 export VERILOG_FILES = $(sort $(wildcard $(AUDIO_ARRAY_ROOT)/rtl/*.sv))
 export SDC_FILE = $(AUDIO_ARRAY_ROOT)/constraints/audio_array/flow.sdc
 export AUDIO_ARRAY_SDC = $(SDC_FILE)
+export TOP_ABSTRACT_SDC = $(AUDIO_ARRAY_ROOT)/constraints/audio_array/abstract.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 
 # tile views, from the tile flow or the placeholder
@@ -23,6 +24,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB)
 
 # floorplan
 export TILE_CHANNEL_UM = 4

@@ -19,11 +19,13 @@ ifneq ($(wildcard $(TILE_VIEWS)/audio_tile.lef $(TILE_COPY)/audio_tile.lef),)
 export TILE_LEF := $(TILE_COPY)/audio_tile.lef
 export TILE_SLOW_LIB := $(TILE_COPY)/audio_tile_slow.lib
 export TILE_FAST_LIB := $(TILE_COPY)/audio_tile_fast.lib
+export TILE_TYPICAL_LIB := $(TILE_COPY)/audio_tile_typical.lib
 export TILE_GDS := $(TILE_COPY)/audio_tile.gds
 else
 export TILE_LEF := $(TILE_PLACEHOLDER)/audio_tile.lef
 export TILE_SLOW_LIB := $(TILE_PLACEHOLDER)/audio_tile.lib
 export TILE_FAST_LIB := $(TILE_SLOW_LIB)
+export TILE_TYPICAL_LIB := $(TILE_SLOW_LIB)
 endif
 
 $(TILE_COPY)/audio_tile.lef: $(wildcard $(TILE_VIEWS)/audio_tile.lef $(TILE_VIEWS)/audio_tile_*.lib $(TILE_VIEWS)/6_final.gds)
@@ -33,14 +35,16 @@ $(TILE_COPY)/audio_tile.lef: $(wildcard $(TILE_VIEWS)/audio_tile.lef $(TILE_VIEW
 	cp $(TILE_VIEWS)/6_final.gds $(TILE_COPY)/audio_tile.gds
 	touch $@
 
-$(TILE_COPY)/audio_tile_slow.lib $(TILE_COPY)/audio_tile_fast.lib $(TILE_COPY)/audio_tile.gds: $(TILE_COPY)/audio_tile.lef
+$(TILE_COPY)/audio_tile_slow.lib $(TILE_COPY)/audio_tile_fast.lib $(TILE_COPY)/audio_tile_typical.lib \
+  $(TILE_COPY)/audio_tile.gds: $(TILE_COPY)/audio_tile.lef
 
 $(TILE_PLACEHOLDER)/audio_tile.lef $(TILE_PLACEHOLDER)/audio_tile.lib: flow/audio_array/tile_placeholder.tcl rtl/audio_pkg.sv
 	tclsh $< rtl/audio_pkg.sv $(TILE_PLACEHOLDER) $(TILE_PLACEHOLDER_SIZE)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-abstract top-check-floorplan
 
-top-synth top-floorplan top-place top-cts top-grt top-route top-final top-check-floorplan: THREADS = $(TOP_THREADS)
+top-synth top-floorplan top-place top-cts top-grt top-route top-final top-abstract top-check-floorplan: \
+  THREADS = $(TOP_THREADS)
 
 top-synth: $(TOP_WORK)/1_synth.done
 
@@ -88,6 +92,14 @@ top-final: top-route
 	$(call layout,$(TOP_CONFIG),$(TOP_WORK),finish)
 	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/report_timing.tcl,6_report_corners \
 	  REPORT_STAGE=6_final REPORT_PARASITICS=extracted)
+
+# hand-off views of the final layout, one session a corner, so that each view has its own
+# corner's delays; it reads the final database as it stands and remakes nothing before it
+top-abstract:
+	test -f $(TOP_RESULTS)/6_final.odb
+	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/abstract.tcl,abstract_slow CORNERS=slow)
+	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/abstract.tcl,abstract_typical CORNERS=typical)
+	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/abstract.tcl,abstract_fast CORNERS=fast)
 
 top-check-floorplan:
 	DEF=$(TOP_RESULTS)/3_place.odb.def openroad -no_init -threads $(TOP_THREADS) -exit scripts/check_top_floorplan.tcl
