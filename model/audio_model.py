@@ -338,23 +338,44 @@ def coefficient_half(word64, high):
     return (word64 >> 32) & 0xFFFFFFFF if high else word64 & 0xFFFFFFFF
 
 
-def run_row(trace, coefficient, state, enabled, slot, parity):
-    # lanes are in row order, west end first. registers, products, shift
-    # registers, partial sums and generators start undefined (None), so that
-    # a program relying on an earlier pass or a disabled lane fails here.
+def reset_lane_state():
+    # one row's lane state as the core reset leaves it
+    return {'registers': [[0] * 8 for _ in range(ROW_LANES)],
+            'product': [0] * ROW_LANES,
+            'east': [0] * ROW_LANES,
+            'west': [0] * ROW_LANES,
+            'sums': [[ZERO_SUM] * ROW_LANES, [ZERO_SUM] * ROW_LANES],
+            'result': [0] * ROW_LANES}
+
+
+def run_row(trace, coefficient, state, enabled, slot, parity, carried=None):
+    # lanes are in row order, west end first. without carried state the
+    # registers, products, shift registers, partial sums and generators start
+    # undefined (None), so that a program relying on an earlier pass or a
+    # disabled lane fails here. carried state is read and updated in place,
+    # and a disabled lane leaves its own untouched. generators start
+    # undefined in every pass, since a program must set them first.
     lanes = range(ROW_LANES)
     active = [lane for lane in lanes if enabled[lane]]
     base = slot_base(slot)
     input_address = input_word_address(slot, parity)
     total = len(trace)
 
-    registers = [[None] * 8 for _ in lanes]
-    product = [None] * ROW_LANES
-    east = [None] * ROW_LANES
-    west = [None] * ROW_LANES
+    if carried is None:
+        registers = [[None] * 8 for _ in lanes]
+        product = [None] * ROW_LANES
+        east = [None] * ROW_LANES
+        west = [None] * ROW_LANES
+        sums = [[None] * ROW_LANES, [None] * ROW_LANES]
+        result = [None] * ROW_LANES
+    else:
+        registers = carried['registers']
+        product = carried['product']
+        east = list(carried['east'])
+        west = list(carried['west'])
+        sums = carried['sums']
+        result = carried['result']
     output = [0] * ROW_LANES
-    sums = [[None] * ROW_LANES, [None] * ROW_LANES]
-    result = [None] * ROW_LANES
     coefficient_generator = None
     state_generator = None
 
@@ -515,6 +536,10 @@ def run_row(trace, coefficient, state, enabled, slot, parity):
             for lane in active:
                 result[lane] = values[lane]
 
+    if carried is not None:
+        carried['east'] = east
+        carried['west'] = west
+
     outputs = []
     for lane in lanes:
         if enabled[lane]:
@@ -628,7 +653,12 @@ def bist_bit(tile, memory, lane=0):
 # array
 
 class AudioArray:
-    def __init__(self):
+    def __init__(self, carry=False):
+        # with carry, each lane keeps its registers, product, shift registers,
+        # partial sums and result from pass to pass, as the hardware does
+        self.carry = carry
+        self.lane_state = None
+        self.core_reset()
         self.microcode = [[None] * 256 for _ in range(TILES)]
         self.coefficient = [[None] * 256 for _ in range(ARRAY_LANES)]
         self.state = [[None] * 256 for _ in range(ARRAY_LANES)]
@@ -640,6 +670,10 @@ class AudioArray:
         self.dropped = 0
         self.check_results = []
         self.trace = None
+
+    def core_reset(self):
+        if self.carry:
+            self.lane_state = [reset_lane_state() for _ in range(2)]
 
     # register file
 
@@ -699,6 +733,7 @@ class AudioArray:
             word64 = (self.staging[tile] << 32) | data
             if memory == MEMORY_MICROCODE:
                 self.microcode[tile][address] = word64
+                self.trace = None
             else:
                 for lane in self.selected_lanes():
                     index = tile * LANES + lane
@@ -726,8 +761,10 @@ class AudioArray:
         for row in range(2):
             lanes = range(row * ROW_LANES, (row + 1) * ROW_LANES)
             enabled = [bool(enables >> (slot * ARRAY_LANES + lane) & 1) for lane in lanes]
+            carried = self.lane_state[row] if self.carry else None
             outputs = run_row(trace, [self.coefficient[lane] for lane in lanes],
-                              [self.state[lane] for lane in lanes], enabled, slot, parity)
+                              [self.state[lane] for lane in lanes], enabled, slot, parity,
+                              carried)
             for lane, value in zip(lanes, outputs):
                 if value is not None:
                     values[slot * ARRAY_LANES + lane] = value
@@ -739,23 +776,20 @@ class AudioArray:
             self.state[channel_lane(channel)][address] = data & 0xFFFFFFFF
 
     def run(self, frames, period, samples=None, late=None, writes=None, checks=None,
-            margin=FRAME_SLACK):
+            margin=FRAME_SLACK, resets=()):
         # pass timing is a plain count: a pass starts PASS_START_LATENCY after
         # its pulse or pass_cycles() after the previous start, whichever is
         # later, and is busy for pass_cycles() less the round trip. every
         # start and end must clear the next pulse by margin cycles, so that
         # the expected outputs do not hang on the exact cycle count.
+        # a frame in resets runs its passes after a core reset. microcode
+        # written during a frame must land after its last pass, and the new
+        # program runs from the next frame on.
         samples = samples or {}
         late = late or {}
         writes = writes or {}
         checks = checks or {}
         self.check_results = []
-        trace = self.program_trace()
-        problems = check_trace(trace)
-        if problems:
-            raise ModelError('; '.join(problems))
-        length = pass_cycles(trace)
-        busy = length - PASS_ROUND_TRIP_CYCLES
 
         acceptance = 0
         ready = 0
@@ -774,6 +808,15 @@ class AudioArray:
                 self.dropped = min(self.dropped + dropped, 0xFFFF)
             dropped = 0
             overrun = False
+
+            if frame in resets:
+                self.core_reset()
+            trace = self.program_trace()
+            problems = check_trace(trace)
+            if problems:
+                raise ModelError('; '.join(problems))
+            length = pass_cycles(trace)
+            busy = length - PASS_ROUND_TRIP_CYCLES
 
             slots = active_slots(processing)
             start = max(pulse + PASS_START_LATENCY, ready)
@@ -810,8 +853,14 @@ class AudioArray:
                 if following is not None and offset + margin > period:
                     raise ModelError('register access too close to the next pulse')
                 if not read:
-                    if not (REG_CHANNEL_ENABLE <= address < REG_CHANNEL_ENABLE + 32
-                            or address in (REG_STATUS, REG_IRQ_ENABLE, REG_DROPPED_PASSES)):
+                    if address in (REG_MEM_SELECT, REG_MEM_DATA_HIGH, REG_MEM_DATA):
+                        if address == REG_MEM_DATA and self.mem_select >> 8 & 3 != MEMORY_MICROCODE:
+                            raise ModelError('only microcode is written during frames')
+                        if pulse + offset < frame_end + margin:
+                            raise ModelError('microcode write within %d cycles of the passes of '
+                                             'frame %d' % (margin, frame))
+                    elif not (REG_CHANNEL_ENABLE <= address < REG_CHANNEL_ENABLE + 32
+                              or address in (REG_STATUS, REG_IRQ_ENABLE, REG_DROPPED_PASSES)):
                         raise ModelError('write to %03x is not modelled during frames' % address)
                     self.apb_write(address, value)
                     continue

@@ -166,11 +166,12 @@ def status_reads(array):
             (model.REG_DROPPED_PASSES, 0xFFFF, array.dropped)]
 
 
-def run_case(setup, frames, period, samples, late=None, writes=None, keep=None, checks=None):
-    array = model.AudioArray()
+def run_case(setup, frames, period, samples, late=None, writes=None, keep=None, checks=None,
+             carry=False, resets=()):
+    array = model.AudioArray(carry)
     for address, data in setup.writes:
         array.apb_write(address, data)
-    outputs = array.run(frames, period, samples, late, writes, checks)
+    outputs = array.run(frames, period, samples, late, writes, checks, resets=resets)
     if keep is not None:
         outputs = [record for record in outputs if record[0] in keep]
     files = {
@@ -245,12 +246,14 @@ def special_samples(rng):
 
 def build_core_reset(rng):
     # the samples of frame 5 are special operands in every lane position,
-    # after frames 3 and 4 with ordinary ones
+    # after frames 3 and 4 with ordinary ones. the core reset in frame 1
+    # leaves frame 2 without passes, so frame 3 starts from the reset state.
     frames = 6
     setup = standard_setup(rng, 'statefree', ALL_CHANNELS)
     samples = frame_samples(rng, frames)
     samples[5] = special_samples(rng)
-    return run_case(setup, frames, FRAME_PERIOD, samples, keep={3, 4, 5, 6})[0]
+    return run_case(setup, frames, FRAME_PERIOD, samples, keep={3, 4, 5, 6}, carry=True,
+                    resets={3})[0]
 
 
 def build_overrun(rng):
@@ -271,14 +274,29 @@ def build_backpressure(rng):
                         frames=3)[0]
 
 
+def program_change(old, new, offset, spacing=200):
+    # broadcast writes of the words that differ, one every spacing cycles
+    change = Setup()
+    change.memory(model.MEMORY_MICROCODE,
+                  {address: word for address, word in enumerate(new) if word != old[address]})
+    return [(offset + spacing * index, address, data)
+            for index, (address, data) in enumerate(change.writes)]
+
+
 def build_shift(rng):
-    # tile 0 lane 1 disabled, tile 2 without a channel
+    # tile 0 lane 1 disabled, tile 2 without a channel. shift_second.s is
+    # loaded after the passes of frame 1 and runs in frame 2.
     channels = []
     for channel in range(model.CHANNELS):
         _, tile, lane = model.channel_position(channel)
         if (tile, lane) != (0, 1) and tile != 2:
             channels.append(channel)
-    return workload_run(rng, enable_mask(channels), program='shift')[0]
+    first = program_words('shift')
+    second = program_words('shift_second')
+    if model.pass_cycles(model.sequence(first)) != model.pass_cycles(model.sequence(second)):
+        raise model.ModelError('the two shift programs differ in pass length')
+    writes = {1: program_change(first, second, 1500)}
+    return workload_run(rng, enable_mask(channels), program='shift', writes=writes)[0]
 
 
 def build_enables(rng):

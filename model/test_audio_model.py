@@ -459,6 +459,98 @@ def test_late_output_capture_is_reported():
     assert check_trace(sequence(words)) == ['output capture at word 2 is too late']
 
 
+# output the carried product times the carried result, then leave x as the
+# product and that output plus x as the result
+CARRY = '''
+        dp write=r1:product
+        dp write=r2:acc
+        nop
+        dp a=reg ra=r1 b=reg rb=r2 acc=restart
+        dp a=state b=one acc=restart state=input
+        nop
+        dp acc=fold write=r7:product
+        nop
+        dp rb=r7 output
+        nop
+        end
+'''
+
+
+def test_lane_state_carried_between_passes():
+    # the first pass sees the reset state, later ones the last product and
+    # fold, and a disabled lane keeps its own
+    trace = sequence(assembler.assemble_text(CARRY))
+    lanes = model.ROW_LANES
+    coefficient = [[None] * 256 for _ in range(lanes)]
+    state = [[None] * 256 for _ in range(lanes)]
+    for lane in range(lanes):
+        state[lane][model.input_word_address(0, 0)] = fp32(lane + 2.0)
+    carried = model.reset_lane_state()
+    enabled = [True] * lanes
+    assert run_row(trace, coefficient, state, enabled, 0, 0, carried) == [0] * lanes
+    assert carried['product'][1] == fp32(3.0) and carried['result'][1] == fp32(3.0)
+    enabled[1] = False
+    outputs = run_row(trace, coefficient, state, enabled, 0, 0, carried)
+    assert outputs[1] is None and outputs[0] == fp32(4.0)
+    assert carried['result'][0] == fp32(6.0) and carried['result'][1] == fp32(3.0)
+    enabled[1] = True
+    assert run_row(trace, coefficient, state, enabled, 0, 0, carried)[1] == fp32(9.0)
+    assert carried['result'][1] == fp32(12.0) and carried['registers'][1][2] == fp32(3.0)
+
+
+def test_lane_state_cleared_by_core_reset():
+    words = assembler.assemble_text(CARRY)
+    array = model.AudioArray(carry=True)
+    for tile in range(model.TILES):
+        array.microcode[tile][:len(words)] = words
+    for lane in range(model.ARRAY_LANES):
+        array.state[lane][model.input_word_address(0, 0)] = fp32(2.0)
+        array.state[lane][model.input_word_address(0, 1)] = fp32(2.0)
+    array.apb_write(model.REG_CHANNEL_ENABLE, 1)
+    outputs = array.run(4, 1000, resets={3})
+    assert [value for _, _, value, _ in outputs] == [0, fp32(4.0), 0, fp32(4.0)]
+
+
+def test_microcode_written_between_frames():
+    first = assembler.assemble_text('''
+        dp state=input write=r7:state
+        nop
+        dp rb=r7 output
+        nop
+        end
+    ''')
+    second = assembler.assemble_text('''
+        dp a=state b=state state=input
+        nop 2
+        dp write=r7:product
+        nop
+        dp rb=r7 output
+        nop
+        end
+    ''')
+    array = model.AudioArray()
+    for tile in range(model.TILES):
+        array.microcode[tile][:len(first)] = first
+    for lane in range(model.ARRAY_LANES):
+        array.state[lane][model.input_word_address(0, 0)] = fp32(3.0)
+        array.state[lane][model.input_word_address(0, 1)] = fp32(3.0)
+    array.apb_write(model.REG_CHANNEL_ENABLE, 1)
+    select = model.MEMORY_MICROCODE << 8 | 1 << 17
+    writes = {1: [(300, model.REG_MEM_SELECT, select)]}
+    for offset, word in enumerate(second):
+        writes[1] += [(310 + 20 * offset, model.REG_MEM_DATA_HIGH, word >> 32),
+                      (320 + 20 * offset, model.REG_MEM_DATA, word & 0xFFFFFFFF)]
+    outputs = array.run(2, 1000, writes=writes)
+    assert [value for _, _, value, _ in outputs] == [fp32(3.0), fp32(9.0)]
+    writes = {1: [(100, model.REG_MEM_SELECT, select), (110, model.REG_MEM_DATA, 0)]}
+    try:
+        array.run(2, 1000, writes=writes)
+    except ModelError as error:
+        assert 'microcode write' in str(error)
+    else:
+        assert False
+
+
 def test_dropped_passes_counted_at_the_next_pulse():
     # passes of 500 cycles in frames of 1,300: slots 0-2 start, slot 2 ends
     # after the next pulse and the other eight are dropped
@@ -593,7 +685,8 @@ def test_workload_frame_budget():
 
 
 def test_programs_keep_to_their_slot():
-    # only the last slot's words are defined, so any access outside it fails
+    # only the last slot's words are defined, so any access outside it fails.
+    # lanes start from the reset state, which the statefree program reads
     names = sorted(name[:-2] for name in os.listdir(PROGRAMS) if name.endswith('.s'))
     assert 'workload' in names
     for lanes in LANE_COUNTS:
@@ -610,7 +703,8 @@ def test_programs_keep_to_their_slot():
                     for address in region:
                         coefficient[lane][address] = 0x3F0000003F000000
                         state[lane][address] = 0x3F000000
-                outputs = run_row(trace, coefficient, state, [True] * model.ROW_LANES, slot, 1)
+                outputs = run_row(trace, coefficient, state, [True] * model.ROW_LANES, slot, 1,
+                                  model.reset_lane_state())
                 assert None not in outputs, (lanes, name)
                 assert all(state[lane][address] == 0x3F000000 for lane in range(model.ROW_LANES)
                            for address in region[-2:]), (lanes, name)

@@ -34,6 +34,16 @@ only the tile's modules, in all eight copies.
      - 27 of 30
      - 15 of 20
      - 98.3% / 97.8%
+   * - tile
+     - carried lane state and a program change
+     - 30 of 30
+     - 17 of 20
+     - 98.3% / 97.8%
+   * - top
+     - carried lane state and a program change
+     - 26 of 30
+     - 19 of 20
+     - 97.7% / 97.4%
 
 The first top-level draw left eight survivors. Each was traced to what the
 bench did not look at, and the bench or the programs were changed:
@@ -79,3 +89,119 @@ caught there now and the four others above remain, with mutant 104 of the
 control draw (a tile that captures ``config_high`` every cycle, which only
 changes when a new window access starts). The whole tile run of commit
 ab18e04 passes both bars, and tile mutant 28 is caught by the config run.
+
+Tile survivors
+--------------
+
+The last whole tile run before these tests left seven survivors (0 and 10
+of the 30, and 96, 98, 102, 108 and 109 of the control draw). Four of them
+show at the ports only through state that a lane keeps from one pass to the
+next, or through a program that changes between frames, and neither was
+exercised.
+
+The model can now carry each lane's registers, product, shift registers,
+partial sums and accumulator result from pass to pass, as the hardware
+does. A lane with no channel in a pass keeps its own values, and a modelled
+core reset returns them to zero. Address generators still start undefined
+in every pass, because a program must set them first. Only the core reset
+run uses this. Its program (``statefree.s``) adds the product and the
+accumulator result left by the lane's previous pass into its first sum, and
+it ends every pass on a product and a fold of coefficient word 17 alone, so
+that the special operands of frame 5 are never carried into the next pass.
+Frame 3, the first with passes after the reset, must then start from zero.
+
+The shift run now loads a second program (``shift_second.s``) after the
+passes of its first frame, with eight broadcast register writes between
+frames. In the first program END is the first word of an inner loop body,
+so that the loop word is decoded but never iterated. The second program has
+a no-operation in place of the loop word and of END and runs through the
+body once. If END leaves the inner counter loaded, the first pass of the
+second program repeats the body, moves the east registers further and puts
+out other values. A padding loop keeps the passes of both programs 76 cycles
+long, because the bench checks every pass against one length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Before
+     - After
+     - Run, or why no port sees it
+   * - 0
+     - lane 1 accumulator, ``merge_valid`` set during reset
+     - survived
+     - caught
+     - core reset: the first pass after the reset folds again the operands
+       of the last fold before it, so the carried result is not zero
+   * - 10
+     - lane 2 datapath clock gate always enabled
+     - survived
+     - caught
+     - core reset: lane 2 of tiles 5 to 7 has no channel in slot 10 but runs
+       the program on zero memory data, and slot 0 of the next frame reads
+       the product and result it leaves
+   * - 96
+     - microcode memory enabled in every cycle
+     - survived
+     - survived
+     - idle reads that nothing uses (see below)
+   * - 98
+     - END no longer clears the inner loop counter
+     - survived
+     - caught
+     - shift: the first pass of the second program repeats the loop body,
+       and its outputs differ
+   * - 102
+     - lane 1 output queue writes entry 1 in every cycle
+     - survived
+     - survived
+     - entry 1 moves up before the lane's output register changes (see
+       below)
+   * - 108
+     - lane 0 multiplier stage 1 always valid
+     - survived
+     - caught
+     - core reset: the first pass after the reset reads the last product
+       before it in place of zero
+   * - 109
+     - ``pass_base`` loaded in every cycle
+     - survived
+     - survived
+     - the slot input changes only before a pass begins (see below)
+
+At the top the new tests change no verdict. The same five survivors remain
+(2, 6, 14, 17 and 104), with the reasons given above.
+
+Mutant 96 makes the microcode memory read the configuration address in
+every idle cycle, and its read data is then that word where it would be
+zero. The word reaches the sequencer's decode and the broadcast registers,
+but every use of it is qualified. Loop and END decode need
+``word_pending``, and in the lanes the operand selects, write enables,
+memory accesses, shift and output controls need ``word_valid``. The
+register addresses and the ``SETC``/``SETS`` fields that a lane takes from
+any word act only through those controls. A configuration read of the
+microcode returns the word read in its grant cycle, which is the same in
+both designs.
+
+Mutant 102 writes the lane's output register into entry 1 of the output
+queue in every cycle. Entry 1 is read only when a pop meets a full queue,
+which then holds the outputs of two passes, j - 1 and j. The output
+register changes only at the start and on the output word of a later pass
+of that lane, and pass j + 1 starts only when the router holds fewer than
+two pass descriptors. The router drops the descriptor of pass j - 1 only
+after the response to its last request, so the pop that moves entry 1 up
+has happened by then, and entry 1 still holds the output of pass j when it
+moves.
+
+Mutant 109 loads ``pass_base`` and ``pass_input_address`` from the tile's
+captured slot and parity in every cycle. These change only in a cycle with
+``pass_start``, and the tile begins that pass in the next cycle, when both
+designs load them. A ``pass_start`` that meets the tile reset or
+``bist_mode`` is dropped, and the next pass that begins reloads both
+values before a lane reads them, since only a running lane uses them. The
+scheduler starts no pass while another runs, so they never change in
+mid-pass.
+
+The changed core reset and shift runs have been run on RTL only. The
+gate-level runs of sign-off (gatesim) have not repeated them yet.

@@ -1,5 +1,10 @@
 # shift links along the row and a dependent product chain
 # registers: r0 x, r1-r4 values taken from the links and the chain
+# the run loads shift_second.s over this program after the passes of its
+# first frame. END here is the first word of an inner loop body that
+# shift_second.s runs straight through, so the second program would repeat
+# that body if END left the inner counter loaded. the padding loop keeps the
+# passes of both programs equally long.
 
         setc    offset=0 stride=1 length=8
         dp      a=coef_low  b=state acc=restart coef=read state=input write=r0:state
@@ -40,11 +45,22 @@ hops_end:
         dp      a=west b=coef_high acc=add coef=inc
 
 # fold
+        loop0   5 pad_end
+        nop
+pad_end:
         nop
         dp      acc=fold
         nop     5
         dp      write=r6:acc
         nop
         dp      rb=r6 output
+        loop1   3 tail_end
+        end
+        dp      shift=east
+tail_end:
+        dp      shift=east
+        dp      write=r7:east
         nop
+        dp      rb=r7 output
+        nop     2
         end

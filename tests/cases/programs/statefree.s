@@ -2,16 +2,22 @@
 # then terms through the shift links, a state round trip and a sum that
 # cancels over coefficient words 16 and 17 ({t, c} and {-, -c})
 # state words 0 and 1 are written before they are read and no other state
-# word is read besides the input, so every frame stands alone
-# registers: r0 x, r1 x^2, r2 x^3, r3 x^4, then every register again from a
-# different write source, with r4 and r6 the two folds and r5 the output
+# word is read besides the input
+# the product and the accumulator result left by the lane's previous pass
+# enter the first sum. they are zero after a core reset, and a lane that sat
+# out a pass still holds those of its last enabled one. the pass ends on a
+# product and a fold of coefficient word 17 alone, so that no special
+# operand is carried into the next pass.
+# registers: r0 x, r1 x^2, r2 x^3, r3 x^4, r5 and r6 the carried product and
+# result, then every register again from a different write source, with r4
+# and r6 the two folds and r5 the output
 
         setc    offset=0 stride=1 length=16
         dp      a=coef_low  b=state acc=restart coef=read state=input write=r0:state
-        dp      a=coef_high b=state acc=restart coef=inc  state=input
+        dp      a=coef_high b=state acc=restart coef=inc  state=input write=r5:product
 
 # powers of x through the product forward
-        dp      a=reg ra=r0 b=reg rb=r0
+        dp      a=reg ra=r0 b=reg rb=r0 write=r6:acc
         dp      a=coef_low  b=reg rb=r0 acc=add coef=read
         dp      a=coef_high b=reg rb=r0 acc=add coef=inc
         dp      a=product b=reg rb=r0 write=r1:product
@@ -21,6 +27,8 @@
         dp      a=coef_low  b=reg rb=r1 acc=add coef=read
         dp      a=coef_high b=reg rb=r1 acc=add coef=inc
         dp      write=r3:product
+        dp      a=reg ra=r5 b=one acc=add
+        dp      a=reg ra=r6 b=one acc=add
 
 # products, with inner and outer bodies ending on different words
 # the inner body keeps the state memory busy in 15 of its 16 cycles, so that
@@ -86,7 +94,8 @@ outer_end:
         dp      a=product b=reg rb=r6
         nop     2
         dp      write=r5:product
+        dp      a=coef_low b=one acc=restart coef=read
+        dp      a=coef_high b=one acc=restart coef=inc rb=r5 output
         nop
-        dp      rb=r5 output
-        nop
+        dp      acc=fold
         end
