@@ -37,9 +37,37 @@ lib = { slow = "build/audio_array/tile/audio_tile_slow.lib", typical = "build/au
 # scan is stitched after placement; functional mode holds scan_en low
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched into 17 chains after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into 17 chains after global placement, which also feeds the tiles' scan inputs"
+
+# clock domains: core_clk and apb_clk meet only in the APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_in_reset", "u_apb_register_file.acknowledge", "u_apb_register_file.interrupt", "u_apb_register_file.u_apb_bridge.request"]
+reason = "single-bit request and acknowledge of the four-phase handshake, the interrupt and the core reset state, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_register_file.u_apb_bridge.command_write", "u_apb_register_file.u_apb_bridge.command_wdata", "u_apb_register_file.u_apb_bridge.command_address"]
+reason = "the command is held from before the request rises until the acknowledge returns, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_register_file.response_data", "u_apb_register_file.response_error"]
+reason = "the response is held from before the acknowledge rises until the request falls, and the bridge takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_synchronizer.first_stage"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_synchronizer.first_stage"]
+reason = "asynchronous assertion, release through the APB reset synchronizer"
 
 [[allow]]
 what = "unread_input"

@@ -231,58 +231,69 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core registers in sixteen parts of equal length from west to east, four to each column
-# of tiles (two to the lower tile, two to the upper), so that every chain takes its share
-# and stays near its tile
+# Each core chain runs from its scan input at the west end along the spine to its tile, through
+# the tile's chain, and on to its scan output at the east end. The scan inputs are bounded by one
+# core period, and a single link across the spine to an eastern tile took 1.17 ns, so the top's
+# registers are dealt out west to east, each run to the shortest chain whose tile input still
+# lies east of it. No link between registers is then longer than a few microns.
 set tiles [tile_instances]
-set runs {}
-set total 0
-foreach run [order_runs [segments $core]] {
-  lappend runs $run
-  incr total [llength $run]
-}
-set parts [lrepeat 16 {}]
-set counted 0
-foreach run $runs {
-  set part [expr {min(15, $counted * 16 / max(1, $total))}]
-  lset parts $part [concat [lindex $parts $part] [list $run]]
-  incr counted [llength $run]
-}
-
+set chains {}
 for {set tile 0} {$tile < 8} {incr tile} {
   set inst [lindex $tiles $tile]
-  set first_part [expr {4 * ($tile % 4) + ($tile < 4 ? 0 : 2)}]
-  set halves [lrange $parts $first_part [expr {$first_part + 1}]]
-
-  # the tile chain whose output lies further west takes the western part
-  set tile_chains {0 1}
-  set outputs [lmap chain {0 1} { $inst findITerm "scan_out\[$chain\]" }]
-  if {"NULL" ni $outputs && "" ni $outputs} {
-    set west_first [expr {[[[lindex $outputs 0] getBBox] xMin] <= [[[lindex $outputs 1] getBBox] xMin]}]
-    set tile_chains [expr {$west_first ? {0 1} : {1 0}}]
-  }
-
-  foreach half {0 1} {
-    set tile_chain [lindex $tile_chains $half]
-    set chain [expr {2 * $tile + $tile_chain}]
-    set net [port_net "scan_in\[$chain\]"]
+  foreach tile_chain {0 1} {
     set tile_input [$inst findITerm "scan_in\[$tile_chain\]"]
     set tile_output [$inst findITerm "scan_out\[$tile_chain\]"]
-    if {$tile_input ne "NULL" && $tile_input ne "" && $tile_output ne "NULL" && $tile_output ne ""} {
-      release $tile_input
-      $tile_input connect $net
-      set net [$tile_output getNet]
-      if {$net eq "NULL" || $net eq ""} {
-        set net [odb::dbNet_create $block "[$inst getName]_scan_out_$tile_chain"]
-        $tile_output connect $net
-      }
+    if {$tile_input eq "NULL" || $tile_input eq "" || $tile_output eq "NULL" || $tile_output eq ""} {
+      puts "scan: chain [expr {2 * $tile + $tile_chain}] does not pass through [$inst getName], which has no scan ports"
+      set entry [lindex [center $inst] 0]
+      set tile_input ""
     } else {
-      puts "scan: chain $chain does not pass through [$inst getName], which has no scan ports"
+      set box [$tile_input getBBox]
+      set entry [expr {([$box xMin] + [$box xMax]) / 2}]
     }
-    set registers [concat {*}[lindex $halves $half]]
-    drive_port "scan_out\[$chain\]" [stitch $registers $net]
-    puts "scan: chain $chain through [$inst getName] and [llength $registers] top registers"
+    lappend chains [dict create chain [expr {2 * $tile + $tile_chain}] tile $inst entry $entry \
+      input $tile_input output $tile_output registers {}]
   }
+}
+# runs east of every tile input go to the four eastern chains
+set east_entry [lindex [lsort -real -decreasing [lmap chain $chains { dict get $chain entry }]] 3]
+
+foreach run [order_runs [segments $core]] {
+  set x [lindex [center [lindex $run 0]] 0]
+  set best ""
+  foreach index [lsearch -all $chains *] {
+    set entry [dict get [lindex $chains $index] entry]
+    if {$entry < $x && $entry < $east_entry} {
+      continue
+    }
+    set length [llength [dict get [lindex $chains $index] registers]]
+    if {$best eq "" || $length < $best_length} {
+      set best $index
+      set best_length $length
+    }
+  }
+  set chain [lindex $chains $best]
+  dict lappend chain registers {*}$run
+  lset chains $best $chain
+}
+
+foreach chain $chains {
+  set index [dict get $chain chain]
+  set registers [dict get $chain registers]
+  set net [stitch $registers [port_net "scan_in\[$index\]"]]
+  set tile_input [dict get $chain input]
+  if {$tile_input ne ""} {
+    release $tile_input
+    $tile_input connect $net
+    set tile_output [dict get $chain output]
+    set net [$tile_output getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      set net [odb::dbNet_create $block "[[dict get $chain tile] getName]_scan_out_[expr {$index % 2}]"]
+      $tile_output connect $net
+    }
+  }
+  drive_port "scan_out\[$index\]" $net
+  puts "scan: chain $index through [[dict get $chain tile] getName] and [llength $registers] top registers"
 }
 
 # apb registers in chain 16
