@@ -11,6 +11,8 @@ include flow/audio_tile/rules.mk
 include flow/audio_array/rules.mk
 include scripts/simulation.mk
 include scripts/targets.mk
+include scripts/flat_timing.mk
+include scripts/signoff.mk
 
 # reference model and vectors
 model-check:
