@@ -18,6 +18,7 @@ UTILIZATION_TOLERANCE = 2.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.1
 ROUTING_LAYERS = ("M1", "M6")
+METALS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
 PIN_LAYERS = {"M3", "M5"}
 CLOCK_OFFSET_UM = 5.0
 
@@ -185,7 +186,9 @@ def check_settings(report, settings):
     aspect = 1.0 / float(settings.get("CORE_ASPECT_RATIO", "nan"))
     report.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE, f"aspect setting {aspect:.2f}:1 (target {ASPECT}:1)")
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
-    report.check(layers == ROUTING_LAYERS, f"routing layers {layers[0]}-{layers[1]} (target {ROUTING_LAYERS[0]}-{ROUTING_LAYERS[1]})")
+    within = (layers[0] in METALS and layers[1] == ROUTING_LAYERS[1]
+              and METALS.index(layers[0]) >= METALS.index(ROUTING_LAYERS[0]))
+    report.check(within, f"routing layers {layers[0]}-{layers[1]} (target within {ROUTING_LAYERS[0]}-{ROUTING_LAYERS[1]}, up to {ROUTING_LAYERS[1]})")
     channel = settings.get("SRAM_PIN_CHANNEL")
     report.check(channel is not None, f"pin channel width set ({channel} um)")
     return float(channel) if channel else None

@@ -162,24 +162,30 @@ verdict pin_sides $side_ok "[dict get $counts west] west, [dict get $counts east
 verdict pin_layers $layer_ok "M4 and M6"
 
 # signal wiring up to M7, supply up to M9
-set top_signal [[[$block getTech] findLayer M7] getRoutingLevel]
+# odb gives no layer of a wire's segments in Tcl, so the regular nets of the DEF are read
 set high {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+set section ""
+set net_name ""
+set channel [open $::env(DEF)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(SPECIALNETS|NETS) } $line -> section]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} {
+  if {[string match "END *NETS*" $line]} {
+    set section ""
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && $layer ne "" && [$layer getRoutingLevel] > $top_signal} {
-      lappend high [$net getName]
-      break
-    }
+  if {$section ne "NETS"} {
+    continue
+  }
+  if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+    set net_name $name
+  }
+  if {[regexp {(ROUTED|NEW)\s+(M8|M9)\s} $line] && $net_name ni $high} {
+    lappend high $net_name
   }
 }
+close $channel
 verdict routing_layers [expr {[llength $high] == 0}] "signals up to M7 [join [lrange $high 0 9] {, }]"
 
 # standard cells only in the spine

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Standard-cell power of each level and of the array in each load, from the power reports of the gate-level runs.
 
-Exits 1 when idle or half load takes more than its share of full load, and 2 when a run or report cannot be used.
+Exits 1 when idle or either half load takes more than its share of full load, and 2 when a run or report cannot
+be used or gave another number of outputs than its load has.
 """
 
 import argparse
@@ -11,7 +12,9 @@ import sys
 
 SCENARIOS = ("workload", "half", "idle", "spread")
 TILES = 8
-LIMITS = {"idle": 15.0, "half": 60.0}
+LIMITS = {"idle": 15.0, "half": 60.0, "spread": 60.0}
+# sample outputs in frame 1: all 256 channels, 128 of them in the two half-load patterns, none idle
+OUTPUTS = {"workload": 256, "half": 128, "idle": 0, "spread": 128}
 ANNOTATED = 95.0
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 ROW = re.compile(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%$")
@@ -90,6 +93,8 @@ def main():
         sources = read_lines(arguments.sources)
         for scenario in SCENARIOS:
             window_ns, outputs = check_runs(arguments.work, scenario)
+            if outputs != OUTPUTS[scenario]:
+                raise Unusable(f"{scenario}: {outputs} outputs in frame 1, where the load has {OUTPUTS[scenario]}")
             folder = os.path.join(arguments.work, scenario)
             tiles = [read_report(os.path.join(folder, f"tile.u_tile_{tile}.rpt")) for tile in range(TILES)]
             top = read_report(os.path.join(folder, "top.dut.rpt"))

@@ -94,8 +94,31 @@ endef
 target-slvt: target-inputs
 	$(call target_levels,slvt,scripts/slvt.tcl)
 
+# The target holds for the array, the eight tiles and the top together. A level below it only
+# prints its share, and the array's share decides.
 target-clock-gating: target-inputs
-	$(call target_levels,clock_gating,scripts/clock_gating.tcl)
+	@status=0; \
+	for level in tile top; do \
+	  log=$(TARGETS_WORK)/clock_gating.$$level.log; \
+	  LEVEL=$$level LAYOUT_DEF=$(TARGET_INPUTS)/$$level.def \
+	    EXTRA_LEF="$$([ $$level = top ] && echo $(abspath $(TARGET_INPUTS))/audio_tile.lef)" \
+	    $(call target_layout_script,scripts/clock_gating.tcl,$$log); code=$$?; \
+	  grep -E '^(FIGURE|ERROR|[a-z ]+:|  )' $$log; \
+	  [ $$code -le 1 ] && grep -q '^FIGURE' $$log || { echo "ERROR clock gating: no figures for the $$level in $$log"; status=2; }; \
+	done; \
+	grep -h '^FIGURE' $(TARGETS_WORK)/clock_gating.tile.log $(TARGETS_WORK)/clock_gating.top.log > $(TARGETS_WORK)/clock_gating.figures; \
+	if [ $$status -eq 0 ]; then \
+	  awk '$$2 == "tile_flops" {tf = $$3} $$2 == "tile_gated_flops" {tg = $$3} \
+	       $$2 == "top_flops" {of = $$3} $$2 == "top_gated_flops" {og = $$3} \
+	       END {if (tf == "" || tg == "" || of == "" || og == "") exit 2; \
+	            share = 100 * (8 * tg + og) / (8 * tf + of); \
+	            printf "FIGURE array_clock_gated_pct %.2f\n", share; \
+	            if (share < 90) {printf "MISS array_clock_gated_pct %.2f below 90\n", share; exit 1}}' \
+	    $(TARGETS_WORK)/clock_gating.figures > $(TARGETS_WORK)/clock_gating.array.log; status=$$?; \
+	  cat $(TARGETS_WORK)/clock_gating.array.log; \
+	  grep '^FIGURE' $(TARGETS_WORK)/clock_gating.array.log >> $(TARGETS_WORK)/clock_gating.figures; \
+	fi; \
+	$(call target_finish,clock_gating)
 
 # the harness counts each SRAM's enabled cycles in the RTL
 target-memory-enables:
@@ -115,6 +138,8 @@ target-floorplan: target-inputs
 	  > $(TARGETS_WORK)/floorplan.tile.log || status=$$?; \
 	DEF=$(TARGET_INPUTS)/top.def TILE_LEF=$(abspath $(TARGET_INPUTS))/audio_tile.lef \
 	  $(call target_layout_script,scripts/check_top_floorplan.tcl,$(TARGETS_WORK)/floorplan.top.log) || status=$$?; \
+	grep -qE '^(all checks passed|[0-9]+ checks failed)$$' $(TARGETS_WORK)/floorplan.top.log \
+	  || { echo "ERROR floorplan: the top check ended early"; tail -3 $(TARGETS_WORK)/floorplan.top.log; status=2; }; \
 	grep -hE '^(FIGURE|FAIL)' $(TARGETS_WORK)/floorplan.tile.log $(TARGETS_WORK)/floorplan.top.log; \
 	grep -h '^FIGURE' $(TARGETS_WORK)/floorplan.tile.log $(TARGETS_WORK)/floorplan.top.log \
 	  > $(TARGETS_WORK)/floorplan.figures || status=2; \
