@@ -36,10 +36,10 @@ lib = { slow = "build/audio_array/tile/audio_tile_slow.lib", typical = "build/au
 
 # scan is stitched after placement; functional mode holds scan_en low
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched into 17 chains after global placement, which also feeds the tiles' scan inputs"
+reason = "scan flip-flops are swapped in after the floorplan and stitched into 17 chains after global placement, which also drives the tiles' scan inputs, tied low in the synthesized netlist and unused while scan_en is low"
 
 # clock domains: core_clk and apb_clk meet only in the APB bridge
 [[crossing]]
@@ -56,6 +56,11 @@ reason = "the command is held from before the request rises until the acknowledg
 scheme = "qualified"
 from = ["u_apb_register_file.response_data", "u_apb_register_file.response_error"]
 reason = "the response is held from before the acknowledge rises until the request falls, and the bridge takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan data, read by the tiles only while scan_en shifts their chains; the chains without top registers start at a tile's scan input"
 
 [[crossing]]
 scheme = "reset"
