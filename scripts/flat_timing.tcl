@@ -204,6 +204,15 @@ if {[catch {
         continue
       }
     }
+    # an input port that nothing reads (s_axis_tlast)
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [get_property $port direction] eq "input"} {
+      set net [get_nets -quiet -of_objects $port]
+      if {![llength $net] || ![llength [get_pins -quiet -of_objects $net]]} {
+        incr dangling
+        continue
+      }
+    }
     dict incr where [holder $name]
   }
   figure unloaded_drivers $dangling
