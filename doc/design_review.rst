@@ -202,7 +202,10 @@ reading of the plan.
        carries 32 wires for every tile beyond it; with the shift ports over
        the outer lanes, the 12 um spine does not route.
      - serious
-     - Not yet fixed: chain the read-back selects along the spine (32 wires
-       a row at every cut), place the shift ports at the tile's own ends, or
-       widen the spine, which moves the die height of the floorplan.
-     - top routing record
+     - The spine is widened to 21.6 um (die 635.04 x 221.40 um), and the
+       RTL is frozen with the per-tile buses. The floorplan check of the
+       12 um limit fails and is listed as pending. Chaining the read-back
+       selects along the spine (32 wires a row at every cut) and moving the
+       shift ports to the tile's ends remain the way back to 12 um, at the
+       cost of an RTL change after freeze.
+     - top routing record, first full pass record; open

@@ -37,8 +37,8 @@ Sizes and channel map
      - at least 800
      - multiply-accumulate issues per channel and frame
 
-The lane count follows the first synthesis of the tile (run record
-the lane-count run record): 36,208 cells with four lanes and 27,900 with three,
+The lane count follows the first synthesis of the tile (lane-count run
+record): 36,208 cells with four lanes and 27,900 with three,
 against an estimate of 27,000. Three lanes are nearer, so ``LANES`` is 3.
 The RTL, the model and the programs take every size from ``LANES``, and the
 four-lane build still elaborates and passes the bench (``SLOTS`` = 8,
@@ -529,15 +529,46 @@ long buses there.
 Top
 ~~~
 
-The top die is 635.04 x 211.68 um. Tiles 0 to 3 form the lower row (R0)
+The top die is 635.04 x 221.40 um. Tiles 0 to 3 form the lower row (R0)
 and tiles 4 to 7 the upper row (MX), with 4.32 um channels between the
-tiles of a row and an 11.88 um spine between the rows, both on the tracks
-of every layer the top uses. All top cells are placed in the spine and the
+tiles of a row and a 21.6 um spine between the rows, both on the tracks
+of every layer the top uses. The plan's spine of 11.88 um (the 12 um limit)
+did not route, because the per-tile read-back and output buses cross its
+middle together with the shared buses (see the track budget below). All top cells are placed in the spine and the
 channels. The scheduler's enable register and the tile reset register of
 each tile are placed within 5 um of that tile's clock pin. Top pins are on
 M4 and M6 at the spine's ends: sample input, ``frame_sync``, APB, clocks,
 resets and test inputs at the west end, sample output and scan outputs at
 the east end. The top routes M2 to M7; M8 and M9 carry supply only.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen as of commit 64d3524, its last change, and the freeze is
+declared with the first full pass of both levels to GDS. From then on an RTL
+change needs a reason from a report, a review or a failing test. Both levels
+are signed off inside the outline below. The sign-off command's own figure
+of core area is 14,125.6 um2 for the tile and 12,960 um2 for the top, whose
+core box holds the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``audio_tile``
+     - 154.656 x 98.28
+     - 15,199.6
+     - 150.336 x 93.96
+     - 14,125.6
+   * - ``audio_array``
+     - 635.04 x 221.40
+     - 140,598.9
+     - 631.584 x 218.16
+     - 137,786.4
 
 Track budget
 ~~~~~~~~~~~~
@@ -569,12 +600,15 @@ eastern tiles:
    * - total
      - 446
 
-The spine offers 247 M4 and 185 M6 tracks in 11.88 um, less supply, so
-the per-tile read-back buses (output data, configuration data) run east to
-west in the M6 bands over the tiles' SRAM rows. Each band is 42 um high,
-656 M6 tracks, of which the tile's supply straps take at most a fifth, which
-leaves about 520 tracks per row of tiles. The shift links cross only the
-4.32 um channels beside the spine (64 wires per channel).
+An 11.88 um spine offers 247 M4 and 185 M6 tracks, less supply. The plan
+ran the per-tile read-back buses (output data, configuration data) east to
+west in the M6 bands over the tiles' SRAM rows, each 42 um high with about
+520 free M6 tracks per row of tiles. In layout the bus repeaters can stand
+only in the spine, so every piece of these nets returns to it, and after
+placement about 919 nets crossed the middle of the spine against 736
+tracks. The 21.6 um spine carries them all and leaves the bands to the
+tiles' supply straps. The shift links cross only the 4.32 um channels
+beside the spine (64 wires per channel).
 
 Clocks
 ------

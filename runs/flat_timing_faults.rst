@@ -170,9 +170,10 @@ paths of the flat run differ from sign-off's by that much.
 Not checked
 -----------
 
-No whole sign-off run has written ``layout/final.v`` and
-``parasitics/CORNER.spef`` yet. Their selection was tried with links to the
-flow results under those names, and the corner files are assumed to be named
-``SS.spef`` and ``FF.spef`` (``FLAT_TILE_SPEF_SS`` and the like can name
-others). A line of a report that the script cannot read stops the session,
-but no such line was produced on purpose.
+The checks were first developed on the flow's own final netlists and
+parasitics. On the whole sign-off runs' ``layout/final.v`` and
+``parasitics/SS.spef`` and ``FF.spef`` one more top driver had no
+parasitics: ``s_axis_tlast``, an input that nothing reads, for which that
+extraction writes no net. Such a port now counts with the drivers without a
+load. A line of a report that the script cannot read stops the session, but
+no such line was produced on purpose.

@@ -21,3 +21,16 @@ top-signoff-partial-1,2026-12-20,audio_array,signoff,0.058,,0.011,,0,141455,ab18
 top-route-s20,2026-12-20,audio_array,route,,,,,29,139740,65f2173,scratch: 20.25 um spine without bands; 29 violations left after 22 rounds
 top-final-1,2026-12-20,audio_array,final,0.113,0.000,0.015,495,0,140598,65f2173,21.6 um spine (die 221.40 um); no flow repair after global route; setup and hold repaired on global routes; 13516 cells with 4375 repair buffers
 top-signoff-partial-2,2026-12-20,audio_array,signoff,0.113,,0.014,,0,140598,65f2173,slack electrical clocks placement routing grid ir pass; ir VDD 1.01% VSS 0.98% at 157 mW with the tiles at their own run's 19.3 mW; insertion 603 ps at SS
+tile-final-2,2026-12-20,audio_tile,final,0.017,0.000,0.013,,0,15200,346b663,signals from M2; no router violation; flow report of the extracted layout
+tile-signoff-3,2026-12-20,audio_tile,signoff,0.025,,0.014,,0,15200,346b663,whole run before the stale DRC row was removed: 27 checks pass; drc fails only on that row
+tile-signoff-4,2026-12-20,audio_tile,signoff,0.025,,0.014,,0,15200,346b663,whole run: SIGNOFF PASS; 19.2 mW; IR 0.217% VDD 0.236% VSS
+top-final-2,2026-12-20,audio_array,final,-0.017,-0.035,0.013,,0,140598,69a97f1,scan outputs without a second driver; hold buffers on the read-back paths from far tiles after setup repair (-81.6 ps at global route)
+top-final-3,2026-12-20,audio_array,final,0.040,0.000,0.012,,0,140598,ef0fb1b,setup repaired with 40 ps margin then hold then setup again on the global routes
+top-signoff-1,2026-12-20,audio_array,signoff,0.060,,0.012,,0,140598,ef0fb1b,whole run: 25 checks pass; equiv rtl crossings fail on the configuration and record on its first run; 155.8 mW; IR 1.00% VDD 0.98% VSS; 229779 cells at all levels
+top-flat-1,2026-12-20,audio_array,flat,-0.081,-0.133,0.013,,,140598,ef0fb1b,flat timing with the tile's sign-off outputs: scan_in at the west end to tile 3's chain 1.17 ns against the 1.111 ns bound
+top-final-4,2026-12-20,audio_array,final,0.132,0.000,0.011,,0,140598,643aa5e,chains through the top's registers west to east before each tile; flat timing met; all 17 chains shift
+tile-signoff-5,2026-12-20,audio_tile,signoff,0.025,,0.014,,0,15200,09dbad1,whole run on the same layout with the improved bench: SIGNOFF PASS; mutants 30 of 30 and 17 of 20
+targets-1,2026-12-20,array,final,,,,,,,643aa5e,own targets on the final layouts: SLVT 8.73% and 3.24%; clock-gated 97.08%; idle 2.6%; half 52.2%; every other channel 60.1% (missed); spine 21.6 um (missed)
+top-signoff-2,2026-12-20,audio_array,signoff,0.126,,0.013,,0,140598,c5cc928,whole run: SIGNOFF OPEN on the pending goal alone; 28 checks pass; 155.8 mW; IR 1.003% VDD 0.978% VSS; DRC on 295 windows in 50 minutes
+flat-timing-1,2026-12-20,array,flat,0.023,0.000,0.013,,,140598,c5cc928,both levels flat from the sign-off runs' netlists and parasitics; every mode at SS and FF; enables +516.7 ps; shift links +385.8 ps; skew 41.7 ps over 37085 clock pins
+ir-sum-1,2026-12-20,array,signoff,,,,,,,c5cc928,1.25 x (tile + top) static drop: VDD 1.526% VSS 1.518% against 3%
