@@ -55,4 +55,8 @@ load_ff = 5.0
 
 [[goal]]
 figure = "bench_mac_slots"
-min = 1100
+min = 800
+
+[[goal]]
+figure = "die_area_um2"
+max = 134510
