@@ -21,6 +21,7 @@
     "rtl/channel_scheduler.sv",
     "rtl/sample_router.sv",
     "rtl/mbist_controller.sv",
+    "rtl/readback_chain.sv",
     "rtl/audio_array.sv"
   ],
   "inc": [],

@@ -39,7 +39,9 @@ module apb_register_file
   output logic [7:0]                         config_address,
   output logic [31:0]                        config_wdata,
   input  logic [TILES-1:0]                   config_done,
-  input  logic [TILES-1:0][31:0]             config_rdata,
+  output logic                               readback_waiting,
+  output logic [TILE_BITS-1:0]               readback_tile,
+  input  logic [31:0]                        readback_data,
   output logic [TILES-1:0]                   config_busy
 );
 
@@ -243,7 +245,9 @@ module apb_register_file
     .config_address   (config_address),
     .config_wdata     (config_wdata),
     .config_done      (config_done),
-    .config_rdata     (config_rdata),
+    .readback_waiting (readback_waiting),
+    .readback_tile    (readback_tile),
+    .readback_data    (readback_data),
     .config_busy      (config_busy)
   );
 

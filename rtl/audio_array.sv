@@ -173,6 +173,9 @@ module audio_array
   logic                   overrun;
   logic [15:0]            dropped_passes;
   logic                   frame_in_progress;
+  logic                   output_waiting;
+  logic [TILE_BITS-1:0]   output_tile;
+  logic [31:0]            output_chain_data;
 
   channel_scheduler u_channel_scheduler (
     .clk               (clk),
@@ -245,7 +248,9 @@ module audio_array
     .sample_out_request (sample_out_request),
     .sample_out_lane    (sample_out_lane),
     .sample_out_done    (sample_out_done),
-    .sample_out_data    (sample_out_data),
+    .output_waiting     (output_waiting),
+    .output_tile        (output_tile),
+    .output_chain_data  (output_chain_data),
     .sample_busy        (sample_busy),
     .output_busy        (output_busy)
   );
@@ -255,6 +260,9 @@ module audio_array
   logic                             bist_running;
   logic                             bist_done;
   logic [TILES*MACROS_PER_TILE-1:0] bist_fail_map;
+  logic                             readback_waiting;
+  logic [TILE_BITS-1:0]             readback_tile;
+  logic [31:0]                      readback_data;
 
   apb_register_file u_apb_register_file (
     .clk               (clk),
@@ -292,8 +300,38 @@ module audio_array
     .config_address    (config_address),
     .config_wdata      (config_wdata),
     .config_done       (config_done),
-    .config_rdata      (config_rdata),
+    .readback_waiting  (readback_waiting),
+    .readback_tile     (readback_tile),
+    .readback_data     (readback_data),
     .config_busy       (config_busy)
+  );
+
+  // read-back chains along the spine: outputs to the router at the east end, memory
+  // reads to the register file at the west end
+  readback_chain #(
+    .WIDTH    (32),
+    .EASTWARD (1'b1)
+  ) u_output_chain (
+    .clk       (clk),
+    .reset     (router_reset),
+    .scan_en   (scan_en),
+    .active    (output_waiting),
+    .select    (output_tile),
+    .tile_data (sample_out_data),
+    .data      (output_chain_data)
+  );
+
+  readback_chain #(
+    .WIDTH    (32),
+    .EASTWARD (1'b0)
+  ) u_readback_chain (
+    .clk       (clk),
+    .reset     (register_reset),
+    .scan_en   (scan_en),
+    .active    (readback_waiting),
+    .select    (readback_tile),
+    .tile_data (config_rdata),
+    .data      (readback_data)
   );
 
   mbist_controller u_mbist_controller (

@@ -17,6 +17,9 @@ package audio_pkg;
   localparam logic [1:0] MEMORY_COEFFICIENT = 2'd1;
   localparam logic [1:0] MEMORY_STATE = 2'd2;
 
+  // read-back chain registers between a tile and its reader: one a tile of a row, one merge
+  localparam int READBACK_STAGES = TILES / 2 + 1;
+
   // pass end, counted from the decode cycle of the end word
   localparam int END_DRAIN_CYCLES = 10;
 

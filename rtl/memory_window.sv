@@ -26,7 +26,9 @@ module memory_window
   output logic [7:0]                  config_address,
   output logic [31:0]                 config_wdata,
   input  logic [TILES-1:0]            config_done,
-  input  logic [TILES-1:0][31:0]      config_rdata,
+  output logic                        readback_waiting,
+  output logic [TILE_BITS-1:0]        readback_tile,
+  input  logic [31:0]                 readback_data,
   output logic [TILES-1:0]            config_busy
 );
 
@@ -53,11 +55,19 @@ module memory_window
   logic [TILE_BITS-1:0] read_tile;
   logic [31:0]          rdata_captured;
 
+  // read data trails the completion toggle on the read-back chain
+  logic [READBACK_STAGES:0][TILES-1:0] done_delay;
+
   always_ff @(posedge clk) begin
-    done_captured <= config_done;
+    done_delay[0] <= config_done;
+    for (int stage = 1; stage <= READBACK_STAGES; stage++) begin
+      done_delay[stage] <= done_delay[stage - 1];
+    end
     done_previous <= done_captured;
-    rdata_captured <= config_rdata[read_tile];
+    rdata_captured <= readback_data;
   end
+
+  assign done_captured = done_delay[READBACK_STAGES];
 
   assign completed = done_captured ^ done_previous;
 
@@ -108,5 +118,8 @@ module memory_window
       config_wdata <= wdata;
     end
   end
+
+  assign readback_waiting = waiting;
+  assign readback_tile = read_tile;
 
 endmodule

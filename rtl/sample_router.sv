@@ -42,7 +42,9 @@ module sample_router
   output logic [TILES-1:0]            sample_out_request,
   output logic [LANE_BITS-1:0]        sample_out_lane,
   input  logic [TILES-1:0]            sample_out_done,
-  input  logic [TILES-1:0][31:0]      sample_out_data,
+  output logic                        output_waiting,
+  output logic [TILE_BITS-1:0]        output_tile,
+  input  logic [31:0]                 output_chain_data,
 
   output logic [TILES-1:0]            sample_busy,
   output logic [TILES-1:0]            output_busy
@@ -395,17 +397,22 @@ module sample_router
   logic                     issue;
   logic                     response;
 
-  logic [TILES-1:0] out_done_captured;
-  logic [TILES-1:0] out_done_previous;
-  logic [31:0]      out_data_captured;
+  // The data comes back on the read-back chain, up to READBACK_STAGES cycles behind the
+  // completion toggle, so the toggle is delayed by as much before the response is taken.
+  logic [READBACK_STAGES:0][TILES-1:0] out_done_delay;
+  logic [TILES-1:0]                    out_done_changed;
+  logic [31:0]                         out_data_captured;
 
   always_ff @(posedge clk) begin
-    out_done_captured <= sample_out_done;
-    out_done_previous <= out_done_captured;
-    out_data_captured <= sample_out_data[request_tile];
+    out_done_delay[0] <= sample_out_done;
+    for (int stage = 1; stage <= READBACK_STAGES; stage++) begin
+      out_done_delay[stage] <= out_done_delay[stage - 1];
+    end
+    out_done_changed <= out_done_delay[READBACK_STAGES] ^ out_done_delay[READBACK_STAGES - 1];
+    out_data_captured <= output_chain_data;
   end
 
-  assign response = outstanding && out_done_captured[request_tile] != out_done_previous[request_tile];
+  assign response = outstanding && out_done_changed[request_tile];
   assign issue = drain_active && !outstanding && drain_mask[0] && fifo_count != 2'd2;
   assign descriptor_pop = drain_active && !outstanding && drain_mask == '0;
 
@@ -464,6 +471,9 @@ module sample_router
       output_busy[t] = outstanding && request_tile == TILE_BITS'(t);
     end
   end
+
+  assign output_waiting = outstanding;
+  assign output_tile = request_tile;
 
   // output buffer and stream registers
   logic [1:0][31:0] fifo_data;
