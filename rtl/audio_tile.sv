@@ -245,10 +245,31 @@ module audio_tile
     end
   end
 
-  always_ff @(posedge root_clock) begin
+  // staging and read data clocked only when they load
+  logic staging_load;
+  logic staging_clock;
+  logic read_data_clock;
+
+  assign staging_load = config_valid_q && config_write_q && config_high_q;
+
+  clock_gate u_staging_gate (
+    .clk         (root_clock),
+    .enable      (staging_load | reset_q),
+    .test_enable (scan_en),
+    .gated_clock (staging_clock)
+  );
+
+  clock_gate u_read_data_gate (
+    .clk         (root_clock),
+    .enable      (config_return | reset_q),
+    .test_enable (scan_en),
+    .gated_clock (read_data_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
     if (reset_q) begin
       staging <= '0;
-    end else if (config_valid_q && config_write_q && config_high_q) begin
+    end else if (staging_load) begin
       staging <= config_wdata_q;
     end
   end
@@ -270,7 +291,7 @@ module audio_tile
     end
   end
 
-  always_ff @(posedge root_clock) begin
+  always_ff @(posedge read_data_clock) begin
     if (reset_q) begin
       config_rdata <= '0;
     end else if (config_return) begin
@@ -407,7 +428,16 @@ module audio_tile
     end
   end
 
-  always_ff @(posedge root_clock) begin
+  logic output_data_clock;
+
+  clock_gate u_output_data_gate (
+    .clk         (root_clock),
+    .enable      (sample_out_request_q | reset_q),
+    .test_enable (scan_en),
+    .gated_clock (output_data_clock)
+  );
+
+  always_ff @(posedge output_data_clock) begin
     if (reset_q) begin
       sample_out_data <= '0;
     end else if (sample_out_request_q && 32'(sample_out_lane_q) < LANES) begin

@@ -363,21 +363,42 @@ module lane (
   assign load_west = shift_r1 == 3'd5 || shift_r1 == 3'd6;
   assign load_value = lane_enable ? register_a_r1 : 32'd0;
 
-  always_ff @(posedge clk) begin
+  // Each register has its own gate, opened by the decoded shift or load word that every lane
+  // of the row receives alike, so that disabled lanes still pass data along.
+  logic east_clock;
+  logic west_clock;
+
+  clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (load_east | shift_east | reset),
+    .test_enable (test_enable),
+    .gated_clock (east_clock)
+  );
+
+  clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (load_west | shift_west | reset),
+    .test_enable (test_enable),
+    .gated_clock (west_clock)
+  );
+
+  always_ff @(posedge east_clock) begin
     if (reset) begin
       east <= '0;
+    end else if (load_east) begin
+      east <= load_value;
+    end else if (shift_east && !row_west_end) begin
+      east <= east_in;
+    end
+  end
+
+  always_ff @(posedge west_clock) begin
+    if (reset) begin
       west <= '0;
-    end else begin
-      if (load_east) begin
-        east <= load_value;
-      end else if (shift_east && !row_west_end) begin
-        east <= east_in;
-      end
-      if (load_west) begin
-        west <= load_value;
-      end else if (shift_west && !row_east_end) begin
-        west <= west_in;
-      end
+    end else if (load_west) begin
+      west <= load_value;
+    end else if (shift_west && !row_east_end) begin
+      west <= west_in;
     end
   end
 
@@ -398,13 +419,14 @@ module lane (
   two_entry_queue #(
     .WIDTH (32)
   ) u_output_queue (
-    .clk       (clk),
-    .reset     (reset),
-    .push      (pass_end & lane_enable),
-    .push_data (output_value),
-    .pop       (output_pop),
-    .not_empty (),
-    .head      (output_head)
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .push        (pass_end & lane_enable),
+    .push_data   (output_value),
+    .pop         (output_pop),
+    .not_empty   (),
+    .head        (output_head)
   );
 
   // sample input buffer
@@ -415,13 +437,14 @@ module lane (
   two_entry_queue #(
     .WIDTH (40)
   ) u_sample_buffer (
-    .clk       (clk),
-    .reset     (reset),
-    .push      (sample_push),
-    .push_data ({sample_address, sample_data}),
-    .pop       (sample_grant),
-    .not_empty (sample_pending),
-    .head      (sample_head)
+    .clk         (clk),
+    .reset       (reset),
+    .test_enable (test_enable),
+    .push        (sample_push),
+    .push_data   ({sample_address, sample_data}),
+    .pop         (sample_grant),
+    .not_empty   (sample_pending),
+    .head        (sample_head)
   );
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module two_entry_queue #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -26,8 +27,17 @@ module two_entry_queue #(
     end
   end
 
-  // entry 0 is the head, entry 1 moves up on a pop
-  always_ff @(posedge clk) begin
+  // entries clocked only on a push or a pop; entry 0 is the head, entry 1 moves up on a pop
+  logic entry_clock;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push_taken | pop_taken | reset),
+    .test_enable (test_enable),
+    .gated_clock (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
     if (pop_taken && count == 2'd2) begin
       entry[0] <= entry[1];
     end else if (push_taken && (count == 2'd0 || pop_taken)) begin
