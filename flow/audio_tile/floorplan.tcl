@@ -1,5 +1,5 @@
-# core from the synthesized area at the target utilization and aspect, snapped to
-# whole sites and pairs of rows
+# The core is the frozen outline. The synthesized area gives the starting utilization, which the
+# floorplan check holds to its target.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -9,11 +9,8 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-set core_area [expr {$area / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {ceil($core_width / 0.432) * 0.432}]
-set core_height [expr {ceil($core_height / 0.54) * 0.54}]
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
 
 set margin $::env(CORE_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
