@@ -202,10 +202,104 @@ reading of the plan.
        carries 32 wires for every tile beyond it; with the shift ports over
        the outer lanes, the 12 um spine does not route.
      - serious
-     - The spine is widened to 21.6 um (die 635.04 x 221.40 um), and the
-       RTL is frozen with the per-tile buses. The floorplan check of the
-       12 um limit fails and is listed as pending. Chaining the read-back
-       selects along the spine (32 wires a row at every cut) and moving the
-       shift ports to the tile's ends remain the way back to 12 um, at the
-       cost of an RTL change after freeze.
-     - top routing record, first full pass record; open
+     - Read-back chains along the spine, one for each reader, with each
+       stage placed beside its tile; shift ports at the tile's ends; shared
+       tile pins spread evenly over the edge. The 11.88 um spine still does
+       not route (see R4-2), so the spine is wider than 12 um and the
+       floorplan target and the top's die-area goal stay pending.
+     - top routing record of the third attempt; open
+
+Rows R4 come from a review of the read-back chains and the narrowed spine,
+made from the requirements and the changed specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - At 13 cycles an output, the 16 outputs of slot 10 drain until 13
+       cycles after the next ``frame_sync``, while the specification kept the
+       processing set unchanged until a frame's last output was sent; a
+       deferred copy would push every later frame back until it overruns.
+     - serious
+     - The router drains by the lane mask and last-pass flag captured at
+       each pass start, as the RTL does, and the specification now says that
+       the processing set changes at ``frame_sync`` whatever is still
+       draining. The drain takes 11 cycles an output (264 cycles a pass).
+     - ``workload`` (no overrun over its frames), ``enables``
+   * - R4-2
+     - The track budget counts M2, which carries the row rails and every
+       cell's pin access, and leaves out the ``m_axis`` wires, the scan
+       chains and the static test inputs: about 485 wires cross the middle
+       against 432 tracks of M4 and M6.
+     - serious
+     - The budget counts M4 and M6 only and lists every group. The spine is
+       sized by the global router's overflow on placed layouts, and the
+       12 um target is missed.
+     - top routing record of the third attempt (cut counts and overflow
+       for each spine tried)
+   * - R4-3
+     - 150 top pins at the west end of an 11.88 um spine do not fit at a
+       pitch of 0.2 um on M4 and M6.
+     - serious
+     - The top's pins keep the pin placer's default pitch of two tracks on
+       M4 and M6, which gives about 215 sites at 11.88 um; the wider spine
+       used gives more.
+     - top flow (pin placement of every run)
+   * - R4-4
+     - If the toggle delay had one register fewer than the data path, the
+       reader would take the previous output of the first tile of a row.
+     - minor
+     - The specification counts both paths in registers from the tile's
+       data register; every output is compared with the model.
+     - ``workload``, ``config`` (every output and read-back word compared)
+   * - R4-5
+     - A toggle left in an unreset delay line after a core reset would be
+       taken on the first access after it, with stale data.
+     - minor
+     - The delay lines run on the ungated clock, or on a gate that is open
+       in reset, for more than the six cycles they need.
+     - ``core_reset`` (accesses and outputs after a reset in mid-traffic)
+   * - R4-6
+     - An APB reset that drops an access already sent to a tile leaves its
+       toggle to complete the next access.
+     - minor
+     - An access that has reached the tiles always completes; only one not
+       yet issued is dropped.
+     - ``apb_reset``
+   * - R4-7
+     - A write to all tiles might complete on the first tile's toggle.
+     - minor
+     - It completes only when the delayed toggle of every addressed tile
+       has been seen.
+     - ``config`` (broadcast writes, then reads of every tile)
+   * - R4-8
+     - The sign-off command's figure of the top's core area no longer
+       matches the outline.
+     - minor
+     - The figure is taken again from the sign-off run of the final layout.
+     - top sign-off run
+   * - R4-9
+     - The cycle budget gave 838-cycle passes repeating every 834 cycles
+       and 195 cycles of slack.
+     - minor
+     - The specification gives the measured spacing (834 cycles) and the
+       slack it leaves (201 cycles).
+     - ``workload`` (pass spacings and ``mac_slots``)
+   * - R4-10
+     - The spine was said to lie on the tracks of every layer.
+     - minor
+     - The specification says that tile origins lie on the pitch of every
+       vertical layer and the spine is a whole number of rows.
+     - top floorplan check
+   * - R4-11
+     - The specification gave 16 cycles of core reset after release, the
+       interface 17.
+     - minor
+     - Both say 17, as the RTL does.
+     - ``core_reset`` (first access after the reset)

@@ -68,11 +68,13 @@ cycles. On each registered ``frame_sync`` the scheduler:
 
 Samples accepted during frame ``n`` carry parity ``n % 2`` and are processed
 in frame ``n + 1``. A sample is accepted only if its channel is in the
-acceptance set. Outputs, passes and ``m_axis_tlast`` of frame ``n + 1`` use
-the processing set, which is the acceptance set of frame ``n``, unchanged
-until the frame's last output has been sent. An enable change therefore takes
-effect for samples at the next ``frame_sync`` and for processing one frame
-later.
+acceptance set. Passes of frame ``n + 1`` use the processing set, which is
+the acceptance set of frame ``n``. The router drains each pass's outputs,
+and marks ``m_axis_tlast``, by the lane mask and last-pass flag captured
+when the pass started, so the processing set may change at the next
+``frame_sync`` while the last outputs of a frame are still being sent. An
+enable change therefore takes effect for samples at the next ``frame_sync``
+and for processing one frame later.
 
 A pass runs one slot in every tile at once. The scheduler starts the passes
 of a frame in slot order and skips a slot with no channel in the processing
@@ -110,9 +112,10 @@ Cycle budget
 52 cycles outside the issue slots cover the fetch and decode fill (4
 cycles), the fold and drain (``END_DRAIN_CYCLES`` = 10), the pass end and
 start round trip across the spine (8) and the program's own set-up words.
-The workload program uses 38 of them (a pass of 838 cycles), and the RTL
-repeats passes every 834 cycles, leaving about 195 cycles of frame slack.
-The bench measures the figure (``mac_slots``) on the full workload.
+The workload program uses 38 of them (838 cycles a pass by the model's
+count). On the full workload the bench measures passes starting every 834
+cycles, so the 11 passes of a frame take 9,174 cycles and leave 201 cycles
+of frame slack, and it measures the issue slots (``mac_slots``).
 
 Microcode
 ---------
@@ -438,7 +441,43 @@ first.
 Each lane has a two-entry output queue. The router drains the queues of
 the oldest pass first, in channel order, by a request to a tile and lane,
 which the tile answers by toggling ``sample_out_done`` with the data on
-``sample_out_data``.
+``sample_out_data``. One request is in flight at a time.
+
+Read-back chains
+~~~~~~~~~~~~~~~~
+
+Output samples and memory-window read data return from the tiles on two
+read-back chains (``readback_chain``), one for each reader. Each chain has
+one 32-bit stage register beside every tile, in two rows of four, and a
+merge register at the reader. A stage loads its own tile's data when its
+select register (set from the reader's tile number) selects that tile, and
+otherwise the data of the stage before it. The output chain runs from west
+to east, toward the router's output side at the east end of the spine. The
+memory chain runs from east to west, toward the register file at the west
+end. Every stage, with its select register, has its own clock gate beside
+its tile, open while the reader waits for a response and during reset.
+
+Counted in registers from the tile's data register, the data passes at most
+five (four row stages and the merge register, for the first tile of a row)
+and then the reader's capture register. The completion toggle passes six
+(``READBACK_STAGES`` + 1) delay registers and is compared with its value one
+register later before the response is taken, so the data is always in the capture register
+when its toggle is seen, with no cycle to spare for the first tile of a row.
+The select register is loaded two cycles after the reader sets the tile
+number, and a tile answers three cycles after it at the earliest. A tile's
+data register holds its value until that tile answers the next request, and
+the next request is issued only after the response, so the reader never
+takes a newer value. The delay registers are clocked during reset, which
+lasts longer than the six cycles they need to settle.
+
+An output request takes 11 cycles from one issue to the next, so the 24
+outputs of a pass drain in 264 cycles, well within the 834 cycles between
+pass starts. The barrier waits only for the outputs of the pass started two
+before. A memory-window read takes 5 core cycles longer than without the
+chain, with ``pready`` low. An access that has reached the tiles always
+completes, also when an APB reset drops its request, and a write to several
+tiles completes only when the delayed toggle of every addressed tile has
+been seen.
 
 Clock domains and resets
 ------------------------
@@ -449,7 +488,7 @@ resets are asynchronous at the pins and pass through a two-stage
 ``reset_synchronizer`` in their own domain. Every flip-flop has a
 synchronous reset or none.
 
-The core reset lasts 16 cycles after its synchronizer releases, so that
+The core reset lasts 17 cycles after its synchronizer releases, so that
 every flip-flop behind an opened clock gate sees edges with reset asserted.
 It returns the core to its reset state and keeps SRAM contents. While it
 lasts, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A reset of the APB
@@ -482,8 +521,13 @@ Test
 ----
 
 Scan uses the kit's SDFH flip-flops, so chains invert. Each tile has two
-chains; the top has 17 (0 to 15 through the tiles' chains with the top's
-core flip-flops appended, 16 for the APB domain). Scan ports are declared in
+chains. The top has 17: chains 0 to 15 each pass through one tile chain
+(chains 2t and 2t + 1 through tile t), and chain 16 holds the APB domain.
+The top's core flip-flops are dealt out over chains 0 to 15 from west to
+east, each group of flip-flops that must stay together to the shortest
+chain, so that the chains differ by a few flip-flops. A chain takes the
+flip-flops west of its tile's scan input ahead of the tile and the others
+after it, so every link of a chain is short. Scan ports are declared in
 the RTL with outputs tied low and are stitched after placement. Every clock
 gate's test enable is ``scan_en``. No chain ends on a synchronizer's first
 stage.
@@ -495,7 +539,7 @@ inverting stages, counting every flip-flop (SDFH drives only QN) and every
 inverter that the layout inserted on the chain.
 
 With ``bist_mode`` at 1 and ``BIST_CONTROL.start`` written, the BIST
-controller runs March C- on all 72 SRAMs in parallel over a broadcast
+controller runs March C- on all 56 SRAMs in parallel over a broadcast
 command bus: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0),
 with all-zero and all-one words. Each collar compares its own read data and
 keeps a sticky fail flag; the map reads back over APB. BIST destroys SRAM
@@ -529,27 +573,37 @@ long buses there.
 Top
 ~~~
 
-The top die is 635.04 x 221.40 um. Tiles 0 to 3 form the lower row (R0)
+The top die is 635.04 x 218.16 um. Tiles 0 to 3 form the lower row (R0)
 and tiles 4 to 7 the upper row (MX), with 4.32 um channels between the
-tiles of a row and a 21.6 um spine between the rows, both on the tracks
-of every layer the top uses. The plan's spine of 11.88 um (the 12 um limit)
-did not route, because the per-tile read-back and output buses cross its
-middle together with the shared buses (see the track budget below). All top cells are placed in the spine and the
-channels. The scheduler's enable register and the tile reset register of
-each tile are placed within 5 um of that tile's clock pin. Top pins are on
-M4 and M6 at the spine's ends: sample input, ``frame_sync``, APB, clocks,
-resets and test inputs at the west end, sample output and scan outputs at
-the east end. The top routes M2 to M7; M8 and M9 carry supply only.
+tiles of a row and an 18.36 um spine between the rows (68 rows). The
+specified spine of at most 12 um, 11.88 um in whole rows, did not route
+(see the track budget below), so the die is 6.48 um higher than the frozen
+outline and both misses are listed as pending. Tile origins lie on the
+site grid and on the pitch of every vertical layer the top uses, and the
+spine is a whole number of rows. All top cells are placed in the spine and
+the channels. The scheduler's enable register and the tile reset register
+of each tile are placed within 5 um of that tile's clock pin, and each
+read-back chain stage beside its tile's data pin. Top pins are on M4 and M6 at the spine's ends:
+sample input, ``frame_sync``, APB, clocks, resets and test inputs at the
+west end, sample output and scan outputs at the east end. The top routes M2
+to M7; M8 and M9 carry supply only.
+
+The tile's shift ports lie at the two ends of its north edge, within 18.5 um
+of the corner (``shift_east_in``, ``shift_west_out`` and
+``shift_west_end`` at the west end, the others at the east end), so that a
+shift link crosses only the channel between two tiles. The shared pins are
+spread evenly over the edge between the two shift groups, in bus order and
+on M3 and M5 in turn (about 0.6 um apart), instead of the dense group above
+the middle lanes that the pin placer made, where the spine's routing
+overflowed along every tile's edge.
 
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The RTL is frozen as of commit 64d3524, its last change, and the freeze is
-declared with the first full pass of both levels to GDS. From then on an RTL
-change needs a reason from a report, a review or a failing test. Both levels
-are signed off inside the outline below. The sign-off command's own figure
-of core area is 14,125.6 um2 for the tile and 12,960 um2 for the top, whose
-core box holds the tiles.
+The outline below keeps the specified 12 um spine, and both levels are to
+be signed off inside it. The top's layout misses it (see Top above). The sign-off command's own figure of core area is
+14,125.6 um2 for the tile and 12,960 um2 for the top, whose core box holds
+the tiles.
 
 .. list-table::
    :header-rows: 1
@@ -565,50 +619,98 @@ core box holds the tiles.
      - 150.336 x 93.96
      - 14,125.6
    * - ``audio_array``
-     - 635.04 x 221.40
-     - 140,598.9
-     - 631.584 x 218.16
-     - 137,786.4
+     - 635.04 x 211.68
+     - 134,425.3
+     - 631.584 x 208.44
+     - 131,647.4
 
 Track budget
 ~~~~~~~~~~~~
 
-A vertical cut through the middle of the spine, between tile columns 1 and
-2, is crossed by the shared buses and by the per-tile wires of the four
-eastern tiles:
+Every top cell and every tile pin lies in the spine, so every top net runs
+east or west along it. In 11.88 um the spine offers 247 M4 and 185 M6
+tracks (432) for long wires, less the supply straps; its 304 M2 tracks also
+carry the row rails and the pin access of every top cell, so they serve
+only local wiring. The table counts the wires that cross a vertical cut
+through the channel between tiles 1 and 2 (the spine's middle), with the
+scheduler, router and register file west of the cut, before and after the
+read-back chains.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Wires
+     - Before
+     - After
    * - pass broadcast (start, slot, parity)
+     - 6
      - 6
    * - sample input bus (lane, slot, parity, data)
      - 39
+     - 39
    * - output request lane
+     - 2
      - 2
    * - configuration bus (command, lane, address, data)
      - 47
+     - 47
    * - BIST command
      - 12
-   * - per tile in (lane enables, clock enable, reset, valids): 8 x 4
+     - 12
+   * - static test and mode inputs (``scan_en``, ``scan_mode``, ``bist_mode``)
+     - 3
+     - 3
+   * - sample output port (``m_axis_*`` between the router's control and
+       its output registers at the east end)
+     - 11
+     - 11
+   * - scan chains
+     - 17
+     - 17
+   * - read-back selects (tile number and clock enable, two chains)
+     - 0
+     - 8
+   * - per tile in (lane enables, clock enable, reset, three valids), 8 x 4
      - 32
-   * - per tile out (done toggles, output and configuration data, fail
-       flags): 77 x 4
-     - 308
+     - 32
+   * - per tile out, toggles and fail flags (13 a tile), 13 x 4
+     - 52
+     - 52
+   * - per tile output and memory read data, 64 x 4
+     - 256
+     - 0
+   * - output chain and memory chain, 32 a chain and row
+     - 0
+     - 128
+   * - shift links, 64 a row
+     - 128
+     - 128
    * - total
-     - 446
+     - 605
+     - 485
 
-An 11.88 um spine offers 247 M4 and 185 M6 tracks, less supply. The plan
-ran the per-tile read-back buses (output data, configuration data) east to
-west in the M6 bands over the tiles' SRAM rows, each 42 um high with about
-520 free M6 tracks per row of tiles. In layout the bus repeaters can stand
-only in the spine, so every piece of these nets returns to it, and after
-placement about 919 nets crossed the middle of the spine against 736
-tracks. The 21.6 um spine carries them all and leaves the bands to the
-tiles' supply straps. The shift links cross only the 4.32 um channels
-beside the spine (64 wires per channel).
+Before the chains, a cut between tiles 0 and 1 was crossed by the data of
+one tile a row (128 wires) and a cut between tiles 2 and 3 by that of tiles
+3 and 7 (128), while the middle carried 256. With the chains every cut
+between two tiles carries the 128 chain wires, so the relief is the 120
+wires at the middle. Even after it, the wires at the middle outnumber the
+432 tracks of M4 and M6 before any repeater or local wire.
+
+The shared buses are one copy each, with a valid per tile. The channel
+enable sets stay in the scheduler: the router reads the acceptance set by
+``s_axis_tdest`` and the launch mask of every pass drives the router's drain,
+so a slice beside each tile would bring a 24-bit mask back to the middle
+for every pass and 256 wires to the router's lookup.
+
+Placed layouts give the demand with repeaters and local wiring
+(``scripts/spine_cuts.tcl`` counts nets with pins on both sides of a cut).
+The top routing record gives these counts with the global router's
+overflow for each spine that was tried. With every measure in (the chains,
+their stages placed beside their tiles, the shift ports at the tile ends,
+and spread tile pins), the middle of the 11.88 um spine is crossed by 712
+nets, and the global router ends with 10,493 tracks of overflow. The spine
+is therefore wider than the specified 12 um, as given in the Top section,
+and the 12 um target is missed.
 
 Clocks
 ------

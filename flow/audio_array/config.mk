@@ -28,10 +28,11 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB)
 
 # floorplan
 export TILE_CHANNEL_UM = 4
-# The spine is 21.6 um: at 11.88 um the detailed router left 25,000 or more violations in
-# its middle, where the buses to all eight tiles cross, at 17.28 um 3,500 and at 20.25 um
-# still 29.
-export SPINE_MAX_UM = 21.8
+# The spine is 18.36 um (68 rows) against the 12 um limit. With the read-back chains, their
+# stages beside the tiles, the shift ports at the tile ends and the tile pins spread, the
+# global router still ended with 15,877 tracks of overflow at 11.88 um, 4,199 at 16.2 um,
+# 2,453 at 17.28 um and 165 at 18.36 um, where the detailed router finished clean.
+export SPINE_MAX_UM = 18.4
 export DIE_EDGE_UM = 1.5
 export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 0.54

@@ -119,3 +119,79 @@ foreach tile [tile_instances] {
     set side 1
   }
 }
+
+# the register that alone reads a tile output, through the one cell between them
+proc chain_register {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    return ""
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set cell [$load getInst]
+    foreach pin [$cell getITerms] {
+      if {![$pin isOutputSignal]} {
+        continue
+      }
+      foreach reader [[$pin getNet] getITerms] {
+        if {[[$reader getMTerm] getName] eq "D" && [string match "*_chain.stage*" [[$reader getInst] getName]]} {
+          return [$reader getInst]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# rows of the spine ordered by distance from a tile's edge
+proc spine_rows {tile} {
+  lassign [spine_bounds] low high
+  set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $low + $halo || [$box yMax] > $high - $halo} {
+      continue
+    }
+    if {[tile_index $tile] < 4} {
+      lappend rows [list [expr {[$box yMin] - $low}] $row]
+    } else {
+      lappend rows [list [expr {$high - [$box yMax]}] $row]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }
+}
+
+# Each read-back chain stage sits beside its tile's data pin, so that only the chain's own 32
+# wires run between two tiles. Left to the placer, the stages of all eight tiles gathered near
+# their reader and every tile's data crossed the spine's middle.
+set chained 0
+foreach tile [tile_instances] {
+  set rows [spine_rows $tile]
+  foreach iterm [$tile getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match sample_out_data* $name] && ![string match config_rdata* $name]} {
+      continue
+    }
+    set register [chain_register $iterm]
+    if {$register eq ""} {
+      error "[$tile getName]/$name reaches no read-back chain register"
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set placed_here 0
+    foreach row $rows {
+      if {![catch {place_beside $register $row $x}]} {
+        set placed_here 1
+        break
+      }
+    }
+    if {!$placed_here} {
+      error "no free site for [$register getName] beside [$tile getName]"
+    }
+    incr chained
+  }
+}
+puts "read-back chains: $chained stage registers placed beside their tiles"

@@ -231,11 +231,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each core chain runs from its scan input at the west end along the spine to its tile, through
-# the tile's chain, and on to its scan output at the east end. The scan inputs are bounded by one
-# core period, and a single link across the spine to an eastern tile took 1.17 ns, so the top's
-# registers are dealt out west to east, each run to the shortest chain whose tile input still
-# lies east of it. No link between registers is then longer than a few microns.
+# Each core chain runs from its scan input at the west end along the spine, through its tile's
+# chain, and on to its scan output at the east end. A single link across the spine took 1.17 ns
+# against the scan inputs' bound of one core period, so every link is kept short: the top's
+# registers are dealt out west to east, each run to the shortest chain, and a chain takes the runs
+# west of its tile ahead of the tile and the others after it.
 set tiles [tile_instances]
 set chains {}
 for {set tile 0} {$tile < 8} {incr tile} {
@@ -244,56 +244,48 @@ for {set tile 0} {$tile < 8} {incr tile} {
     set tile_input [$inst findITerm "scan_in\[$tile_chain\]"]
     set tile_output [$inst findITerm "scan_out\[$tile_chain\]"]
     if {$tile_input eq "NULL" || $tile_input eq "" || $tile_output eq "NULL" || $tile_output eq ""} {
-      puts "scan: chain [expr {2 * $tile + $tile_chain}] does not pass through [$inst getName], which has no scan ports"
-      set entry [lindex [center $inst] 0]
-      set tile_input ""
-    } else {
-      set box [$tile_input getBBox]
-      set entry [expr {([$box xMin] + [$box xMax]) / 2}]
+      error "scan: [$inst getName] has no scan ports for chain $tile_chain"
     }
+    set box [$tile_input getBBox]
+    set entry [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend chains [dict create chain [expr {2 * $tile + $tile_chain}] tile $inst entry $entry \
-      input $tile_input output $tile_output registers {}]
+      input $tile_input output $tile_output before {} after {} length 0]
   }
 }
-# runs east of every tile input go to the four eastern chains
-set east_entry [lindex [lsort -real -decreasing [lmap chain $chains { dict get $chain entry }]] 3]
 
 foreach run [order_runs [segments $core]] {
   set x [lindex [center [lindex $run 0]] 0]
   set best ""
   foreach index [lsearch -all $chains *] {
-    set entry [dict get [lindex $chains $index] entry]
-    if {$entry < $x && $entry < $east_entry} {
-      continue
-    }
-    set length [llength [dict get [lindex $chains $index] registers]]
+    set length [dict get [lindex $chains $index] length]
     if {$best eq "" || $length < $best_length} {
       set best $index
       set best_length $length
     }
   }
   set chain [lindex $chains $best]
-  dict lappend chain registers {*}$run
+  if {$x < [dict get $chain entry]} {
+    dict lappend chain before {*}$run
+  } else {
+    dict lappend chain after {*}$run
+  }
+  dict incr chain length [llength $run]
   lset chains $best $chain
 }
 
 foreach chain $chains {
   set index [dict get $chain chain]
-  set registers [dict get $chain registers]
-  set net [stitch $registers [port_net "scan_in\[$index\]"]]
-  set tile_input [dict get $chain input]
-  if {$tile_input ne ""} {
-    release $tile_input
-    $tile_input connect $net
-    set tile_output [dict get $chain output]
-    set net [$tile_output getNet]
-    if {$net eq "NULL" || $net eq ""} {
-      set net [odb::dbNet_create $block "[[dict get $chain tile] getName]_scan_out_[expr {$index % 2}]"]
-      $tile_output connect $net
-    }
+  set net [stitch [dict get $chain before] [port_net "scan_in\[$index\]"]]
+  release [dict get $chain input]
+  [dict get $chain input] connect $net
+  set tile_output [dict get $chain output]
+  set net [$tile_output getNet]
+  if {$net eq "NULL" || $net eq ""} {
+    set net [odb::dbNet_create $block "[[dict get $chain tile] getName]_scan_out_[expr {$index % 2}]"]
+    $tile_output connect $net
   }
-  drive_port "scan_out\[$index\]" $net
-  puts "scan: chain $index through [[dict get $chain tile] getName] and [llength $registers] top registers"
+  drive_port "scan_out\[$index\]" [stitch [dict get $chain after] $net]
+  puts "scan: chain $index through [[dict get $chain tile] getName], [llength [dict get $chain before]] top registers ahead and [llength [dict get $chain after]] after"
 }
 
 # apb registers in chain 16
