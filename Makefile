@@ -13,6 +13,7 @@ include scripts/simulation.mk
 include scripts/targets.mk
 include scripts/flat_timing.mk
 include scripts/signoff.mk
+include scripts/power_reports.mk
 
 # reference model and vectors
 model-check:

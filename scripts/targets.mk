@@ -179,8 +179,21 @@ $(TARGET_POWER)/netlists.done:
 	done
 	touch $@
 
+# the environment of the power scripts at each level: $(call target_power_tile,LOAD) and
+# $(call target_power_top,LOAD)
+target_power_tile = LEVEL=tile LAYOUT_DEF=$(TARGET_INPUTS)/tile.def SDC=constraints/audio_tile/func.sdc \
+	SPEF=$(wildcard $(TARGET_INPUTS)/tile.spef) LAYER_PARASITICS=flow/audio_tile/load.tcl \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_ROOT=$(CURDIR) \
+	SAIF=$(TARGET_POWER)/$(1).pins.saif SCOPES="$(TARGET_TILE_SCOPES)" REPORTS=$(TARGET_POWER)/$(1)
+target_power_top = LEVEL=top LAYOUT_DEF=$(TARGET_INPUTS)/top.def SDC=constraints/audio_array/func.sdc \
+	EXTRA_LEF=$(abspath $(TARGET_INPUTS))/audio_tile.lef EXTRA_LIB=$(abspath $(TARGET_INPUTS))/audio_tile.lib \
+	SPEF=$(wildcard $(TARGET_INPUTS)/top.spef) LAYER_PARASITICS=flow/audio_array/parasitics.tcl \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	SAIF=$(TARGET_POWER)/$(1).pins.saif SCOPES=audio_array_tb/dut REPORTS=$(TARGET_POWER)/$(1)
+
 # one load: the whole bench for its verdict and pulse times, then the same run again with activity
-# from frame_sync 1 to frame_sync 2, and the power of each tile and of the top over that window
+# from frame_sync 1 to frame_sync 2, and the power of each tile and of the top over that window,
+# in total and by unit
 $(TARGET_POWER)/%.done: $(TARGET_POWER)/netlists.done
 	$(call target_gate_run,$(TARGET_POWER)/$*.bench.log,$(TARGET_GATE_FILES),$(call target_plusargs,$*)) \
 	  || { tail -5 $(TARGET_POWER)/$*.bench.log; exit 1; }
@@ -194,16 +207,11 @@ $(TARGET_POWER)/%.done: $(TARGET_POWER)/netlists.done
 	  --scope audio_array_tb/dut $(TARGET_POWER)/top.v
 	rm $(TARGET_POWER)/$*.saif
 	mkdir -p $(TARGET_POWER)/$*
-	LEVEL=tile LAYOUT_DEF=$(TARGET_INPUTS)/tile.def SDC=constraints/audio_tile/func.sdc \
-	  SPEF=$(wildcard $(TARGET_INPUTS)/tile.spef) LAYER_PARASITICS=flow/audio_tile/load.tcl \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TILE_ROOT=$(CURDIR) \
-	  SAIF=$(TARGET_POWER)/$*.pins.saif SCOPES="$(TARGET_TILE_SCOPES)" REPORTS=$(TARGET_POWER)/$* \
-	  $(call target_layout_script,scripts/power.tcl,$(TARGET_POWER)/$*.power.tile.log)
-	LEVEL=top LAYOUT_DEF=$(TARGET_INPUTS)/top.def SDC=constraints/audio_array/func.sdc \
-	  EXTRA_LEF=$(abspath $(TARGET_INPUTS))/audio_tile.lef EXTRA_LIB=$(abspath $(TARGET_INPUTS))/audio_tile.lib \
-	  SPEF=$(wildcard $(TARGET_INPUTS)/top.spef) LAYER_PARASITICS=flow/audio_array/parasitics.tcl \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  SAIF=$(TARGET_POWER)/$*.pins.saif SCOPES=audio_array_tb/dut REPORTS=$(TARGET_POWER)/$* \
-	  $(call target_layout_script,scripts/power.tcl,$(TARGET_POWER)/$*.power.top.log)
+	$(call target_power_tile,$*) $(call target_layout_script,scripts/power.tcl,$(TARGET_POWER)/$*.power.tile.log)
+	$(call target_power_top,$*) $(call target_layout_script,scripts/power.tcl,$(TARGET_POWER)/$*.power.top.log)
+	$(call target_power_tile,$*) $(call target_layout_script,scripts/power_units.tcl,$(TARGET_POWER)/$*.units.tile.log) \
+	  || { grep '^ERROR' $(TARGET_POWER)/$*.units.tile.log; exit 1; }
+	$(call target_power_top,$*) $(call target_layout_script,scripts/power_units.tcl,$(TARGET_POWER)/$*.units.top.log) \
+	  || { grep '^ERROR' $(TARGET_POWER)/$*.units.top.log; exit 1; }
 	rm $(TARGET_POWER)/$*.pins.saif
 	touch $@
