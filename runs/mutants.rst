@@ -205,3 +205,147 @@ mid-pass.
 
 The changed core reset and shift runs have been run on RTL only. The
 gate-level runs of sign-off (gatesim) have not repeated them yet.
+
+Read-back chains and tile clock gates
+-------------------------------------
+
+With the read-back chains in the top and the new clock gates in the tile, the
+draw left two tile survivors (96 and 109 of the control draw) and six at the
+top (2, 7, 14 and 18 of the 30, and 99 and 104 of the control draw). Three
+runs were changed.
+
+The core reset run's program (``statefree.s``) now also adds the east and
+west registers that the lane's previous pass left into its first sum. Near
+its end it loads both from the low half of coefficient word 17, so that no
+special operand of frame 5 is carried into the next pass. After the core
+reset both registers must read zero.
+
+The idle run releases ``rst_n`` at the core edge that puts the fall of the
+core-in-reset level (2 + 17 + 32 core edges later) between 50 ps and one core
+period less 50 ps ahead of a ``pclk`` edge. The read of ``ARRAY_INFO`` set up
+just after that edge must be accepted. A level held one cycle longer crosses
+one ``pclk`` period later, and the read then ends with ``pslverr``.
+
+The BIST run now abandons two more runs in element 1, up(r0,w1), 320 and 321
+cycles after the start. The boundary between ones and zeros is found in the
+microcode memory of tile 0. ``bist_mode`` is then raised for 64 cycles
+without a run, and the word at the boundary must still read zero in all 56
+SRAMs. The check of ``s_axis_tready`` in ``bist_mode`` now starts four
+cycles after ``bist_mode`` rises, since the input is registered. The
+interface states that contents are lost when a run is abandoned; the check
+takes this to mean the abandoned run alone, and that ``bist_mode`` without a
+run keeps every word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Change
+     - Before
+     - After
+     - Run, or why no port sees it
+   * - top
+     - 2
+     - collar of a coefficient memory in tile 7 enabled in every
+       ``bist_mode`` cycle
+     - survived
+     - caught
+     - bist: the controller holds the write of the abandoned run, and the
+       collar writes it again while ``bist_mode`` is high
+   * - top
+     - 14
+     - core-in-reset level held 33 cycles
+     - survived
+     - caught
+     - idle
+   * - top
+     - 99
+     - east register gate not opened by the core reset
+     - survived
+     - caught
+     - core reset: the east register keeps the value of the last pass
+   * - top
+     - 7
+     - router's second parity of lane 0 cleared when a sample is sent and
+       one is written in the same cycle
+     - survived
+     - survived
+     - the second parity is read only with two samples in flight, and is
+       written on the way there
+   * - top
+     - 18
+     - ``config_write`` of the memory window inverted, so that it toggles
+       between accesses
+     - survived
+     - survived
+     - the tiles sample it two cycles after the start, when it is right
+   * - top
+     - 104
+     - tile 4 captures ``config_high`` in every cycle
+     - survived
+     - survived
+     - the window changes it only at the start of an access, after the tile
+       has answered the last one
+   * - tile
+     - 96
+     - microcode memory enabled in every cycle
+     - survived
+     - survived
+     - idle reads that nothing uses (see above)
+   * - tile
+     - 109
+     - ``pass_base`` loaded in every cycle
+     - survived
+     - survived
+     - the slot input changes only before a pass begins (see above)
+
+The two levels were then run again with bench, coverage and mutants
+(``mut_array_3`` and ``mut_tile_3``). Mutants 2, 14 and 99 are caught by the
+bist, idle and core reset runs. The twelve runs take 26.1 s of simulation
+at the top and 32.4 s at the tile level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All modules
+     - Control
+     - Lines / branches covered
+   * - top
+     - ``bench_array3``
+     - 26 of 30
+     - 18 of 20
+     - 97.8% / 96.7%
+   * - top
+     - ``mut_array_3``
+     - 28 of 30
+     - 19 of 20
+     - 98.2% / 96.9%
+   * - tile
+     - ``bench_tile3``
+     - 30 of 30
+     - 18 of 20
+     - 98.3% / 96.5%
+   * - tile
+     - ``mut_tile_3``
+     - 30 of 30
+     - 18 of 20
+     - 98.3% / 96.5%
+
+No proof is offered for the five that remain. Each is equivalent only with
+the module's parent driving it. At the ports of the smallest module that
+holds the change, the equivalence checker finds a difference in every case:
+``config_write`` of the memory window, ``pass_base`` of the sequencer,
+``samples_pending`` of the router (after a completion toggle that finds no
+sample in flight, which no tile sends) and the microcode macro's enable. A
+comparison of the whole array for mutant 18 ended without an answer after
+900 s. Mutant 104 was not compared at the tile's ports, where
+``config_high`` may change between the request and the read data. Mutant 96
+enables the microcode memory in cycles in which neither the sequencer nor the
+window accesses it, against the rule for chip enables. Only a check inside
+the array could see that, and the bench may not reach inside the design.
+
+The changed idle, core reset and bist runs have been run on RTL only, and
+gatesim has not repeated them.

@@ -40,6 +40,15 @@ module audio_array_tb;
   localparam longint unsigned DRAIN_LIMIT_CYCLES = 30000;
   localparam longint unsigned RESET_SETTLE_CYCLES = 8;
   localparam longint unsigned RESET_RELEASE_CYCLES = 17;
+  localparam longint unsigned RESET_SYNCHRONIZER_EDGES = 2;
+  localparam longint unsigned CORE_IN_RESET_CYCLES = 32;
+  localparam longint unsigned APB_PERIOD_PS = 10000;
+  localparam longint unsigned LEVEL_LEAD_MIN_PS = 50;
+  localparam int RELEASE_SEARCH_CYCLES = 2000;
+  localparam int ABANDON_AFTER_CYCLES = 320;
+  localparam int IDLE_BIST_CYCLES = 64;
+  localparam int MODE_SETTLE_CYCLES = 20;
+  localparam longint unsigned BIST_MODE_READY_CYCLES = 4;
   localparam longint unsigned CORE_RESET_OFFSET = 3000;
   localparam int CORE_RESET_CYCLES = 20;
   localparam longint unsigned APB_RESET_OFFSET = 500;
@@ -273,8 +282,11 @@ module audio_array_tb;
     end
   end
 
+  longint unsigned pclk_rise_ps;
+
   always @(posedge pclk) begin
     pclk_cycle <= pclk_cycle + 1;
+    pclk_rise_ps = longint'($realtime * 1000.0 + 0.5);
   end
 
   // scheduling, called at a negedge
@@ -700,6 +712,12 @@ module audio_array_tb;
   end
 
   // core output checks
+  longint unsigned bist_mode_rise_edge = 0;
+
+  always @(posedge bist_mode) begin
+    bist_mode_rise_edge = cycle + 1;
+  end
+
   always @(posedge clk) begin
     longint unsigned this_edge;
     bit reset_window;
@@ -729,7 +747,7 @@ module audio_array_tb;
       else note_repeated_failure(core_unknown_reported,
                                  $sformatf("core outputs unknown: s_axis_tready %b m_axis_tvalid %b tdata %h tdest %h tlast %b scan_out %h",
                                            s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tdest, m_axis_tlast, scan_out));
-      if (bist_mode === 1'b1 && !reset_window) begin
+      if (bist_mode === 1'b1 && !reset_window && this_edge > bist_mode_rise_edge + BIST_MODE_READY_CYCLES) begin
         assert (s_axis_tready === 1'b0)
         else note_repeated_failure(bist_ready_reported, "s_axis_tready high in bist_mode");
       end
@@ -1026,6 +1044,45 @@ module audio_array_tb;
     end
   endtask
 
+  // The core-in-reset level falls 2 + 17 + 32 core edges after the first edge with rst_n high. rst_n is released
+  // where that fall comes less than a core period before a pclk edge, so that one cycle more moves its crossing
+  // by a pclk period, and the read set up after that edge must be accepted.
+  task automatic release_core_reset_timed();
+    longint unsigned period_ps;
+    longint unsigned now_ps;
+    longint unsigned fall_ps;
+    longint unsigned lead_ps;
+    longint unsigned crossing_ps;
+    logic [31:0] rdata;
+    bit slverr;
+    bit aborted;
+    int attempt;
+    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    lead_ps = 0;
+    for (attempt = 0; attempt < RELEASE_SEARCH_CYCLES; attempt++) begin
+      @(negedge clk);
+      now_ps = longint'($realtime * 1000.0 + 0.5);
+      fall_ps = now_ps + period_ps / 2 + (RESET_SYNCHRONIZER_EDGES + RESET_RELEASE_CYCLES + CORE_IN_RESET_CYCLES) * period_ps;
+      lead_ps = APB_PERIOD_PS - (fall_ps - pclk_rise_ps) % APB_PERIOD_PS;
+      if (lead_ps >= LEVEL_LEAD_MIN_PS && lead_ps + LEVEL_LEAD_MIN_PS <= period_ps) begin
+        break;
+      end
+    end
+    if (attempt == RELEASE_SEARCH_CYCLES) begin
+      note_failure("found no core reset release that puts the core-in-reset fall just ahead of a pclk edge");
+    end
+    rst_n = 1'b1;
+    crossing_ps = fall_ps + lead_ps;
+    while (longint'($realtime * 1000.0 + 0.5) < crossing_ps) begin
+      @(posedge pclk);
+    end
+    apb_transfer(1'b0, REGISTER_ARRAY_INFO, 32'd0, rdata, slverr, aborted);
+    if (slverr || aborted) begin
+      note_failure($sformatf("read of ARRAY_INFO set up after the core-in-reset level crossed into pclk ended with %s",
+                             aborted ? "an abort" : "pslverr"));
+    end
+  endtask
+
   // initial resets with an access in the first pclk cycle after presetn rises
   task automatic initial_resets();
     logic [31:0] data;
@@ -1040,8 +1097,12 @@ module audio_array_tb;
     if (!slverr) begin
       note_failure("read of ARRAY_INFO while rst_n is low ended without pslverr");
     end
-    @(negedge clk);
-    rst_n = 1'b1;
+    if (test_name == "idle") begin
+      release_core_reset_timed();
+    end else begin
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
     apb_retry(1'b0, REGISTER_ARRAY_INFO, 32'd0, data, refused);
     $display("%s: first access after the resets accepted after %0d refused attempts", test_name, refused + 1);
     if (data !== ARRAY_INFO_VALUE) begin
@@ -1349,6 +1410,72 @@ module audio_array_tb;
     end
     return -1;
   endfunction
+
+  // A run abandoned in up(r0,w1) leaves every SRAM with ones below one word and zeros from it on, and a later
+  // bist_mode period without a run must keep that word. The second try stops a cycle later, so that one of the
+  // two stops on a write.
+  task automatic check_abandoned_bist(input int delay);
+    logic [31:0] data;
+    int low;
+    int high;
+    int middle;
+    int boundary;
+    int changed;
+
+    apb_write(REGISTER_BIST_CONTROL, 32'd1);
+    repeat (delay) @(negedge clk);
+    bist_mode = 1'b0;
+    repeat (MODE_SETTLE_CYCLES) @(negedge clk);
+
+    // boundary in tile 0's microcode memory
+    low = 0;
+    high = 256;
+    while (low < high) begin
+      middle = (low + high) / 2;
+      apb_write(REGISTER_MEM_SELECT, 32'(middle));
+      apb_read(REGISTER_MEM_DATA, data);
+      if (data == 32'd0) begin
+        high = middle;
+      end else begin
+        low = middle + 1;
+      end
+    end
+    boundary = low;
+    if (boundary == 0 || boundary == 256) begin
+      note_failure($sformatf("BIST abandoned %0d cycles after its start left no boundary between ones and zeros",
+                             delay));
+      return;
+    end
+    apb_write(REGISTER_MEM_SELECT, 32'(boundary - 1));
+    apb_check(REGISTER_MEM_DATA, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "word below the boundary of an abandoned BIST");
+
+    // bist_mode period without a run
+    bist_mode = 1'b1;
+    repeat (IDLE_BIST_CYCLES) @(negedge clk);
+    bist_mode = 1'b0;
+    repeat (MODE_SETTLE_CYCLES) @(negedge clk);
+
+    changed = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int macro = 0; macro < MACROS_PER_TILE; macro++) begin
+        logic [1:0] memory;
+        int lane;
+        memory = (macro == 2 * LANES) ? MEMORY_MICROCODE : (macro < LANES) ? MEMORY_COEFFICIENT : MEMORY_STATE;
+        lane = (macro == 2 * LANES) ? 0 : macro % LANES;
+        apb_write(REGISTER_MEM_SELECT, 32'((tile << 12) | (lane << 10) | (int'(memory) << 8) | boundary));
+        apb_read(REGISTER_MEM_DATA, data);
+        if (data !== 32'd0) begin
+          changed++;
+          note_failure($sformatf("tile %0d macro %0d word %0d reads 0x%08h after bist_mode without a run, expected 0",
+                                 tile, macro, boundary, data));
+        end
+      end
+    end
+    $display("%s: BIST abandoned after %0d cycles at word %0d, %0d SRAMs changed by bist_mode alone", test_name,
+             delay, boundary, changed);
+    bist_mode = 1'b1;
+    repeat (MODE_SETTLE_CYCLES) @(negedge clk);
+  endtask
 
   task automatic run_bist();
     string fault_path;
@@ -1666,8 +1793,9 @@ module audio_array_tb;
     build_expected_list();
     case_failures = failures;
 
-    // watchdog, with room for the read-back of broadcast words in config
-    watchdog_cycles = longint'((100000.0 + 400.0 * real'(setup_count) * ((test_name == "config") ? 16.0 : 1.0))
+    // watchdog, with room for the read-back of broadcast words in config and the abandoned runs in bist
+    watchdog_cycles = longint'((100000.0 + 400.0 * real'(setup_count) * ((test_name == "config") ? 16.0 : 1.0)
+                                + ((test_name == "bist") ? 200000.0 : 0.0))
                                / period_ns) + longint'(frame_count) * longint'(frame_period) + 4 * longint'(frame_period);
 
     // clocks
@@ -1701,6 +1829,10 @@ module audio_array_tb;
     end else if (!frame_run && case_failures == 0) begin
       run_bist();
       check_status_file();
+      if (test_name == "bist") begin
+        check_abandoned_bist(ABANDON_AFTER_CYCLES);
+        check_abandoned_bist(ABANDON_AFTER_CYCLES + 1);
+      end
     end
     finish_run();
   end

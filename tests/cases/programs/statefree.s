@@ -3,11 +3,12 @@
 # cancels over coefficient words 16 and 17 ({t, c} and {-, -c})
 # state words 0 and 1 are written before they are read and no other state
 # word is read besides the input
-# the product and the accumulator result left by the lane's previous pass
-# enter the first sum. they are zero after a core reset, and a lane that sat
-# out a pass still holds those of its last enabled one. the pass ends on a
-# product and a fold of coefficient word 17 alone, so that no special
-# operand is carried into the next pass.
+# the product, the accumulator result and both shift registers left by the
+# lane's previous pass enter the first sum. they are zero after a core reset,
+# and a lane that sat out a pass still holds those of its last enabled one.
+# the pass ends on a product and a fold of coefficient word 17 alone, with
+# both shift registers loaded from its low half, so that no special operand
+# is carried into the next pass.
 # registers: r0 x, r1 x^2, r2 x^3, r3 x^4, r5 and r6 the carried product and
 # result, then every register again from a different write source, with r4
 # and r6 the two folds and r5 the output
@@ -29,6 +30,8 @@
         dp      write=r3:product
         dp      a=reg ra=r5 b=one acc=add
         dp      a=reg ra=r6 b=one acc=add
+        dp      a=east b=one acc=add
+        dp      a=west b=one acc=add
 
 # products, with inner and outer bodies ending on different words
 # the inner body keeps the state memory busy in 15 of its 16 cycles, so that
@@ -94,8 +97,8 @@ outer_end:
         dp      a=product b=reg rb=r6
         nop     2
         dp      write=r5:product
-        dp      a=coef_low b=one acc=restart coef=read
+        dp      a=coef_low b=one acc=restart coef=read write=r3:coef_low
         dp      a=coef_high b=one acc=restart coef=inc rb=r5 output
-        nop
+        dp      ra=r3 shift=load_both
         dp      acc=fold
         end
