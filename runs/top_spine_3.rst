@@ -97,8 +97,8 @@ Runs
    * - 18.36 um
      - spread evenly
      - beside their tiles
-     -
-     - 165 (0)
+     - 621
+     - 165 (0), detailed route clean
      - 127%
 
 A placement density of 0.55 instead of 0.75 spread the spine's logic but
@@ -134,5 +134,14 @@ attempt, so the spine is set to 18.36 um, the narrowest width that routed
 clean, and the spine target and the top's die-area goal stay pending with
 this figure.
 
+The chosen layout (18.36 um, pins spread) routed with no violation left
+after the detailed router's seventh pass, with setup +95.8 ps and hold +12.3
+ps in the flow's own final report. ``make spine-cuts`` repeats the count on
+any placed top; on a DEF without tiles it stops with ``ERROR spine cuts:
+expected 8 tiles, found 0``.
+
 Not run: detailed routing at 16.2 and 17.28 um, where the global router
-left thousands of tracks of overflow.
+left thousands of tracks of overflow. The 165 tracks left at 18.36 um (one
+track over on 165 gcell edges of M2, M4 and M6, none short) were taken to
+detailed routing against the rule of judging at global route first, because
+the first full pass had routed clean from 876.

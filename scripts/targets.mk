@@ -215,3 +215,12 @@ $(TARGET_POWER)/%.done: $(TARGET_POWER)/netlists.done
 	  || { grep '^ERROR' $(TARGET_POWER)/$*.units.top.log; exit 1; }
 	rm $(TARGET_POWER)/$*.pins.saif
 	touch $@
+
+# nets across the spine's middle and each channel between the lower tiles, on the placed top
+.PHONY: spine-cuts
+spine-cuts:
+	@mkdir -p $(TARGETS_WORK)
+	@test -f $(TARGET_TOP_RESULTS)/3_place.odb.def || { echo "ERROR no placed top in $(TARGET_TOP_RESULTS)"; exit 2; }
+	LAYOUT_DEF=$(TARGET_TOP_RESULTS)/3_place.odb.def EXTRA_LEF=$(abspath build/audio_array/tile/audio_tile.lef) \
+	  $(call target_layout_script,scripts/spine_cuts.tcl,$(TARGETS_WORK)/spine_cuts.log); status=$$?; \
+	grep -E '^(cut|  |FIGURE|ERROR)' $(TARGETS_WORK)/spine_cuts.log; exit $$status
