@@ -1,6 +1,8 @@
 SIGNOFF_RECORD := build/signoff_all
 SIGNOFF_TILE_OUT := build/signoff/audio_tile
 SIGNOFF_TOP_OUT := build/signoff/audio_array
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_RUN_ARGS ?=
 
 .PHONY: signoff ir-sum
 
@@ -16,10 +18,10 @@ signoff:
 	@mkdir -p $(SIGNOFF_RECORD)
 	@failed=""; \
 	$(call signoff_step,tile_layout,$(MAKE) --no-print-directory tile-abstract); \
-	$(call signoff_step,tile_signoff,signoff run signoff/audio_tile.toml -j $(SIGNOFF_CORES)); \
+	$(call signoff_step,tile_signoff,signoff run signoff/audio_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS)); \
 	$(call signoff_step,top_layout,$(MAKE) --no-print-directory top-final); \
 	$(call signoff_step,top_views,$(MAKE) --no-print-directory top-abstract); \
-	$(call signoff_step,top_signoff,signoff run signoff/audio_array.toml -j $(SIGNOFF_CORES)); \
+	$(call signoff_step,top_signoff,signoff run signoff/audio_array.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS)); \
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing); \
 	$(call signoff_step,clock_arrivals,$(MAKE) --no-print-directory clock-arrivals); \
 	$(call signoff_step,ir_sum,$(MAKE) --no-print-directory ir-sum); \
