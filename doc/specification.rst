@@ -527,7 +527,10 @@ The top's core flip-flops are dealt out over chains 0 to 15 from west to
 east, each group of flip-flops that must stay together to the shortest
 chain, so that the chains differ by a few flip-flops. A chain takes the
 flip-flops west of its tile's scan input ahead of the tile and the others
-after it, so every link of a chain is short. Scan ports are declared in
+after it, so every link of a chain is short. Each of chains 0 to 15 holds
+172 top flip-flops and its tile chain of 2,184 or 2,185, so the core chains
+hold 2,356 or 2,357 flip-flops and chain 16 holds the 138 of the APB
+domain. Scan ports are declared in
 the RTL with outputs tied low and are stitched after placement. Every clock
 gate's test enable is ``scan_en``. No chain ends on a synchronizer's first
 stage.
@@ -599,6 +602,11 @@ overflowed along every tile's edge.
 
 Frozen outline
 ~~~~~~~~~~~~~~
+
+The RTL is frozen as of commit 47ce4ff, its last change, which added the
+read-back chains and the clock gates of the lane queues, shift registers and
+tile data registers after the first freeze (commit 64d3524). From then on an
+RTL change needs a reason from a report, a review or a failing test.
 
 The outline below keeps the specified 12 um spine, and both levels are to
 be signed off inside it. The top's layout misses it (see Top above). The sign-off command's own figure of core area is

@@ -85,150 +85,150 @@ reason = "s_axis_tlast is accepted and ignored, as the interface states"
 # three M9 straps of its net under its 16 um pad, as flow/audio_array/bumps.tcl writes them
 [power]
 sources.VDD = [
-  ["M9", 46.270, 29.700], ["M9", 46.270, 33.700], ["M9", 46.270, 37.700], ["M9", 46.270, 41.700],
-  ["M9", 41.270, 29.700], ["M9", 41.270, 33.700], ["M9", 41.270, 37.700], ["M9", 41.270, 41.700],
-  ["M9", 36.270, 29.700], ["M9", 36.270, 33.700], ["M9", 36.270, 37.700], ["M9", 36.270, 41.700],
-  ["M9", 46.270, 129.700], ["M9", 46.270, 133.700], ["M9", 46.270, 137.700], ["M9", 46.270, 141.700],
-  ["M9", 41.270, 129.700], ["M9", 41.270, 133.700], ["M9", 41.270, 137.700], ["M9", 41.270, 141.700],
-  ["M9", 36.270, 129.700], ["M9", 36.270, 133.700], ["M9", 36.270, 137.700], ["M9", 36.270, 141.700],
-  ["M9", 96.270, 79.700], ["M9", 96.270, 83.700], ["M9", 96.270, 87.700], ["M9", 96.270, 91.700],
-  ["M9", 91.270, 79.700], ["M9", 91.270, 83.700], ["M9", 91.270, 87.700], ["M9", 91.270, 91.700],
-  ["M9", 86.270, 79.700], ["M9", 86.270, 83.700], ["M9", 86.270, 87.700], ["M9", 86.270, 91.700],
-  ["M9", 96.270, 179.700], ["M9", 96.270, 183.700], ["M9", 96.270, 187.700], ["M9", 96.270, 191.700],
-  ["M9", 91.270, 179.700], ["M9", 91.270, 183.700], ["M9", 91.270, 187.700], ["M9", 91.270, 191.700],
-  ["M9", 86.270, 179.700], ["M9", 86.270, 183.700], ["M9", 86.270, 187.700], ["M9", 86.270, 191.700],
-  ["M9", 146.270, 29.700], ["M9", 146.270, 33.700], ["M9", 146.270, 37.700], ["M9", 146.270, 41.700],
-  ["M9", 141.270, 29.700], ["M9", 141.270, 33.700], ["M9", 141.270, 37.700], ["M9", 141.270, 41.700],
-  ["M9", 136.270, 29.700], ["M9", 136.270, 33.700], ["M9", 136.270, 37.700], ["M9", 136.270, 41.700],
-  ["M9", 146.270, 129.700], ["M9", 146.270, 133.700], ["M9", 146.270, 137.700], ["M9", 146.270, 141.700],
-  ["M9", 141.270, 129.700], ["M9", 141.270, 133.700], ["M9", 141.270, 137.700], ["M9", 141.270, 141.700],
-  ["M9", 136.270, 129.700], ["M9", 136.270, 133.700], ["M9", 136.270, 137.700], ["M9", 136.270, 141.700],
-  ["M9", 196.270, 79.700], ["M9", 196.270, 83.700], ["M9", 196.270, 87.700], ["M9", 196.270, 91.700],
-  ["M9", 191.270, 79.700], ["M9", 191.270, 83.700], ["M9", 191.270, 87.700], ["M9", 191.270, 91.700],
-  ["M9", 186.270, 79.700], ["M9", 186.270, 83.700], ["M9", 186.270, 87.700], ["M9", 186.270, 91.700],
-  ["M9", 196.270, 179.700], ["M9", 196.270, 183.700], ["M9", 196.270, 187.700], ["M9", 196.270, 191.700],
-  ["M9", 191.270, 179.700], ["M9", 191.270, 183.700], ["M9", 191.270, 187.700], ["M9", 191.270, 191.700],
-  ["M9", 186.270, 179.700], ["M9", 186.270, 183.700], ["M9", 186.270, 187.700], ["M9", 186.270, 191.700],
-  ["M9", 246.270, 29.700], ["M9", 246.270, 33.700], ["M9", 246.270, 37.700], ["M9", 246.270, 41.700],
-  ["M9", 241.270, 29.700], ["M9", 241.270, 33.700], ["M9", 241.270, 37.700], ["M9", 241.270, 41.700],
-  ["M9", 236.270, 29.700], ["M9", 236.270, 33.700], ["M9", 236.270, 37.700], ["M9", 236.270, 41.700],
-  ["M9", 246.270, 129.700], ["M9", 246.270, 133.700], ["M9", 246.270, 137.700], ["M9", 246.270, 141.700],
-  ["M9", 241.270, 129.700], ["M9", 241.270, 133.700], ["M9", 241.270, 137.700], ["M9", 241.270, 141.700],
-  ["M9", 236.270, 129.700], ["M9", 236.270, 133.700], ["M9", 236.270, 137.700], ["M9", 236.270, 141.700],
-  ["M9", 296.270, 79.700], ["M9", 296.270, 83.700], ["M9", 296.270, 87.700], ["M9", 296.270, 91.700],
-  ["M9", 291.270, 79.700], ["M9", 291.270, 83.700], ["M9", 291.270, 87.700], ["M9", 291.270, 91.700],
-  ["M9", 286.270, 79.700], ["M9", 286.270, 83.700], ["M9", 286.270, 87.700], ["M9", 286.270, 91.700],
-  ["M9", 296.270, 179.700], ["M9", 296.270, 183.700], ["M9", 296.270, 187.700], ["M9", 296.270, 191.700],
-  ["M9", 291.270, 179.700], ["M9", 291.270, 183.700], ["M9", 291.270, 187.700], ["M9", 291.270, 191.700],
-  ["M9", 286.270, 179.700], ["M9", 286.270, 183.700], ["M9", 286.270, 187.700], ["M9", 286.270, 191.700],
-  ["M9", 346.270, 29.700], ["M9", 346.270, 33.700], ["M9", 346.270, 37.700], ["M9", 346.270, 41.700],
-  ["M9", 341.270, 29.700], ["M9", 341.270, 33.700], ["M9", 341.270, 37.700], ["M9", 341.270, 41.700],
-  ["M9", 336.270, 29.700], ["M9", 336.270, 33.700], ["M9", 336.270, 37.700], ["M9", 336.270, 41.700],
-  ["M9", 346.270, 129.700], ["M9", 346.270, 133.700], ["M9", 346.270, 137.700], ["M9", 346.270, 141.700],
-  ["M9", 341.270, 129.700], ["M9", 341.270, 133.700], ["M9", 341.270, 137.700], ["M9", 341.270, 141.700],
-  ["M9", 336.270, 129.700], ["M9", 336.270, 133.700], ["M9", 336.270, 137.700], ["M9", 336.270, 141.700],
-  ["M9", 396.270, 79.700], ["M9", 396.270, 83.700], ["M9", 396.270, 87.700], ["M9", 396.270, 91.700],
-  ["M9", 391.270, 79.700], ["M9", 391.270, 83.700], ["M9", 391.270, 87.700], ["M9", 391.270, 91.700],
-  ["M9", 386.270, 79.700], ["M9", 386.270, 83.700], ["M9", 386.270, 87.700], ["M9", 386.270, 91.700],
-  ["M9", 396.270, 179.700], ["M9", 396.270, 183.700], ["M9", 396.270, 187.700], ["M9", 396.270, 191.700],
-  ["M9", 391.270, 179.700], ["M9", 391.270, 183.700], ["M9", 391.270, 187.700], ["M9", 391.270, 191.700],
-  ["M9", 386.270, 179.700], ["M9", 386.270, 183.700], ["M9", 386.270, 187.700], ["M9", 386.270, 191.700],
-  ["M9", 446.270, 29.700], ["M9", 446.270, 33.700], ["M9", 446.270, 37.700], ["M9", 446.270, 41.700],
-  ["M9", 441.270, 29.700], ["M9", 441.270, 33.700], ["M9", 441.270, 37.700], ["M9", 441.270, 41.700],
-  ["M9", 436.270, 29.700], ["M9", 436.270, 33.700], ["M9", 436.270, 37.700], ["M9", 436.270, 41.700],
-  ["M9", 446.270, 129.700], ["M9", 446.270, 133.700], ["M9", 446.270, 137.700], ["M9", 446.270, 141.700],
-  ["M9", 441.270, 129.700], ["M9", 441.270, 133.700], ["M9", 441.270, 137.700], ["M9", 441.270, 141.700],
-  ["M9", 436.270, 129.700], ["M9", 436.270, 133.700], ["M9", 436.270, 137.700], ["M9", 436.270, 141.700],
-  ["M9", 496.270, 79.700], ["M9", 496.270, 83.700], ["M9", 496.270, 87.700], ["M9", 496.270, 91.700],
-  ["M9", 491.270, 79.700], ["M9", 491.270, 83.700], ["M9", 491.270, 87.700], ["M9", 491.270, 91.700],
-  ["M9", 486.270, 79.700], ["M9", 486.270, 83.700], ["M9", 486.270, 87.700], ["M9", 486.270, 91.700],
-  ["M9", 496.270, 179.700], ["M9", 496.270, 183.700], ["M9", 496.270, 187.700], ["M9", 496.270, 191.700],
-  ["M9", 491.270, 179.700], ["M9", 491.270, 183.700], ["M9", 491.270, 187.700], ["M9", 491.270, 191.700],
-  ["M9", 486.270, 179.700], ["M9", 486.270, 183.700], ["M9", 486.270, 187.700], ["M9", 486.270, 191.700],
-  ["M9", 546.270, 29.700], ["M9", 546.270, 33.700], ["M9", 546.270, 37.700], ["M9", 546.270, 41.700],
-  ["M9", 541.270, 29.700], ["M9", 541.270, 33.700], ["M9", 541.270, 37.700], ["M9", 541.270, 41.700],
-  ["M9", 536.270, 29.700], ["M9", 536.270, 33.700], ["M9", 536.270, 37.700], ["M9", 536.270, 41.700],
-  ["M9", 546.270, 129.700], ["M9", 546.270, 133.700], ["M9", 546.270, 137.700], ["M9", 546.270, 141.700],
-  ["M9", 541.270, 129.700], ["M9", 541.270, 133.700], ["M9", 541.270, 137.700], ["M9", 541.270, 141.700],
-  ["M9", 536.270, 129.700], ["M9", 536.270, 133.700], ["M9", 536.270, 137.700], ["M9", 536.270, 141.700],
-  ["M9", 596.270, 79.700], ["M9", 596.270, 83.700], ["M9", 596.270, 87.700], ["M9", 596.270, 91.700],
-  ["M9", 591.270, 79.700], ["M9", 591.270, 83.700], ["M9", 591.270, 87.700], ["M9", 591.270, 91.700],
-  ["M9", 586.270, 79.700], ["M9", 586.270, 83.700], ["M9", 586.270, 87.700], ["M9", 586.270, 91.700],
-  ["M9", 596.270, 179.700], ["M9", 596.270, 183.700], ["M9", 596.270, 187.700], ["M9", 596.270, 191.700],
-  ["M9", 591.270, 179.700], ["M9", 591.270, 183.700], ["M9", 591.270, 187.700], ["M9", 591.270, 191.700],
-  ["M9", 586.270, 179.700], ["M9", 586.270, 183.700], ["M9", 586.270, 187.700], ["M9", 586.270, 191.700],
+  ["M9", 46.270, 28.080], ["M9", 46.270, 32.080], ["M9", 46.270, 36.080], ["M9", 46.270, 40.080],
+  ["M9", 41.270, 28.080], ["M9", 41.270, 32.080], ["M9", 41.270, 36.080], ["M9", 41.270, 40.080],
+  ["M9", 36.270, 28.080], ["M9", 36.270, 32.080], ["M9", 36.270, 36.080], ["M9", 36.270, 40.080],
+  ["M9", 46.270, 128.080], ["M9", 46.270, 132.080], ["M9", 46.270, 136.080], ["M9", 46.270, 140.080],
+  ["M9", 41.270, 128.080], ["M9", 41.270, 132.080], ["M9", 41.270, 136.080], ["M9", 41.270, 140.080],
+  ["M9", 36.270, 128.080], ["M9", 36.270, 132.080], ["M9", 36.270, 136.080], ["M9", 36.270, 140.080],
+  ["M9", 96.270, 78.080], ["M9", 96.270, 82.080], ["M9", 96.270, 86.080], ["M9", 96.270, 90.080],
+  ["M9", 91.270, 78.080], ["M9", 91.270, 82.080], ["M9", 91.270, 86.080], ["M9", 91.270, 90.080],
+  ["M9", 86.270, 78.080], ["M9", 86.270, 82.080], ["M9", 86.270, 86.080], ["M9", 86.270, 90.080],
+  ["M9", 96.270, 178.080], ["M9", 96.270, 182.080], ["M9", 96.270, 186.080], ["M9", 96.270, 190.080],
+  ["M9", 91.270, 178.080], ["M9", 91.270, 182.080], ["M9", 91.270, 186.080], ["M9", 91.270, 190.080],
+  ["M9", 86.270, 178.080], ["M9", 86.270, 182.080], ["M9", 86.270, 186.080], ["M9", 86.270, 190.080],
+  ["M9", 146.270, 28.080], ["M9", 146.270, 32.080], ["M9", 146.270, 36.080], ["M9", 146.270, 40.080],
+  ["M9", 141.270, 28.080], ["M9", 141.270, 32.080], ["M9", 141.270, 36.080], ["M9", 141.270, 40.080],
+  ["M9", 136.270, 28.080], ["M9", 136.270, 32.080], ["M9", 136.270, 36.080], ["M9", 136.270, 40.080],
+  ["M9", 146.270, 128.080], ["M9", 146.270, 132.080], ["M9", 146.270, 136.080], ["M9", 146.270, 140.080],
+  ["M9", 141.270, 128.080], ["M9", 141.270, 132.080], ["M9", 141.270, 136.080], ["M9", 141.270, 140.080],
+  ["M9", 136.270, 128.080], ["M9", 136.270, 132.080], ["M9", 136.270, 136.080], ["M9", 136.270, 140.080],
+  ["M9", 196.270, 78.080], ["M9", 196.270, 82.080], ["M9", 196.270, 86.080], ["M9", 196.270, 90.080],
+  ["M9", 191.270, 78.080], ["M9", 191.270, 82.080], ["M9", 191.270, 86.080], ["M9", 191.270, 90.080],
+  ["M9", 186.270, 78.080], ["M9", 186.270, 82.080], ["M9", 186.270, 86.080], ["M9", 186.270, 90.080],
+  ["M9", 196.270, 178.080], ["M9", 196.270, 182.080], ["M9", 196.270, 186.080], ["M9", 196.270, 190.080],
+  ["M9", 191.270, 178.080], ["M9", 191.270, 182.080], ["M9", 191.270, 186.080], ["M9", 191.270, 190.080],
+  ["M9", 186.270, 178.080], ["M9", 186.270, 182.080], ["M9", 186.270, 186.080], ["M9", 186.270, 190.080],
+  ["M9", 246.270, 28.080], ["M9", 246.270, 32.080], ["M9", 246.270, 36.080], ["M9", 246.270, 40.080],
+  ["M9", 241.270, 28.080], ["M9", 241.270, 32.080], ["M9", 241.270, 36.080], ["M9", 241.270, 40.080],
+  ["M9", 236.270, 28.080], ["M9", 236.270, 32.080], ["M9", 236.270, 36.080], ["M9", 236.270, 40.080],
+  ["M9", 246.270, 128.080], ["M9", 246.270, 132.080], ["M9", 246.270, 136.080], ["M9", 246.270, 140.080],
+  ["M9", 241.270, 128.080], ["M9", 241.270, 132.080], ["M9", 241.270, 136.080], ["M9", 241.270, 140.080],
+  ["M9", 236.270, 128.080], ["M9", 236.270, 132.080], ["M9", 236.270, 136.080], ["M9", 236.270, 140.080],
+  ["M9", 296.270, 78.080], ["M9", 296.270, 82.080], ["M9", 296.270, 86.080], ["M9", 296.270, 90.080],
+  ["M9", 291.270, 78.080], ["M9", 291.270, 82.080], ["M9", 291.270, 86.080], ["M9", 291.270, 90.080],
+  ["M9", 286.270, 78.080], ["M9", 286.270, 82.080], ["M9", 286.270, 86.080], ["M9", 286.270, 90.080],
+  ["M9", 296.270, 178.080], ["M9", 296.270, 182.080], ["M9", 296.270, 186.080], ["M9", 296.270, 190.080],
+  ["M9", 291.270, 178.080], ["M9", 291.270, 182.080], ["M9", 291.270, 186.080], ["M9", 291.270, 190.080],
+  ["M9", 286.270, 178.080], ["M9", 286.270, 182.080], ["M9", 286.270, 186.080], ["M9", 286.270, 190.080],
+  ["M9", 346.270, 28.080], ["M9", 346.270, 32.080], ["M9", 346.270, 36.080], ["M9", 346.270, 40.080],
+  ["M9", 341.270, 28.080], ["M9", 341.270, 32.080], ["M9", 341.270, 36.080], ["M9", 341.270, 40.080],
+  ["M9", 336.270, 28.080], ["M9", 336.270, 32.080], ["M9", 336.270, 36.080], ["M9", 336.270, 40.080],
+  ["M9", 346.270, 128.080], ["M9", 346.270, 132.080], ["M9", 346.270, 136.080], ["M9", 346.270, 140.080],
+  ["M9", 341.270, 128.080], ["M9", 341.270, 132.080], ["M9", 341.270, 136.080], ["M9", 341.270, 140.080],
+  ["M9", 336.270, 128.080], ["M9", 336.270, 132.080], ["M9", 336.270, 136.080], ["M9", 336.270, 140.080],
+  ["M9", 396.270, 78.080], ["M9", 396.270, 82.080], ["M9", 396.270, 86.080], ["M9", 396.270, 90.080],
+  ["M9", 391.270, 78.080], ["M9", 391.270, 82.080], ["M9", 391.270, 86.080], ["M9", 391.270, 90.080],
+  ["M9", 386.270, 78.080], ["M9", 386.270, 82.080], ["M9", 386.270, 86.080], ["M9", 386.270, 90.080],
+  ["M9", 396.270, 178.080], ["M9", 396.270, 182.080], ["M9", 396.270, 186.080], ["M9", 396.270, 190.080],
+  ["M9", 391.270, 178.080], ["M9", 391.270, 182.080], ["M9", 391.270, 186.080], ["M9", 391.270, 190.080],
+  ["M9", 386.270, 178.080], ["M9", 386.270, 182.080], ["M9", 386.270, 186.080], ["M9", 386.270, 190.080],
+  ["M9", 446.270, 28.080], ["M9", 446.270, 32.080], ["M9", 446.270, 36.080], ["M9", 446.270, 40.080],
+  ["M9", 441.270, 28.080], ["M9", 441.270, 32.080], ["M9", 441.270, 36.080], ["M9", 441.270, 40.080],
+  ["M9", 436.270, 28.080], ["M9", 436.270, 32.080], ["M9", 436.270, 36.080], ["M9", 436.270, 40.080],
+  ["M9", 446.270, 128.080], ["M9", 446.270, 132.080], ["M9", 446.270, 136.080], ["M9", 446.270, 140.080],
+  ["M9", 441.270, 128.080], ["M9", 441.270, 132.080], ["M9", 441.270, 136.080], ["M9", 441.270, 140.080],
+  ["M9", 436.270, 128.080], ["M9", 436.270, 132.080], ["M9", 436.270, 136.080], ["M9", 436.270, 140.080],
+  ["M9", 496.270, 78.080], ["M9", 496.270, 82.080], ["M9", 496.270, 86.080], ["M9", 496.270, 90.080],
+  ["M9", 491.270, 78.080], ["M9", 491.270, 82.080], ["M9", 491.270, 86.080], ["M9", 491.270, 90.080],
+  ["M9", 486.270, 78.080], ["M9", 486.270, 82.080], ["M9", 486.270, 86.080], ["M9", 486.270, 90.080],
+  ["M9", 496.270, 178.080], ["M9", 496.270, 182.080], ["M9", 496.270, 186.080], ["M9", 496.270, 190.080],
+  ["M9", 491.270, 178.080], ["M9", 491.270, 182.080], ["M9", 491.270, 186.080], ["M9", 491.270, 190.080],
+  ["M9", 486.270, 178.080], ["M9", 486.270, 182.080], ["M9", 486.270, 186.080], ["M9", 486.270, 190.080],
+  ["M9", 546.270, 28.080], ["M9", 546.270, 32.080], ["M9", 546.270, 36.080], ["M9", 546.270, 40.080],
+  ["M9", 541.270, 28.080], ["M9", 541.270, 32.080], ["M9", 541.270, 36.080], ["M9", 541.270, 40.080],
+  ["M9", 536.270, 28.080], ["M9", 536.270, 32.080], ["M9", 536.270, 36.080], ["M9", 536.270, 40.080],
+  ["M9", 546.270, 128.080], ["M9", 546.270, 132.080], ["M9", 546.270, 136.080], ["M9", 546.270, 140.080],
+  ["M9", 541.270, 128.080], ["M9", 541.270, 132.080], ["M9", 541.270, 136.080], ["M9", 541.270, 140.080],
+  ["M9", 536.270, 128.080], ["M9", 536.270, 132.080], ["M9", 536.270, 136.080], ["M9", 536.270, 140.080],
+  ["M9", 596.270, 78.080], ["M9", 596.270, 82.080], ["M9", 596.270, 86.080], ["M9", 596.270, 90.080],
+  ["M9", 591.270, 78.080], ["M9", 591.270, 82.080], ["M9", 591.270, 86.080], ["M9", 591.270, 90.080],
+  ["M9", 586.270, 78.080], ["M9", 586.270, 82.080], ["M9", 586.270, 86.080], ["M9", 586.270, 90.080],
+  ["M9", 596.270, 178.080], ["M9", 596.270, 182.080], ["M9", 596.270, 186.080], ["M9", 596.270, 190.080],
+  ["M9", 591.270, 178.080], ["M9", 591.270, 182.080], ["M9", 591.270, 186.080], ["M9", 591.270, 190.080],
+  ["M9", 586.270, 178.080], ["M9", 586.270, 182.080], ["M9", 586.270, 186.080], ["M9", 586.270, 190.080]
 ]
 sources.VSS = [
-  ["M9", 48.770, 79.700], ["M9", 48.770, 83.700], ["M9", 48.770, 87.700], ["M9", 48.770, 91.700],
-  ["M9", 43.770, 79.700], ["M9", 43.770, 83.700], ["M9", 43.770, 87.700], ["M9", 43.770, 91.700],
-  ["M9", 38.770, 79.700], ["M9", 38.770, 83.700], ["M9", 38.770, 87.700], ["M9", 38.770, 91.700],
-  ["M9", 48.770, 179.700], ["M9", 48.770, 183.700], ["M9", 48.770, 187.700], ["M9", 48.770, 191.700],
-  ["M9", 43.770, 179.700], ["M9", 43.770, 183.700], ["M9", 43.770, 187.700], ["M9", 43.770, 191.700],
-  ["M9", 38.770, 179.700], ["M9", 38.770, 183.700], ["M9", 38.770, 187.700], ["M9", 38.770, 191.700],
-  ["M9", 98.770, 29.700], ["M9", 98.770, 33.700], ["M9", 98.770, 37.700], ["M9", 98.770, 41.700],
-  ["M9", 93.770, 29.700], ["M9", 93.770, 33.700], ["M9", 93.770, 37.700], ["M9", 93.770, 41.700],
-  ["M9", 88.770, 29.700], ["M9", 88.770, 33.700], ["M9", 88.770, 37.700], ["M9", 88.770, 41.700],
-  ["M9", 98.770, 129.700], ["M9", 98.770, 133.700], ["M9", 98.770, 137.700], ["M9", 98.770, 141.700],
-  ["M9", 93.770, 129.700], ["M9", 93.770, 133.700], ["M9", 93.770, 137.700], ["M9", 93.770, 141.700],
-  ["M9", 88.770, 129.700], ["M9", 88.770, 133.700], ["M9", 88.770, 137.700], ["M9", 88.770, 141.700],
-  ["M9", 148.770, 79.700], ["M9", 148.770, 83.700], ["M9", 148.770, 87.700], ["M9", 148.770, 91.700],
-  ["M9", 143.770, 79.700], ["M9", 143.770, 83.700], ["M9", 143.770, 87.700], ["M9", 143.770, 91.700],
-  ["M9", 138.770, 79.700], ["M9", 138.770, 83.700], ["M9", 138.770, 87.700], ["M9", 138.770, 91.700],
-  ["M9", 148.770, 179.700], ["M9", 148.770, 183.700], ["M9", 148.770, 187.700], ["M9", 148.770, 191.700],
-  ["M9", 143.770, 179.700], ["M9", 143.770, 183.700], ["M9", 143.770, 187.700], ["M9", 143.770, 191.700],
-  ["M9", 138.770, 179.700], ["M9", 138.770, 183.700], ["M9", 138.770, 187.700], ["M9", 138.770, 191.700],
-  ["M9", 198.770, 29.700], ["M9", 198.770, 33.700], ["M9", 198.770, 37.700], ["M9", 198.770, 41.700],
-  ["M9", 193.770, 29.700], ["M9", 193.770, 33.700], ["M9", 193.770, 37.700], ["M9", 193.770, 41.700],
-  ["M9", 188.770, 29.700], ["M9", 188.770, 33.700], ["M9", 188.770, 37.700], ["M9", 188.770, 41.700],
-  ["M9", 198.770, 129.700], ["M9", 198.770, 133.700], ["M9", 198.770, 137.700], ["M9", 198.770, 141.700],
-  ["M9", 193.770, 129.700], ["M9", 193.770, 133.700], ["M9", 193.770, 137.700], ["M9", 193.770, 141.700],
-  ["M9", 188.770, 129.700], ["M9", 188.770, 133.700], ["M9", 188.770, 137.700], ["M9", 188.770, 141.700],
-  ["M9", 248.770, 79.700], ["M9", 248.770, 83.700], ["M9", 248.770, 87.700], ["M9", 248.770, 91.700],
-  ["M9", 243.770, 79.700], ["M9", 243.770, 83.700], ["M9", 243.770, 87.700], ["M9", 243.770, 91.700],
-  ["M9", 238.770, 79.700], ["M9", 238.770, 83.700], ["M9", 238.770, 87.700], ["M9", 238.770, 91.700],
-  ["M9", 248.770, 179.700], ["M9", 248.770, 183.700], ["M9", 248.770, 187.700], ["M9", 248.770, 191.700],
-  ["M9", 243.770, 179.700], ["M9", 243.770, 183.700], ["M9", 243.770, 187.700], ["M9", 243.770, 191.700],
-  ["M9", 238.770, 179.700], ["M9", 238.770, 183.700], ["M9", 238.770, 187.700], ["M9", 238.770, 191.700],
-  ["M9", 298.770, 29.700], ["M9", 298.770, 33.700], ["M9", 298.770, 37.700], ["M9", 298.770, 41.700],
-  ["M9", 293.770, 29.700], ["M9", 293.770, 33.700], ["M9", 293.770, 37.700], ["M9", 293.770, 41.700],
-  ["M9", 288.770, 29.700], ["M9", 288.770, 33.700], ["M9", 288.770, 37.700], ["M9", 288.770, 41.700],
-  ["M9", 298.770, 129.700], ["M9", 298.770, 133.700], ["M9", 298.770, 137.700], ["M9", 298.770, 141.700],
-  ["M9", 293.770, 129.700], ["M9", 293.770, 133.700], ["M9", 293.770, 137.700], ["M9", 293.770, 141.700],
-  ["M9", 288.770, 129.700], ["M9", 288.770, 133.700], ["M9", 288.770, 137.700], ["M9", 288.770, 141.700],
-  ["M9", 348.770, 79.700], ["M9", 348.770, 83.700], ["M9", 348.770, 87.700], ["M9", 348.770, 91.700],
-  ["M9", 343.770, 79.700], ["M9", 343.770, 83.700], ["M9", 343.770, 87.700], ["M9", 343.770, 91.700],
-  ["M9", 338.770, 79.700], ["M9", 338.770, 83.700], ["M9", 338.770, 87.700], ["M9", 338.770, 91.700],
-  ["M9", 348.770, 179.700], ["M9", 348.770, 183.700], ["M9", 348.770, 187.700], ["M9", 348.770, 191.700],
-  ["M9", 343.770, 179.700], ["M9", 343.770, 183.700], ["M9", 343.770, 187.700], ["M9", 343.770, 191.700],
-  ["M9", 338.770, 179.700], ["M9", 338.770, 183.700], ["M9", 338.770, 187.700], ["M9", 338.770, 191.700],
-  ["M9", 398.770, 29.700], ["M9", 398.770, 33.700], ["M9", 398.770, 37.700], ["M9", 398.770, 41.700],
-  ["M9", 393.770, 29.700], ["M9", 393.770, 33.700], ["M9", 393.770, 37.700], ["M9", 393.770, 41.700],
-  ["M9", 388.770, 29.700], ["M9", 388.770, 33.700], ["M9", 388.770, 37.700], ["M9", 388.770, 41.700],
-  ["M9", 398.770, 129.700], ["M9", 398.770, 133.700], ["M9", 398.770, 137.700], ["M9", 398.770, 141.700],
-  ["M9", 393.770, 129.700], ["M9", 393.770, 133.700], ["M9", 393.770, 137.700], ["M9", 393.770, 141.700],
-  ["M9", 388.770, 129.700], ["M9", 388.770, 133.700], ["M9", 388.770, 137.700], ["M9", 388.770, 141.700],
-  ["M9", 448.770, 79.700], ["M9", 448.770, 83.700], ["M9", 448.770, 87.700], ["M9", 448.770, 91.700],
-  ["M9", 443.770, 79.700], ["M9", 443.770, 83.700], ["M9", 443.770, 87.700], ["M9", 443.770, 91.700],
-  ["M9", 438.770, 79.700], ["M9", 438.770, 83.700], ["M9", 438.770, 87.700], ["M9", 438.770, 91.700],
-  ["M9", 448.770, 179.700], ["M9", 448.770, 183.700], ["M9", 448.770, 187.700], ["M9", 448.770, 191.700],
-  ["M9", 443.770, 179.700], ["M9", 443.770, 183.700], ["M9", 443.770, 187.700], ["M9", 443.770, 191.700],
-  ["M9", 438.770, 179.700], ["M9", 438.770, 183.700], ["M9", 438.770, 187.700], ["M9", 438.770, 191.700],
-  ["M9", 498.770, 29.700], ["M9", 498.770, 33.700], ["M9", 498.770, 37.700], ["M9", 498.770, 41.700],
-  ["M9", 493.770, 29.700], ["M9", 493.770, 33.700], ["M9", 493.770, 37.700], ["M9", 493.770, 41.700],
-  ["M9", 488.770, 29.700], ["M9", 488.770, 33.700], ["M9", 488.770, 37.700], ["M9", 488.770, 41.700],
-  ["M9", 498.770, 129.700], ["M9", 498.770, 133.700], ["M9", 498.770, 137.700], ["M9", 498.770, 141.700],
-  ["M9", 493.770, 129.700], ["M9", 493.770, 133.700], ["M9", 493.770, 137.700], ["M9", 493.770, 141.700],
-  ["M9", 488.770, 129.700], ["M9", 488.770, 133.700], ["M9", 488.770, 137.700], ["M9", 488.770, 141.700],
-  ["M9", 548.770, 79.700], ["M9", 548.770, 83.700], ["M9", 548.770, 87.700], ["M9", 548.770, 91.700],
-  ["M9", 543.770, 79.700], ["M9", 543.770, 83.700], ["M9", 543.770, 87.700], ["M9", 543.770, 91.700],
-  ["M9", 538.770, 79.700], ["M9", 538.770, 83.700], ["M9", 538.770, 87.700], ["M9", 538.770, 91.700],
-  ["M9", 548.770, 179.700], ["M9", 548.770, 183.700], ["M9", 548.770, 187.700], ["M9", 548.770, 191.700],
-  ["M9", 543.770, 179.700], ["M9", 543.770, 183.700], ["M9", 543.770, 187.700], ["M9", 543.770, 191.700],
-  ["M9", 538.770, 179.700], ["M9", 538.770, 183.700], ["M9", 538.770, 187.700], ["M9", 538.770, 191.700],
-  ["M9", 598.770, 29.700], ["M9", 598.770, 33.700], ["M9", 598.770, 37.700], ["M9", 598.770, 41.700],
-  ["M9", 593.770, 29.700], ["M9", 593.770, 33.700], ["M9", 593.770, 37.700], ["M9", 593.770, 41.700],
-  ["M9", 588.770, 29.700], ["M9", 588.770, 33.700], ["M9", 588.770, 37.700], ["M9", 588.770, 41.700],
-  ["M9", 598.770, 129.700], ["M9", 598.770, 133.700], ["M9", 598.770, 137.700], ["M9", 598.770, 141.700],
-  ["M9", 593.770, 129.700], ["M9", 593.770, 133.700], ["M9", 593.770, 137.700], ["M9", 593.770, 141.700],
-  ["M9", 588.770, 129.700], ["M9", 588.770, 133.700], ["M9", 588.770, 137.700], ["M9", 588.770, 141.700],
+  ["M9", 48.770, 78.080], ["M9", 48.770, 82.080], ["M9", 48.770, 86.080], ["M9", 48.770, 90.080],
+  ["M9", 43.770, 78.080], ["M9", 43.770, 82.080], ["M9", 43.770, 86.080], ["M9", 43.770, 90.080],
+  ["M9", 38.770, 78.080], ["M9", 38.770, 82.080], ["M9", 38.770, 86.080], ["M9", 38.770, 90.080],
+  ["M9", 48.770, 178.080], ["M9", 48.770, 182.080], ["M9", 48.770, 186.080], ["M9", 48.770, 190.080],
+  ["M9", 43.770, 178.080], ["M9", 43.770, 182.080], ["M9", 43.770, 186.080], ["M9", 43.770, 190.080],
+  ["M9", 38.770, 178.080], ["M9", 38.770, 182.080], ["M9", 38.770, 186.080], ["M9", 38.770, 190.080],
+  ["M9", 98.770, 28.080], ["M9", 98.770, 32.080], ["M9", 98.770, 36.080], ["M9", 98.770, 40.080],
+  ["M9", 93.770, 28.080], ["M9", 93.770, 32.080], ["M9", 93.770, 36.080], ["M9", 93.770, 40.080],
+  ["M9", 88.770, 28.080], ["M9", 88.770, 32.080], ["M9", 88.770, 36.080], ["M9", 88.770, 40.080],
+  ["M9", 98.770, 128.080], ["M9", 98.770, 132.080], ["M9", 98.770, 136.080], ["M9", 98.770, 140.080],
+  ["M9", 93.770, 128.080], ["M9", 93.770, 132.080], ["M9", 93.770, 136.080], ["M9", 93.770, 140.080],
+  ["M9", 88.770, 128.080], ["M9", 88.770, 132.080], ["M9", 88.770, 136.080], ["M9", 88.770, 140.080],
+  ["M9", 148.770, 78.080], ["M9", 148.770, 82.080], ["M9", 148.770, 86.080], ["M9", 148.770, 90.080],
+  ["M9", 143.770, 78.080], ["M9", 143.770, 82.080], ["M9", 143.770, 86.080], ["M9", 143.770, 90.080],
+  ["M9", 138.770, 78.080], ["M9", 138.770, 82.080], ["M9", 138.770, 86.080], ["M9", 138.770, 90.080],
+  ["M9", 148.770, 178.080], ["M9", 148.770, 182.080], ["M9", 148.770, 186.080], ["M9", 148.770, 190.080],
+  ["M9", 143.770, 178.080], ["M9", 143.770, 182.080], ["M9", 143.770, 186.080], ["M9", 143.770, 190.080],
+  ["M9", 138.770, 178.080], ["M9", 138.770, 182.080], ["M9", 138.770, 186.080], ["M9", 138.770, 190.080],
+  ["M9", 198.770, 28.080], ["M9", 198.770, 32.080], ["M9", 198.770, 36.080], ["M9", 198.770, 40.080],
+  ["M9", 193.770, 28.080], ["M9", 193.770, 32.080], ["M9", 193.770, 36.080], ["M9", 193.770, 40.080],
+  ["M9", 188.770, 28.080], ["M9", 188.770, 32.080], ["M9", 188.770, 36.080], ["M9", 188.770, 40.080],
+  ["M9", 198.770, 128.080], ["M9", 198.770, 132.080], ["M9", 198.770, 136.080], ["M9", 198.770, 140.080],
+  ["M9", 193.770, 128.080], ["M9", 193.770, 132.080], ["M9", 193.770, 136.080], ["M9", 193.770, 140.080],
+  ["M9", 188.770, 128.080], ["M9", 188.770, 132.080], ["M9", 188.770, 136.080], ["M9", 188.770, 140.080],
+  ["M9", 248.770, 78.080], ["M9", 248.770, 82.080], ["M9", 248.770, 86.080], ["M9", 248.770, 90.080],
+  ["M9", 243.770, 78.080], ["M9", 243.770, 82.080], ["M9", 243.770, 86.080], ["M9", 243.770, 90.080],
+  ["M9", 238.770, 78.080], ["M9", 238.770, 82.080], ["M9", 238.770, 86.080], ["M9", 238.770, 90.080],
+  ["M9", 248.770, 178.080], ["M9", 248.770, 182.080], ["M9", 248.770, 186.080], ["M9", 248.770, 190.080],
+  ["M9", 243.770, 178.080], ["M9", 243.770, 182.080], ["M9", 243.770, 186.080], ["M9", 243.770, 190.080],
+  ["M9", 238.770, 178.080], ["M9", 238.770, 182.080], ["M9", 238.770, 186.080], ["M9", 238.770, 190.080],
+  ["M9", 298.770, 28.080], ["M9", 298.770, 32.080], ["M9", 298.770, 36.080], ["M9", 298.770, 40.080],
+  ["M9", 293.770, 28.080], ["M9", 293.770, 32.080], ["M9", 293.770, 36.080], ["M9", 293.770, 40.080],
+  ["M9", 288.770, 28.080], ["M9", 288.770, 32.080], ["M9", 288.770, 36.080], ["M9", 288.770, 40.080],
+  ["M9", 298.770, 128.080], ["M9", 298.770, 132.080], ["M9", 298.770, 136.080], ["M9", 298.770, 140.080],
+  ["M9", 293.770, 128.080], ["M9", 293.770, 132.080], ["M9", 293.770, 136.080], ["M9", 293.770, 140.080],
+  ["M9", 288.770, 128.080], ["M9", 288.770, 132.080], ["M9", 288.770, 136.080], ["M9", 288.770, 140.080],
+  ["M9", 348.770, 78.080], ["M9", 348.770, 82.080], ["M9", 348.770, 86.080], ["M9", 348.770, 90.080],
+  ["M9", 343.770, 78.080], ["M9", 343.770, 82.080], ["M9", 343.770, 86.080], ["M9", 343.770, 90.080],
+  ["M9", 338.770, 78.080], ["M9", 338.770, 82.080], ["M9", 338.770, 86.080], ["M9", 338.770, 90.080],
+  ["M9", 348.770, 178.080], ["M9", 348.770, 182.080], ["M9", 348.770, 186.080], ["M9", 348.770, 190.080],
+  ["M9", 343.770, 178.080], ["M9", 343.770, 182.080], ["M9", 343.770, 186.080], ["M9", 343.770, 190.080],
+  ["M9", 338.770, 178.080], ["M9", 338.770, 182.080], ["M9", 338.770, 186.080], ["M9", 338.770, 190.080],
+  ["M9", 398.770, 28.080], ["M9", 398.770, 32.080], ["M9", 398.770, 36.080], ["M9", 398.770, 40.080],
+  ["M9", 393.770, 28.080], ["M9", 393.770, 32.080], ["M9", 393.770, 36.080], ["M9", 393.770, 40.080],
+  ["M9", 388.770, 28.080], ["M9", 388.770, 32.080], ["M9", 388.770, 36.080], ["M9", 388.770, 40.080],
+  ["M9", 398.770, 128.080], ["M9", 398.770, 132.080], ["M9", 398.770, 136.080], ["M9", 398.770, 140.080],
+  ["M9", 393.770, 128.080], ["M9", 393.770, 132.080], ["M9", 393.770, 136.080], ["M9", 393.770, 140.080],
+  ["M9", 388.770, 128.080], ["M9", 388.770, 132.080], ["M9", 388.770, 136.080], ["M9", 388.770, 140.080],
+  ["M9", 448.770, 78.080], ["M9", 448.770, 82.080], ["M9", 448.770, 86.080], ["M9", 448.770, 90.080],
+  ["M9", 443.770, 78.080], ["M9", 443.770, 82.080], ["M9", 443.770, 86.080], ["M9", 443.770, 90.080],
+  ["M9", 438.770, 78.080], ["M9", 438.770, 82.080], ["M9", 438.770, 86.080], ["M9", 438.770, 90.080],
+  ["M9", 448.770, 178.080], ["M9", 448.770, 182.080], ["M9", 448.770, 186.080], ["M9", 448.770, 190.080],
+  ["M9", 443.770, 178.080], ["M9", 443.770, 182.080], ["M9", 443.770, 186.080], ["M9", 443.770, 190.080],
+  ["M9", 438.770, 178.080], ["M9", 438.770, 182.080], ["M9", 438.770, 186.080], ["M9", 438.770, 190.080],
+  ["M9", 498.770, 28.080], ["M9", 498.770, 32.080], ["M9", 498.770, 36.080], ["M9", 498.770, 40.080],
+  ["M9", 493.770, 28.080], ["M9", 493.770, 32.080], ["M9", 493.770, 36.080], ["M9", 493.770, 40.080],
+  ["M9", 488.770, 28.080], ["M9", 488.770, 32.080], ["M9", 488.770, 36.080], ["M9", 488.770, 40.080],
+  ["M9", 498.770, 128.080], ["M9", 498.770, 132.080], ["M9", 498.770, 136.080], ["M9", 498.770, 140.080],
+  ["M9", 493.770, 128.080], ["M9", 493.770, 132.080], ["M9", 493.770, 136.080], ["M9", 493.770, 140.080],
+  ["M9", 488.770, 128.080], ["M9", 488.770, 132.080], ["M9", 488.770, 136.080], ["M9", 488.770, 140.080],
+  ["M9", 548.770, 78.080], ["M9", 548.770, 82.080], ["M9", 548.770, 86.080], ["M9", 548.770, 90.080],
+  ["M9", 543.770, 78.080], ["M9", 543.770, 82.080], ["M9", 543.770, 86.080], ["M9", 543.770, 90.080],
+  ["M9", 538.770, 78.080], ["M9", 538.770, 82.080], ["M9", 538.770, 86.080], ["M9", 538.770, 90.080],
+  ["M9", 548.770, 178.080], ["M9", 548.770, 182.080], ["M9", 548.770, 186.080], ["M9", 548.770, 190.080],
+  ["M9", 543.770, 178.080], ["M9", 543.770, 182.080], ["M9", 543.770, 186.080], ["M9", 543.770, 190.080],
+  ["M9", 538.770, 178.080], ["M9", 538.770, 182.080], ["M9", 538.770, 186.080], ["M9", 538.770, 190.080],
+  ["M9", 598.770, 28.080], ["M9", 598.770, 32.080], ["M9", 598.770, 36.080], ["M9", 598.770, 40.080],
+  ["M9", 593.770, 28.080], ["M9", 593.770, 32.080], ["M9", 593.770, 36.080], ["M9", 593.770, 40.080],
+  ["M9", 588.770, 28.080], ["M9", 588.770, 32.080], ["M9", 588.770, 36.080], ["M9", 588.770, 40.080],
+  ["M9", 598.770, 128.080], ["M9", 598.770, 132.080], ["M9", 598.770, 136.080], ["M9", 598.770, 140.080],
+  ["M9", 593.770, 128.080], ["M9", 593.770, 132.080], ["M9", 593.770, 136.080], ["M9", 593.770, 140.080],
+  ["M9", 588.770, 128.080], ["M9", 588.770, 132.080], ["M9", 588.770, 136.080], ["M9", 588.770, 140.080]
 ]
