@@ -34,3 +34,14 @@ targets-1,2026-12-20,array,final,,,,,,,643aa5e,own targets on the final layouts:
 top-signoff-2,2026-12-20,audio_array,signoff,0.126,,0.013,,0,140598,c5cc928,whole run: SIGNOFF OPEN on the pending goal alone; 28 checks pass; 155.8 mW; IR 1.003% VDD 0.978% VSS; DRC on 295 windows in 50 minutes
 flat-timing-1,2026-12-20,array,flat,0.023,0.000,0.013,,,140598,c5cc928,both levels flat from the sign-off runs' netlists and parasitics; every mode at SS and FF; enables +516.7 ps; shift links +385.8 ps; skew 41.7 ps over 37085 clock pins
 ir-sum-1,2026-12-20,array,signoff,,,,,,,c5cc928,1.25 x (tile + top) static drop: VDD 1.526% VSS 1.518% against 3%
+top-spine3-1188-a,2026-12-20,audio_array,global route,,,,105154,,,25c5c15,11.88 um spine; read-back chains with stages left to the placer; 878 nets across the middle; stopped at iteration 4 of 30
+top-spine3-1188-b,2026-12-20,audio_array,global route,-0.357,-8.195,-0.230,10493,,,4e0a713,11.88 um; chain stages beside their tiles; 712 nets across the middle; chain clock on one gate (since split)
+top-spine3-1620-b,2026-12-20,audio_array,global route,,,,5116,,,4e0a713,16.2 um; as above; 583 nets across the middle
+top-spine3-1836-b,2026-12-20,audio_array,global route,,,,447,,,4e0a713,18.36 um; as above; 612 nets across the middle
+top-spine3-1188-c,2026-12-20,audio_array,global route,,,,15877,,,4e0a713,11.88 um; tile pins 0.5 um apart; 747 nets across the middle
+top-spine3-1836-c,2026-12-20,audio_array,final,0.096,0.000,0.009,320,0,138540,4e0a713,18.36 um; tile pins 0.5 um apart; detailed route clean
+top-spine3-1890-c,2026-12-20,audio_array,global route,,,,168,,,4e0a713,18.9 um; tile pins 0.5 um apart
+top-spine3-1620-d,2026-12-20,audio_array,global route,,,,4199,,,4e0a713,16.2 um; shared tile pins spread evenly
+top-spine3-1728-d,2026-12-20,audio_array,global route,,,,2453,,,4e0a713,17.28 um; shared tile pins spread evenly
+top-spine3-1836-d,2026-12-20,audio_array,final,0.096,0.000,0.012,165,0,138540,4e0a713,18.36 um; shared tile pins spread evenly; detailed route clean; 621 nets across the middle; chosen
+targets-power-2,2026-12-20,array,final,,,,,,,4e0a713,standard-cell power on the 18.36 um layouts: full 87.332 mW; channels 0 to 127 52.2%; every other channel 56.4%; idle 3.3%

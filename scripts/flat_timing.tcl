@@ -261,13 +261,14 @@ if {[catch {
       report_checks -to $gate -path_delay min_max -format full_clock_expanded -digits 1 >> $base.enables.rpt
     }
 
-    # shift links, from a register in one tile to a register in its neighbour
+    # Shift links, from a register in one tile to a register in its neighbour. With the shift ports
+    # at the tile ends a link is one net, whose two tile pins are one pin of the flat netlist, so the
+    # paths are found through the sending tile's pins and their end is held to the receiving tile.
     dict for {pair direction} $links {
       lassign $pair tile target
       set outputs [get_pins $tile/shift_${direction}_out*]
-      set inputs [get_pins $target/shift_${direction}_in*]
       foreach side {max min} name {setup hold} {
-        set end [find_timing_paths -through $outputs -through $inputs -path_delay $side -group_path_count 1]
+        set end [find_timing_paths -through $outputs -path_delay $side -group_path_count 1]
         if {![llength $end]} {
           error "the shift link from $tile to $target has no $name check in $mode"
         }
@@ -284,7 +285,7 @@ if {[catch {
           set status 1
         }
       }
-      report_checks -through $outputs -through $inputs -path_delay min_max -digits 1 >> $base.shift.rpt
+      report_checks -through $outputs -path_delay min_max -digits 1 >> $base.shift.rpt
     }
     if {$level eq "flat"} {
       figure shift_links [dict size $links]
