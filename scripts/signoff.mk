@@ -38,7 +38,8 @@ ir-sum:
 	  --scale 1.25 --limit 3.0
 
 # hand-off views of both levels in one folder each: GDS, LEF, Liberty of every corner, the netlist
-# with scan, the extracted parasitics and a flat SDC of every mode
+# with scan, the extracted parasitics, a flat SDC of every mode, and the final database as DEF and
+# in the layout tool's own format
 HANDOFF := build/handoff
 HANDOFF_MODES := func shift bist
 
@@ -98,7 +99,9 @@ handoff_level = mkdir -p $(HANDOFF)/$(1) && \
 	cp $(2) $(HANDOFF)/$(1)/$(1).gds && \
 	cp $(3)$(1).lef $(3)$(1)_slow.lib $(3)$(1)_typical.lib $(3)$(1)_fast.lib $(HANDOFF)/$(1)/ && \
 	cp $(4) $(HANDOFF)/$(1)/$(1).v && \
-	cp $(3)6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(3)6_final.spef $(HANDOFF)/$(1)/$(1).spef && \
+	cp $(3)6_final.def $(HANDOFF)/$(1)/$(1).def && \
+	cp $(3)6_final.odb $(HANDOFF)/$(1)/$(1).odb
 
 .PHONY: handoff
 handoff:
