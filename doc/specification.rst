@@ -528,8 +528,8 @@ east, each group of flip-flops that must stay together to the shortest
 chain, so that the chains differ by a few flip-flops. A chain takes the
 flip-flops west of its tile's scan input ahead of the tile and the others
 after it, so every link of a chain is short. Each of chains 0 to 15 holds
-172 top flip-flops and its tile chain of 2,184 or 2,185, so the core chains
-hold 2,356 or 2,357 flip-flops and chain 16 holds the 138 of the APB
+171 or 172 top flip-flops and its tile chain of 2,184 or 2,185, so the core
+chains hold 2,355 to 2,357 flip-flops, and chain 16 holds the 138 of the APB
 domain. Scan ports are declared in
 the RTL with outputs tied low and are stitched after placement. Every clock
 gate's test enable is ``scan_en``. No chain ends on a synchronizer's first
@@ -609,9 +609,9 @@ tile data registers after the first freeze (commit 64d3524). From then on an
 RTL change needs a reason from a report, a review or a failing test.
 
 The outline below keeps the specified 12 um spine, and both levels are to
-be signed off inside it. The top's layout misses it (see Top above). The sign-off command's own figure of core area is
-14,125.6 um2 for the tile and 12,960 um2 for the top, whose core box holds
-the tiles.
+be signed off inside it. The top's layout misses it (see Top above). The
+sign-off command's own figure of core area is 14,125.6 um2 for the tile and
+10,913.8 um2 for the top, which leaves out the tiles in the top's core box.
 
 .. list-table::
    :header-rows: 1

@@ -45,3 +45,8 @@ top-spine3-1620-d,2026-12-20,audio_array,global route,,,,4199,,,4e0a713,16.2 um;
 top-spine3-1728-d,2026-12-20,audio_array,global route,,,,2453,,,4e0a713,17.28 um; shared tile pins spread evenly
 top-spine3-1836-d,2026-12-20,audio_array,final,0.096,0.000,0.012,165,0,138540,4e0a713,18.36 um; shared tile pins spread evenly; detailed route clean; 621 nets across the middle; chosen
 targets-power-2,2026-12-20,array,final,,,,,,,4e0a713,standard-cell power on the 18.36 um layouts: full 87.332 mW; channels 0 to 127 52.2%; every other channel 56.4%; idle 3.3%
+release-tile-signoff,2026-12-20,audio_tile,signoff,0.024,,0.010,,0,15200,3206552,make signoff from a clean checkout: SIGNOFF PASS; 19.5 mW; IR 0.282% VDD 0.320% VSS; mutants 30 of 30 and 18 of 20
+release-top-signoff,2026-12-20,audio_array,signoff,0.110,,0.011,165,0,138540,3206552,make signoff: SIGNOFF OPEN on the pending die-area goal alone; 28 checks pass; 158.6 mW; IR 1.033% VDD 0.966% VSS; 231914 cells in all levels
+release-flat-timing,2026-12-20,array,flat,0.025,0.000,0.011,,,138540,e162cdd,rerun on the release build after the release run's flat timing stopped on a timer warning; enables +495.3 ps; shift links +430.0 ps; port registers within 14.2 ps
+release-targets,2026-12-20,array,final,,,,,,,3206552,own targets: spine 18.36 um (missed); SLVT 12.74% and 8.22%; clock-gated 97.02%; idle 3.3%; half 52.2%; every other channel 56.4%; IR sum 1.644% VDD 1.607% VSS
+release-tile-release,2026-12-20,audio_tile,signoff,0.024,,0.010,,0,15200,3206552,signoff run --release: SIGNOFF PASS
