@@ -608,4 +608,6 @@ configuration, and the points below that concern the chip.
 
 In the release run the tile's verdict is ``SIGNOFF PASS`` (28 checks
 passed). The top's is ``SIGNOFF OPEN``: 28 checks passed, and it is open
-only on the die-area goal, which is pending.
+only on the die-area goal, which is pending. The release runs of the sign-off
+command say ``SIGNOFF PASS`` for the tile and ``SIGNOFF FAIL`` for the top,
+on that goal alone, because a release allows no open item.

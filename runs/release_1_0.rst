@@ -47,8 +47,9 @@ Verdicts
      - ``SIGNOFF PASS``, 29 checks pass
      - none
    * - top release run
-     - see below
-     -
+     - ``SIGNOFF FAIL``, 29 checks pass
+     - goal ``die_area_um2``: a release allows no open item, so the pending
+       goal fails
    * - flat timing
      - failed: not judged
      - the check stopped on a timer warning (see below)

@@ -50,3 +50,4 @@ release-top-signoff,2026-12-20,audio_array,signoff,0.110,,0.011,165,0,138540,320
 release-flat-timing,2026-12-20,array,flat,0.025,0.000,0.011,,,138540,e162cdd,rerun on the release build after the release run's flat timing stopped on a timer warning; enables +495.3 ps; shift links +430.0 ps; port registers within 14.2 ps
 release-targets,2026-12-20,array,final,,,,,,,3206552,own targets: spine 18.36 um (missed); SLVT 12.74% and 8.22%; clock-gated 97.02%; idle 3.3%; half 52.2%; every other channel 56.4%; IR sum 1.644% VDD 1.607% VSS
 release-tile-release,2026-12-20,audio_tile,signoff,0.024,,0.010,,0,15200,3206552,signoff run --release: SIGNOFF PASS
+release-top-release,2026-12-20,audio_array,signoff,0.110,,0.011,165,0,138540,3206552,signoff run --release: SIGNOFF FAIL on the pending die-area goal alone; 29 checks pass
