@@ -261,11 +261,12 @@ clock gate: the top compares each with its own copy.
      - out
      - 1
      - toggles when the pass ends
-   * - ``sample_in_valid``, ``sample_in_lane``, ``sample_in_slot``,
-       ``sample_in_parity``, ``sample_in_data[31:0]``
+   * - ``sample_in_valid``, ``sample_in_beat[19:0]``
      - in
      -
-     - one sample to a lane's input word (one-cycle pulse)
+     - one sample to a lane's input word in two beats, the valid (a
+       one-cycle pulse) with beat 0 (word in the specification's Tile
+       buses)
    * - ``sample_in_done[LANES-1:0]``
      - out
      -
@@ -274,38 +275,41 @@ clock gate: the top compares each with its own copy.
      - in
      -
      - pop the head of a lane's output queue (one-cycle pulse)
-   * - ``sample_out_done``, ``sample_out_data[31:0]``
+   * - ``sample_out_done``, ``sample_out_data[7:0]``
      - out
      -
-     - toggles with the popped sample
-   * - ``config_valid``, ``config_write``, ``config_broadcast``,
-       ``config_high``, ``config_memory[1:0]``, ``config_lane``,
-       ``config_address[7:0]``, ``config_wdata[31:0]``
+     - the popped sample in four beats, low byte first; the toggle with
+       beat 3
+   * - ``config_valid``, ``config_beat[11:0]``
      - in
      -
-     - one configuration access (one-cycle pulse). ``config_high`` selects the
+     - one configuration access in four beats, the valid (a one-cycle
+       pulse) with beat 0; fields write, broadcast, high, memory, lane,
+       address and write data. ``config_high`` selects the
        staging register on a write (memory and lane ignored, one staging
        register a tile) and bits 63:32 on a read (0 for the state memory);
        ``config_broadcast`` writes every lane; memory code 3 completes with
        no access
-   * - ``config_done``, ``config_rdata[31:0]``
+   * - ``config_done``, ``config_rdata[7:0]``
      - out
      -
-     - toggles when the access is complete, with the read data
+     - toggles when the access is complete; a read sends its word in four
+       beats, low byte first, and toggles with beat 3
    * - ``bist_mode``
      - in
      - 1
      - static; the collars own the memories
-   * - ``bist_valid``, ``bist_write``, ``bist_data``, ``bist_clear``,
-       ``bist_address[7:0]``
+   * - ``config_beat[11:0]`` in ``bist_mode``
      - in
-     -
-     - one March operation on every memory of the tile (all-zero or all-one
-       word), or a clear of the fail flags
-   * - ``bist_fail[2 LANES:0]``
+     - 12
+     - one March operation on every memory of the tile in each cycle
+       (address 7:0, clear 8, data 9, write 10, valid 11), or a clear of
+       the fail flags
+   * - ``bist_fail``
      - out
-     -
-     - sticky fail flags, in the order of the ``BIST_FAIL`` map
+     - 1
+     - the sticky fail flag selected by address bits 2:0, in the order of
+       the ``BIST_FAIL`` map (0 for 7)
 
 Resets
 ------

@@ -440,41 +440,90 @@ first.
 
 Each lane has a two-entry output queue. The router drains the queues of
 the oldest pass first, in channel order, by a request to a tile and lane,
-which the tile answers by toggling ``sample_out_done`` with the data on
-``sample_out_data``. One request is in flight at a time.
+which the tile answers with the sample in four beats and a toggle of
+``sample_out_done`` with the last beat. One request is in flight at a time.
+
+Tile buses
+~~~~~~~~~~
+
+The buses that cross the spine carry their words in beats on consecutive
+cycles, so that the spine needs fewer tracks. Each word is framed by a
+one-cycle valid to the addressed tile, or by the completion toggle on the
+way back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+     - Word
+     - Beats
+   * - sample input (``sample_in_beat``)
+     - 20
+     - 40 bits: data 31:0, lane 33:32, slot 37:34, parity 38, bit 39 zero
+     - 2, low half first, ``sample_in_valid`` with beat 0
+   * - configuration (``config_beat``)
+     - 12
+     - 48 bits: write data 31:0, address 39:32, lane 41:40, memory 43:42,
+       high 44, broadcast 45, write 46, bit 47 zero
+     - 4, low bits first, ``config_valid`` with beat 0
+   * - output data (``sample_out_data``)
+     - 8
+     - the 32-bit sample
+     - 4, low byte first, ``sample_out_done`` toggles with beat 3
+   * - read data (``config_rdata``)
+     - 8
+     - the 32-bit read word
+     - 4, low byte first, ``config_done`` toggles with beat 3
+
+A tile acts on a sample when its last beat is in, and on a configuration
+access when beat 3 is in. A configuration write, and an access that returns
+no data, toggles ``config_done`` with no beats. The router starts a new
+sample only after the last beat of the one before, and the port's
+acceptance rate must not fall. The pass broadcast (``pass_start``, slot and parity),
+the lane enables, the completion toggles and ``pass_done`` stay one wire a
+bit, because the pass round trip has no cycle to spare and a toggle must
+survive a tile's closed root clock gate.
+
+While ``bist_mode`` is 1, ``config_beat`` carries one March operation in
+every core cycle (address 7:0, clear 8, data 9, write 10, valid 11), since
+the memory window refuses accesses then. A tile loads its BIST registers
+from the bus only in ``bist_mode``. Each tile returns its seven fail flags
+on one wire (``bist_fail``), which carries the flag selected by address
+bits 2:0, from a register.
 
 Read-back chains
 ~~~~~~~~~~~~~~~~
 
 Output samples and memory-window read data return from the tiles on two
-read-back chains (``readback_chain``), one for each reader. Each chain has
-one 32-bit stage register beside every tile, in two rows of four, and a
-merge register at the reader. A stage loads its own tile's data when its
-select register (set from the reader's tile number) selects that tile, and
-otherwise the data of the stage before it. The output chain runs from west
-to east, toward the router's output side at the east end of the spine. The
-memory chain runs from east to west, toward the register file at the west
-end. Every stage, with its select register, has its own clock gate beside
-its tile, open while the reader waits for a response and during reset.
+read-back chains (``readback_chain``), one for each reader. Each chain is 8
+bits wide, with one stage register beside every tile, in two rows of four,
+and a merge register at the reader. A stage loads its own tile's beat when
+its select register (set from the reader's tile number) selects that tile,
+and otherwise the beat of the stage before it. The output chain runs from
+west to east, toward the router's output side at the east end of the spine.
+The memory chain runs from east to west, toward the register file at the
+west end. Every stage, with its select register, has its own clock gate
+beside its tile, open while the reader waits for a response and during
+reset.
 
-Counted in registers from the tile's data register, the data passes at most
-five (four row stages and the merge register, for the first tile of a row)
-and then the reader's capture register. The completion toggle passes six
-(``READBACK_STAGES`` + 1) delay registers and is compared with its value one
-register later before the response is taken, so the data is always in the capture register
-when its toggle is seen, with no cycle to spare for the first tile of a row.
-The select register is loaded two cycles after the reader sets the tile
-number, and a tile answers three cycles after it at the earliest. A tile's
-data register holds its value until that tile answers the next request, and
-the next request is issued only after the response, so the reader never
-takes a newer value. The delay registers are clocked during reset, which
-lasts longer than the six cycles they need to settle.
+A beat from a tile at position p of its row (0 for the stage farthest from
+the reader) passes 4 - p row stages, the merge register and the reader's
+capture register, which shifts in one beat a cycle. The completion toggle of
+each tile is delayed at the reader by as many registers as that tile's
+beats pass, so that the response is taken in the cycle in which beat 3 has
+entered the capture register, with beats 0 to 2 below it. The select
+register is loaded two cycles after the reader sets the tile number, and a
+tile sends beat 0 three cycles after it at the earliest. The next request
+is issued only after the response. The delay registers are clocked during
+reset, which lasts longer than the seven cycles they need to settle.
 
-An output request takes 11 cycles from one issue to the next, so the 24
-outputs of a pass drain in 264 cycles, well within the 834 cycles between
-pass starts. The barrier waits only for the outputs of the pass started two
-before. A memory-window read takes 5 core cycles longer than without the
-chain, with ``pready`` low. An access that has reached the tiles always
+An output request takes 14 cycles from one issue to the next (11 before the
+beats), so the 24 outputs of a pass drain in 336 cycles, well within the
+834 cycles between pass starts. The barrier waits only for the outputs of
+the pass started two before. A memory-window read takes 3 core cycles for
+the configuration beats and 3 for the read beats more than with 32-bit
+buses, with ``pready`` low. An access that has reached the tiles always
 completes, also when an APB reset drops its request, and a write to several
 tiles completes only when the delayed toggle of every addressed tile has
 been seen.
@@ -542,10 +591,13 @@ inverting stages, counting every flip-flop (SDFH drives only QN) and every
 inverter that the layout inserted on the chain.
 
 With ``bist_mode`` at 1 and ``BIST_CONTROL.start`` written, the BIST
-controller runs March C- on all 56 SRAMs in parallel over a broadcast
-command bus: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0),
-with all-zero and all-one words. Each collar compares its own read data and
-keeps a sticky fail flag; the map reads back over APB. BIST destroys SRAM
+controller runs March C- on all 56 SRAMs in parallel over the configuration
+bus: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0), with
+all-zero and all-one words, one operation a cycle. Each collar compares its
+own read data and keeps a sticky fail flag. After the last operation has
+settled, the controller steps the address from 0 to 6 with no operation,
+takes each tile's fail wire into the map for that flag, and only then
+reports done. The map reads back over APB. BIST destroys SRAM
 contents. While ``bist_mode`` is 1 the sequencers stay idle (a tile ignores
 ``pass_start``), functional read data is zero,
 ``s_axis_tready`` is low and memory-window accesses end with ``pslverr``.
@@ -576,29 +628,33 @@ long buses there.
 Top
 ~~~
 
-The top die is 635.04 x 218.16 um. Tiles 0 to 3 form the lower row (R0)
+The top die is 635.04 x 211.68 um. Tiles 0 to 3 form the lower row (R0)
 and tiles 4 to 7 the upper row (MX), with 4.32 um channels between the
-tiles of a row and an 18.36 um spine between the rows (68 rows). The
-specified spine of at most 12 um, 11.88 um in whole rows, did not route
-(see the track budget below), so the die is 6.48 um higher than the frozen
-outline and both misses are listed as pending. Tile origins lie on the
-site grid and on the pitch of every vertical layer the top uses, and the
-spine is a whole number of rows. All top cells are placed in the spine and
-the channels. The scheduler's enable register and the tile reset register
-of each tile are placed within 5 um of that tile's clock pin, and each
-read-back chain stage beside its tile's data pin. Top pins are on M4 and M6 at the spine's ends:
-sample input, ``frame_sync``, APB, clocks, resets and test inputs at the
-west end, sample output and scan outputs at the east end. The top routes M2
-to M7; M8 and M9 carry supply only.
+tiles of a row and an 11.88 um spine between the rows (44 rows). Tile
+origins lie on the site grid and on the pitch of every vertical layer the
+top uses, and the spine is a whole number of rows. All top cells are placed
+in the spine and the channels. Top pins are on M4 and M6 at the spine's
+ends: sample input and output, ``frame_sync``, APB, clocks, resets and test
+inputs at the west end, scan outputs at the east end. The top routes M2 to
+M7; M8 and M9 carry supply only.
 
-The tile's shift ports lie at the two ends of its north edge, within 18.5 um
-of the corner (``shift_east_in``, ``shift_west_out`` and
-``shift_west_end`` at the west end, the others at the east end), so that a
-shift link crosses only the channel between two tiles. The shared pins are
-spread evenly over the edge between the two shift groups, in bus order and
-on M3 and M5 in turn (about 0.6 um apart), instead of the dense group above
-the middle lanes that the pin placer made, where the spine's routing
-overflowed along every tile's edge.
+The central logic (scheduler, router, register file and BIST controller)
+lies at the west end, beside its ports, and west of the stretch where the
+shift links between tiles 0 and 1 cross. The router's output registers lie
+beside its control, so the sample output crosses no cut. The scheduler's
+enable register and the tile reset register of each tile are placed within
+5 um of that tile's clock pin, and each read-back chain stage beside its
+tile's data pins. No top cell is placed where the shift links of a
+boundary cross, from the first link pin of one tile to the last of the
+next.
+
+The tile's shift ports lie at the two ends of its north edge
+(``shift_east_in``, ``shift_west_out`` and ``shift_west_end`` at the west
+end, the others at the east end), packed on M3 and M5 at the least pitch
+that the pin placer allows, so that a shift link crosses the boundary in a
+stretch of a few microns and uses a spine track only there. The other pins
+are spread evenly over the edge between the two shift groups, in bus order
+and on M3 and M5 in turn.
 
 Frozen outline
 ~~~~~~~~~~~~~~
@@ -637,88 +693,173 @@ Track budget
 
 Every top cell and every tile pin lies in the spine, so every top net runs
 east or west along it. In 11.88 um the spine offers 247 M4 and 185 M6
-tracks (432) for long wires, less the supply straps; its 304 M2 tracks also
-carry the row rails and the pin access of every top cell, so they serve
-only local wiring. The table counts the wires that cross a vertical cut
-through the channel between tiles 1 and 2 (the spine's middle), with the
-scheduler, router and register file west of the cut, before and after the
-read-back chains.
+tracks (432) for long wires, of which the four M6 supply straps take about
+24. Its 304 M2 tracks also carry the row rails and the pin access of every
+top cell, so they serve only local wiring. The table counts the wires that
+must cross the channel between two tiles of a row (B01, B12 and B23, west
+to east), with the central logic west of B01, before and after the tile
+buses were narrowed. The middle of the spine is B12.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Before
-     - After
+     - B01 before
+     - B01 after
+     - B12 before
+     - B12 after
+     - B23 before
+     - B23 after
    * - pass broadcast (start, slot, parity)
      - 6
      - 6
-   * - sample input bus (lane, slot, parity, data)
+     - 6
+     - 6
+     - 6
+     - 6
+   * - sample input bus
      - 39
+     - 20
      - 39
+     - 20
+     - 39
+     - 20
    * - output request lane
      - 2
      - 2
-   * - configuration bus (command, lane, address, data)
+     - 2
+     - 2
+     - 2
+     - 2
+   * - configuration bus
      - 47
+     - 12
      - 47
-   * - BIST command
      - 12
+     - 47
      - 12
-   * - static test and mode inputs (``scan_en``, ``scan_mode``, ``bist_mode``)
-     - 3
-     - 3
-   * - sample output port (``m_axis_*`` between the router's control and
-       its output registers at the east end)
+   * - BIST command (on the configuration bus after)
+     - 12
+     - 0
+     - 12
+     - 0
+     - 12
+     - 0
+   * - ``scan_en``, ``scan_mode``, ``bist_mode``, tile reset
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+   * - sample output (router control to output registers at the east
+       end before)
      - 11
+     - 0
      - 11
+     - 0
+     - 11
+     - 0
    * - scan chains
      - 17
      - 17
+     - 17
+     - 17
+     - 17
+     - 17
    * - read-back selects (tile number and clock enable, two chains)
-     - 0
      - 8
-   * - per tile in (lane enables, clock enable, reset, three valids), 8 x 4
-     - 32
-     - 32
-   * - per tile out, toggles and fail flags (13 a tile), 13 x 4
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+   * - per tile in (lane enables, clock enable, three valids), 7 a tile
+     - 42
+     - 42
+     - 28
+     - 28
+     - 14
+     - 14
+   * - per tile out (toggles, and fail flags 7 before and 1 after), 13
+       and 7 a tile
+     - 78
+     - 42
      - 52
-     - 52
-   * - per tile output and memory read data, 64 x 4
-     - 256
-     - 0
-   * - output chain and memory chain, 32 a chain and row
-     - 0
+     - 28
+     - 26
+     - 14
+   * - read-back chains, two chains in two rows, 32 and 8 wires
      - 128
+     - 32
+     - 128
+     - 32
+     - 128
+     - 32
    * - shift links, 64 a row
      - 128
      - 128
+     - 128
+     - 128
+     - 128
+     - 128
    * - total
-     - 605
-     - 485
+     - 522
+     - 313
+     - 482
+     - 285
+     - 442
+     - 257
 
-Before the chains, a cut between tiles 0 and 1 was crossed by the data of
-one tile a row (128 wires) and a cut between tiles 2 and 3 by that of tiles
-3 and 7 (128), while the middle carried 256. With the chains every cut
-between two tiles carries the 128 chain wires, so the relief is the 120
-wires at the middle. Even after it, the wires at the middle outnumber the
-432 tracks of M4 and M6 before any repeater or local wire.
+The placed layouts of release 1.0 held about 1.45 nets for each wire
+counted where the top's logic lies, and about 1.0 at B23, where only
+repeated long wires cross. The shift links are short point-to-point
+wires and count once. At 1.2 nets a wire for the rest, the placed demand
+is about 350 nets at B01 (81% of the 432 tracks), 320 at B12 (74%) and
+280 at B23 (65%). B01 is the tightest cut, because the central logic lies
+west of it and six tiles east of it. The central logic must therefore end
+west of B01's link stretch, since its own wiring crossing B01 would come on
+top.
 
-The shared buses are one copy each, with a valid per tile. The channel
-enable sets stay in the scheduler: the router reads the acceptance set by
-``s_axis_tdest`` and the launch mask of every pass drives the router's drain,
-so a slice beside each tile would bring a 24-bit mask back to the middle
-for every pass and 256 wires to the router's lookup.
+The measures are chosen by what they free at B01:
 
-Placed layouts give the demand with repeaters and local wiring
-(``scripts/spine_cuts.tcl`` counts nets with pins on both sides of a cut).
-The top routing record gives these counts with the global router's
-overflow for each spine that was tried. With every measure in (the chains,
-their stages placed beside their tiles, the shift ports at the tile ends,
-and spread tile pins), the middle of the 11.88 um spine is crossed by 712
-nets, and the global router ends with 10,493 tracks of overflow. The spine
-is therefore wider than the specified 12 um, as given in the Top section,
-and the 12 um target is missed.
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Wires freed at B01
+     - Cost
+   * - read-back chains at 8 wires, 4 beats
+     - 96
+     - 3 cycles more for each output and read
+   * - configuration bus at 12 wires, 4 beats, carrying the BIST command
+       in ``bist_mode``
+     - 47
+     - 3 cycles more for each configuration access
+   * - sample input bus at 20 wires, 2 beats
+     - 19
+     - one cycle of bus time more for each sample
+   * - one BIST fail wire a tile
+     - 36
+     - 10 cycles more for each BIST run
+   * - sample output registers beside the router's control, port at the
+       west end
+     - 11
+     - none
+   * - central logic west of B01, shift pins packed at the tile corners,
+       no top cell in the link stretches
+     - the logic's own wiring at every cut
+     - none
+
+Kept at full width: the pass broadcast, the lane enables and every
+completion toggle, since the pass round trip has no cycle to spare and a
+toggle must survive a closed root clock gate; the BIST command, since
+March issues one operation every cycle; and the shift links, which are
+point-to-point and cross each boundary only in the link stretch.
+
+``scripts/spine_cuts.tcl`` counts the nets with pins on both sides of each
+cut on a placed top (``make spine-cuts``), and the top routing record
+gives these counts with the global router's overflow.
 
 Clocks
 ------
