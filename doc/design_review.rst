@@ -303,3 +303,123 @@ made from the requirements and the changed specification alone.
      - minor
      - Both say 17, as the RTL does.
      - ``core_reset`` (first access after the reset)
+
+Rows R5 come from a review of the narrowed tile buses (the Tile buses,
+Read-back chains, Test and Track budget sections), made from the
+requirements, the changed specification and the testbench's cycle checks
+alone. The review ran while the RTL change was written; its fixes went into
+the specification and the RTL before either was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - With the central logic held west of the first tile boundary, the
+       single-cycle wires to tiles 3 and 7 grow to 390 to 620 um, and the
+       release's own paths, scaled to that length, end near -25 ps at SS.
+     - serious
+     - The central logic is not held at the west end: on the placed trial
+       the placer kept it near the middle, and the wires to the far tiles
+       stay below about 320 um. No relay stage was added, so the pass round
+       trip is unchanged.
+     - top trial at global route (setup and hold at both corners); flat
+       timing on the final layouts
+   * - R5-2
+     - The track budget turned wires into nets at 1.2, which no layout
+       measured, counted the M6 straps as tracks, and left out the cut
+       through the central logic, the densest of the release.
+     - serious
+     - The Track budget gives the placed counts of the trial at every cut,
+       the middle of the central logic included, against 408 tracks; the
+       measured figures replace the estimate.
+     - ``make spine-cuts`` (a cut through the central logic added); top
+       routing record
+   * - R5-3
+     - The cycle budget leaves 3 cycles but does not count the first pass's
+       wait for a sample taken in the frame's last cycle (12 cycles, 13
+       with two beats), so a program using the whole allowance overruns.
+     - serious
+     - The budget counts 13 cycles to the first pass and allows 51 cycles
+       a pass outside the issue slots; the workload's slack is 188 cycles.
+     - ``workload`` (first pass 13 cycles after ``frame_sync``, measured
+       with a probe; passes every 834 cycles)
+   * - R5-4
+     - A full pass now drains in 300 to 336 cycles, above the bench's
+       300-cycle bound below which it assumes no pass waits for the drain.
+     - minor
+     - The specification states that a program of fewer than about 345
+       cycles with all 24 positions of a slot enabled is drain-limited. No
+       case of the bench falls in that range.
+     - ``backpressure`` (349-cycle program, every channel)
+   * - R5-5
+     - If the configuration bus rested on a beat of the last write, a
+       rising ``bist_mode`` could turn it into a March write into every
+       SRAM.
+     - serious
+     - The bus rests at zero between accesses, and the bus source and each
+       tile's ``bist_mode`` come from the same register, so the first
+       ``bist_mode`` cycle of a tile sees the controller's idle command.
+     - ``bist`` (raises ``bist_mode`` after configuration traffic and
+       abandons a run)
+   * - R5-6
+     - With four lanes a tile has nine fail flags, and three address bits
+       read only eight.
+     - serious
+     - The flag is selected by ``clog2(2 x LANES + 1)`` address bits, and
+       the controller steps from 0 to ``2 x LANES``.
+     - ``bist_fault``; four-lane elaboration
+   * - R5-7
+     - The output chain was still described as running east, to the
+       output port's old side.
+     - minor
+     - Both chains run west, to the router and the register file.
+     - ``workload``, ``config`` (every output and read word compared)
+   * - R5-8
+     - The scan chain lengths and two statements about the floorplan were
+       left from before the change.
+     - minor
+     - The chain lengths are taken from the scan-shift run, and the
+       statements are gone.
+     - ``make scan-shift``
+   * - R5-9
+     - The fail read-out gave neither its latency nor that a tile must take
+       the address with no operation marked.
+     - minor
+     - The specification gives the 16 settle cycles, the two registers
+       from address to flag, and that a tile takes the address in every
+       ``bist_mode`` cycle.
+     - ``bist_fault`` (fault in tile 5, read from the map)
+
+The change must hold five limits, each shown by a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Held by
+     - Shown by
+   * - The shift links of a boundary cross in a stretch of a few microns,
+       kept clear of top cells
+     - shift pins packed at the tile corners; a soft blockage over each
+       stretch
+     - ``make spine-cuts`` (links counted at each boundary)
+   * - The pass round trip does not grow
+     - the pass broadcast, lane enables and ``pass_done`` keep their
+       width and registers
+     - ``workload`` (passes every 834 cycles); ``overrun``
+   * - BIST issues one March operation every core cycle
+     - the command rides the 12 configuration wires in ``bist_mode``
+     - ``bist``, ``bist_fault``
+   * - Sample input in two beats, configuration in four, read data in four
+     - the tile bus word layouts
+     - ``workload`` (acceptance every 2 cycles in a burst), ``config``
+   * - The completion toggle arrives with the last beat
+     - a delay for each tile equal to its data path
+     - ``workload``, ``config``, ``core_reset`` (every output and read word
+       compared after resets in mid-traffic)

@@ -108,14 +108,17 @@ because new samples carry the parity that pass is still reading.
 Cycle budget
 ~~~~~~~~~~~~
 
-11 passes x (800 issue slots + 52 cycles) = 9,372 cycles of the 9,375. The
-52 cycles outside the issue slots cover the fetch and decode fill (4
-cycles), the fold and drain (``END_DRAIN_CYCLES`` = 10), the pass end and
-start round trip across the spine (8) and the program's own set-up words.
-The workload program uses 38 of them (838 cycles a pass by the model's
-count). On the full workload the bench measures passes starting every 834
-cycles, so the 11 passes of a frame take 9,174 cycles and leave 201 cycles
-of frame slack, and it measures the issue slots (``mac_slots``).
+The first pass of a frame starts at most 13 cycles after ``frame_sync``,
+when a sample arrived in the last cycle of the frame before and must be
+written first (12 with one-beat sample buses). 13 + 11 passes x (800 issue
+slots + 51 cycles) = 9,374 cycles of the 9,375. The 51 cycles outside the
+issue slots cover the fetch and decode fill (4 cycles), the fold and drain
+(``END_DRAIN_CYCLES`` = 10), the pass end and start round trip across the
+spine (8) and the program's own set-up words. The workload program uses 38
+of them (838 cycles a pass by the model's count). On the full workload the
+bench measures passes starting every 834 cycles, so the 11 passes of a
+frame end 13 + 9,174 cycles after ``frame_sync`` and leave 188 cycles of
+frame slack, and it measures the issue slots (``mac_slots``).
 
 Microcode
 ---------
@@ -479,8 +482,10 @@ way back.
 A tile acts on a sample when its last beat is in, and on a configuration
 access when beat 3 is in. A configuration write, and an access that returns
 no data, toggles ``config_done`` with no beats. The router starts a new
-sample only after the last beat of the one before, and the port's
-acceptance rate must not fall. The pass broadcast (``pass_start``, slot and parity),
+sample only after the last beat of the one before. The port's acceptance
+rate does not change: in the workload's bursts ``s_axis`` transfers came
+1 and 3 cycles apart in turn before (2.03 on average) and come 2 cycles
+apart now (2.04). The pass broadcast (``pass_start``, slot and parity),
 the lane enables, the completion toggles and ``pass_done`` stay one wire a
 bit, because the pass round trip has no cycle to spare and a toggle must
 survive a tile's closed root clock gate.
@@ -488,9 +493,14 @@ survive a tile's closed root clock gate.
 While ``bist_mode`` is 1, ``config_beat`` carries one March operation in
 every core cycle (address 7:0, clear 8, data 9, write 10, valid 11), since
 the memory window refuses accesses then. A tile loads its BIST registers
-from the bus only in ``bist_mode``. Each tile returns its seven fail flags
-on one wire (``bist_fail``), which carries the flag selected by address
-bits 2:0, from a register.
+from the bus only in ``bist_mode``, and takes the address in every such
+cycle, whether or not bit 11 marks an operation. The bus rests at zero
+between configuration accesses, and its source and each tile's
+``bist_mode`` come from the same register, so no configuration beat reaches
+a tile as a March operation. Each tile returns its ``2 x LANES + 1`` fail
+flags on one wire (``bist_fail``), which carries, from a register, the flag
+selected by the low ``clog2(2 x LANES + 1)`` address bits (0 past the last
+flag).
 
 Read-back chains
 ~~~~~~~~~~~~~~~~
@@ -500,16 +510,16 @@ read-back chains (``readback_chain``), one for each reader. Each chain is 8
 bits wide, with one stage register beside every tile, in two rows of four,
 and a merge register at the reader. A stage loads its own tile's beat when
 its select register (set from the reader's tile number) selects that tile,
-and otherwise the beat of the stage before it. The output chain runs from
-west to east, toward the router's output side at the east end of the spine.
-The memory chain runs from east to west, toward the register file at the
-west end. Every stage, with its select register, has its own clock gate
+and otherwise the beat of the stage before it. Both chains run from east
+to west, toward the router and the register file at the west end of the
+spine. Every stage, with its select register, has its own clock gate
 beside its tile, open while the reader waits for a response and during
 reset.
 
 A beat from a tile at position p of its row (0 for the stage farthest from
-the reader) passes 4 - p row stages, the merge register and the reader's
-capture register, which shifts in one beat a cycle. The completion toggle of
+the reader, so p = 3 - t % 4 for tile t) passes 4 - p row stages, the merge
+register and the reader's capture register, which shifts in one beat a
+cycle, 3 + t % 4 registers in all. The completion toggle of
 each tile is delayed at the reader by as many registers as that tile's
 beats pass, so that the response is taken in the cycle in which beat 3 has
 entered the capture register, with beats 0 to 2 below it. The select
@@ -518,12 +528,15 @@ tile sends beat 0 three cycles after it at the earliest. The next request
 is issued only after the response. The delay registers are clocked during
 reset, which lasts longer than the seven cycles they need to settle.
 
-An output request takes 14 cycles from one issue to the next (11 before the
-beats), so the 24 outputs of a pass drain in 336 cycles, well within the
+An output request takes 11 to 14 cycles from one issue to the next, by the
+tile's position (11 for every tile with 32-bit buses and a fixed delay),
+so the 24 outputs of a pass drain in at most 336 cycles, well within the
 834 cycles between pass starts. The barrier waits only for the outputs of
-the pass started two before. A memory-window read takes 3 core cycles for
-the configuration beats and 3 for the read beats more than with 32-bit
-buses, with ``pready`` low. An access that has reached the tiles always
+the pass started two before, so a program of fewer than about 345 cycles
+with all 24 positions of a slot enabled is limited by the drain (270 cycles
+with 32-bit buses). A memory-window read takes 16 to 19 core
+cycles from the request to the data (13 before), and a write 12 to 15 (11
+to 12), with ``pready`` low. An access that has reached the tiles always
 completes, also when an APB reset drops its request, and a write to several
 tiles completes only when the delayed toggle of every addressed tile has
 been seen.
@@ -576,10 +589,8 @@ The top's core flip-flops are dealt out over chains 0 to 15 from west to
 east, each group of flip-flops that must stay together to the shortest
 chain, so that the chains differ by a few flip-flops. A chain takes the
 flip-flops west of its tile's scan input ahead of the tile and the others
-after it, so every link of a chain is short. Each of chains 0 to 15 holds
-171 or 172 top flip-flops and its tile chain of 2,184 or 2,185, so the core
-chains hold 2,355 to 2,357 flip-flops, and chain 16 holds the 138 of the APB
-domain. Scan ports are declared in
+after it. Chain 16 holds the flip-flops of the APB domain. The scan-shift
+run gives each chain's length on the final netlists. Scan ports are declared in
 the RTL with outputs tied low and are stitched after placement. Every clock
 gate's test enable is ``scan_en``. No chain ends on a synchronizer's first
 stage.
@@ -594,10 +605,11 @@ With ``bist_mode`` at 1 and ``BIST_CONTROL.start`` written, the BIST
 controller runs March C- on all 56 SRAMs in parallel over the configuration
 bus: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0), with
 all-zero and all-one words, one operation a cycle. Each collar compares its
-own read data and keeps a sticky fail flag. After the last operation has
-settled, the controller steps the address from 0 to 6 with no operation,
-takes each tile's fail wire into the map for that flag, and only then
-reports done. The map reads back over APB. BIST destroys SRAM
+own read data and keeps a sticky fail flag. After the last operation and
+16 cycles to settle, the controller steps the address from 0 to
+``2 x LANES`` with no operation, one a cycle, and takes each tile's fail
+wire into the map two cycles after each address (the tile's address
+register, then its fail register), and only then reports done. The map reads back over APB. BIST destroys SRAM
 contents. While ``bist_mode`` is 1 the sequencers stay idle (a tile ignores
 ``pass_start``), functional read data is zero,
 ``s_axis_tready`` is low and memory-window accesses end with ``pslverr``.
@@ -639,14 +651,18 @@ inputs at the west end, scan outputs at the east end. The top routes M2 to
 M7; M8 and M9 carry supply only.
 
 The central logic (scheduler, router, register file and BIST controller)
-lies at the west end, beside its ports, and west of the stretch where the
-shift links between tiles 0 and 1 cross. The router's output registers lie
-beside its control, so the sample output crosses no cut. The scheduler's
-enable register and the tile reset register of each tile are placed within
-5 um of that tile's clock pin, and each read-back chain stage beside its
-tile's data pins. No top cell is placed where the shift links of a
-boundary cross, from the first link pin of one tile to the last of the
-next.
+is placed by the placer, which puts it along tiles 1 and 5, between the
+link stretches of B01 and B12. Its ports are at the west end, the sample
+output with the others, so the router's output registers lie beside its
+control and no sample output wire runs along the spine. Holding the logic
+west of B01 was tried and failed: its registers fitted there, but its
+logic did not, and the nets between them crossed B01 by the thousand (top
+routing record of the fourth attempt). The scheduler's enable register and
+the tile reset register of each tile are placed within 5 um of that tile's
+clock pin, and each read-back chain stage beside its tile's data pins. A
+soft placement blockage keeps the placer's cells out of the stretch where
+the shift links of a boundary cross, from the first link pin of one tile
+to the last of the next.
 
 The tile's shift ports lie at the two ends of its north edge
 (``shift_east_in``, ``shift_west_out`` and ``shift_west_end`` at the west
@@ -695,17 +711,15 @@ Every top cell and every tile pin lies in the spine, so every top net runs
 east or west along it. In 11.88 um the spine offers 247 M4 and 185 M6
 tracks (432) for long wires, of which the four M6 supply straps take about
 24. Its 304 M2 tracks also carry the row rails and the pin access of every
-top cell, so they serve only local wiring. The table counts the wires that
-must cross the channel between two tiles of a row (B01, B12 and B23, west
-to east), with the central logic west of B01, before and after the tile
-buses were narrowed. The middle of the spine is B12.
+top cell, so they serve mainly local wiring. The table counts the wires
+that must cross the channels between tiles 1 and 2 (B12, the middle of the
+spine) and between tiles 2 and 3 (B23), east of the central logic, before
+and after the tile buses were narrowed.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - B01 before
-     - B01 after
      - B12 before
      - B12 after
      - B23 before
@@ -715,11 +729,7 @@ buses were narrowed. The middle of the spine is B12.
      - 6
      - 6
      - 6
-     - 6
-     - 6
    * - sample input bus
-     - 39
-     - 20
      - 39
      - 20
      - 39
@@ -729,11 +739,7 @@ buses were narrowed. The middle of the spine is B12.
      - 2
      - 2
      - 2
-     - 2
-     - 2
    * - configuration bus
-     - 47
-     - 12
      - 47
      - 12
      - 47
@@ -743,11 +749,7 @@ buses were narrowed. The middle of the spine is B12.
      - 0
      - 12
      - 0
-     - 12
-     - 0
    * - ``scan_en``, ``scan_mode``, ``bist_mode``, tile reset
-     - 4
-     - 4
      - 4
      - 4
      - 4
@@ -758,11 +760,7 @@ buses were narrowed. The middle of the spine is B12.
      - 0
      - 11
      - 0
-     - 11
-     - 0
    * - scan chains
-     - 17
-     - 17
      - 17
      - 17
      - 17
@@ -772,19 +770,13 @@ buses were narrowed. The middle of the spine is B12.
      - 8
      - 8
      - 8
-     - 8
-     - 8
    * - per tile in (lane enables, clock enable, three valids), 7 a tile
-     - 42
-     - 42
      - 28
      - 28
      - 14
      - 14
    * - per tile out (toggles, and fail flags 7 before and 1 after), 13
        and 7 a tile
-     - 78
-     - 42
      - 52
      - 28
      - 26
@@ -794,44 +786,29 @@ buses were narrowed. The middle of the spine is B12.
      - 32
      - 128
      - 32
-     - 128
-     - 32
    * - shift links, 64 a row
      - 128
      - 128
      - 128
      - 128
-     - 128
-     - 128
    * - total
-     - 522
-     - 313
      - 482
      - 285
      - 442
      - 257
 
-The placed layouts of release 1.0 held about 1.45 nets for each wire
-counted where the top's logic lies, and about 1.0 at B23, where only
-repeated long wires cross. The shift links are short point-to-point
-wires and count once. At 1.2 nets a wire for the rest, the placed demand
-is about 350 nets at B01 (81% of the 432 tracks), 320 at B12 (74%) and
-280 at B23 (65%). B01 is the tightest cut, because the central logic lies
-west of it and six tiles east of it. The central logic must therefore end
-west of B01's link stretch, since its own wiring crossing B01 would come on
-top.
-
-The measures are chosen by what they free at B01:
+The measures are chosen by what they free at every cut east of the
+central logic:
 
 .. list-table::
    :header-rows: 1
 
    * - Measure
-     - Wires freed at B01
+     - Wires freed at B12
      - Cost
    * - read-back chains at 8 wires, 4 beats
      - 96
-     - 3 cycles more for each output and read
+     - up to 3 cycles more for each output and read
    * - configuration bus at 12 wires, 4 beats, carrying the BIST command
        in ``bist_mode``
      - 47
@@ -840,15 +817,15 @@ The measures are chosen by what they free at B01:
      - 19
      - one cycle of bus time more for each sample
    * - one BIST fail wire a tile
-     - 36
+     - 24
      - 10 cycles more for each BIST run
-   * - sample output registers beside the router's control, port at the
-       west end
+   * - sample output port at the west end, output registers beside the
+       router's control
      - 11
      - none
-   * - central logic west of B01, shift pins packed at the tile corners,
-       no top cell in the link stretches
-     - the logic's own wiring at every cut
+   * - shift pins packed at the tile corners, no top cell in the link
+       stretches
+     - none; the links cross each boundary within about 12 um
      - none
 
 Kept at full width: the pass broadcast, the lane enables and every
@@ -857,9 +834,14 @@ toggle must survive a closed root clock gate; the BIST command, since
 March issues one operation every cycle; and the shift links, which are
 point-to-point and cross each boundary only in the link stretch.
 
-``scripts/spine_cuts.tcl`` counts the nets with pins on both sides of each
-cut on a placed top (``make spine-cuts``), and the top routing record
-gives these counts with the global router's overflow.
+West of B12 the count depends on the placement. B01 carries the ports'
+wires to the central logic (about 170), the traffic of tiles 0 and 4 and
+both read-back chains twice, since they end at readers east of tile 0.
+Inside the central logic its own wiring comes on top. On placed layouts
+(``scripts/spine_cuts.tcl``, nets with pins on both sides of a cut, with
+repeaters and local wiring) the densest stretch lies inside the central
+logic, not at a boundary. The top routing record gives these counts with
+the global router's overflow for each layout that was tried.
 
 Clocks
 ------
