@@ -111,71 +111,57 @@ module audio_array
   end
 
   // tile ports
-  logic [TILES-1:0]                      clock_enable;
-  logic                                  pass_start;
-  logic [SLOT_BITS-1:0]                  pass_slot;
-  logic                                  pass_parity;
-  logic [TILES-1:0][LANES-1:0]           pass_lane_enable;
-  logic [TILES-1:0]                      pass_done;
-  logic [TILES-1:0]                      sample_in_valid;
-  logic [LANE_BITS-1:0]                  sample_in_lane;
-  logic [SLOT_BITS-1:0]                  sample_in_slot;
-  logic                                  sample_in_parity;
-  logic [31:0]                           sample_in_data;
-  logic [TILES-1:0][LANES-1:0]           sample_in_done;
-  logic [TILES-1:0]                      sample_out_request;
-  logic [LANE_BITS-1:0]                  sample_out_lane;
-  logic [TILES-1:0]                      sample_out_done;
-  logic [TILES-1:0][31:0]                sample_out_data;
-  logic [TILES-1:0]                      config_valid;
-  logic                                  config_write;
-  logic                                  config_broadcast;
-  logic                                  config_high;
-  logic [1:0]                            config_memory;
-  logic [LANE_BITS-1:0]                  config_lane;
-  logic [7:0]                            config_address;
-  logic [31:0]                           config_wdata;
-  logic [TILES-1:0]                      config_done;
-  logic [TILES-1:0][31:0]                config_rdata;
-  logic                                  bist_valid;
-  logic                                  bist_write;
-  logic                                  bist_data;
-  logic                                  bist_clear;
-  logic [7:0]                            bist_address;
-  logic [TILES-1:0][MACROS_PER_TILE-1:0] bist_fail;
+  logic [TILES-1:0]                     clock_enable;
+  logic                                 pass_start;
+  logic [SLOT_BITS-1:0]                 pass_slot;
+  logic                                 pass_parity;
+  logic [TILES-1:0][LANES-1:0]          pass_lane_enable;
+  logic [TILES-1:0]                     pass_done;
+  logic [TILES-1:0]                     sample_in_valid;
+  logic [SAMPLE_BEAT_BITS-1:0]          sample_in_beat;
+  logic [TILES-1:0][LANES-1:0]          sample_in_done;
+  logic [TILES-1:0]                     sample_out_request;
+  logic [LANE_BITS-1:0]                 sample_out_lane;
+  logic [TILES-1:0]                     sample_out_done;
+  logic [TILES-1:0][READBACK_BITS-1:0]  sample_out_data;
+  logic [TILES-1:0]                     config_valid;
+  logic [CONFIG_BEAT_BITS-1:0]          config_beat;
+  logic [TILES-1:0]                     config_done;
+  logic [TILES-1:0][READBACK_BITS-1:0]  config_rdata;
+  logic [TILES-1:0]                     bist_fail;
 
   // row ends and scan outputs are left open
   // verilator lint_off UNUSEDSIGNAL
-  logic [TILES-1:0][31:0]                shift_east_out;
-  logic [TILES-1:0][31:0]                shift_west_out;
-  logic [TILES-1:0][1:0]                 tile_scan_out;
+  logic [TILES-1:0][31:0]               shift_east_out;
+  logic [TILES-1:0][31:0]               shift_west_out;
+  logic [TILES-1:0][1:0]                tile_scan_out;
   // verilator lint_on UNUSEDSIGNAL
 
   // scheduler and router
-  logic                   frame_start;
-  logic                   frame_parity;
-  logic [CHANNELS-1:0]    channel_enable;
-  logic [CHANNELS-1:0]    acceptance;
-  logic [1:0]             samples_pending;
-  logic                   pass_room;
-  logic                   sample_hold;
-  logic                   launch;
-  logic [SLOT_BITS-1:0]   launch_slot;
-  logic [TILES*LANES-1:0] launch_mask;
-  logic                   launch_last;
-  logic                   finish;
-  logic                   mark_last;
-  logic [TILES-1:0]       sample_busy;
-  logic [TILES-1:0]       output_busy;
-  logic [TILES-1:0]       config_busy;
-  logic                   clear_overrun;
-  logic                   clear_dropped;
-  logic                   overrun;
-  logic [15:0]            dropped_passes;
-  logic                   frame_in_progress;
-  logic                   output_waiting;
-  logic [TILE_BITS-1:0]   output_tile;
-  logic [31:0]            output_chain_data;
+  logic                     frame_start;
+  logic                     frame_parity;
+  logic [CHANNELS-1:0]      channel_enable;
+  logic [CHANNELS-1:0]      acceptance;
+  logic [1:0]               samples_pending;
+  logic                     pass_room;
+  logic                     sample_hold;
+  logic                     launch;
+  logic [SLOT_BITS-1:0]     launch_slot;
+  logic [TILES*LANES-1:0]   launch_mask;
+  logic                     launch_last;
+  logic                     finish;
+  logic                     mark_last;
+  logic [TILES-1:0]         sample_busy;
+  logic [TILES-1:0]         output_busy;
+  logic [TILES-1:0]         config_busy;
+  logic                     clear_overrun;
+  logic                     clear_dropped;
+  logic                     overrun;
+  logic [15:0]              dropped_passes;
+  logic                     frame_in_progress;
+  logic                     output_waiting;
+  logic [TILE_BITS-1:0]     output_tile;
+  logic [READBACK_BITS-1:0] output_chain_data;
 
   channel_scheduler u_channel_scheduler (
     .clk               (clk),
@@ -240,10 +226,7 @@ module audio_array
     .mark_last          (mark_last),
     .pass_room          (pass_room),
     .sample_in_valid    (sample_in_valid),
-    .sample_in_lane     (sample_in_lane),
-    .sample_in_slot     (sample_in_slot),
-    .sample_in_parity   (sample_in_parity),
-    .sample_in_data     (sample_in_data),
+    .sample_in_beat     (sample_in_beat),
     .sample_in_done     (sample_in_done),
     .sample_out_request (sample_out_request),
     .sample_out_lane    (sample_out_lane),
@@ -262,7 +245,9 @@ module audio_array
   logic [TILES*MACROS_PER_TILE-1:0] bist_fail_map;
   logic                             readback_waiting;
   logic [TILE_BITS-1:0]             readback_tile;
-  logic [31:0]                      readback_data;
+  logic [READBACK_BITS-1:0]         readback_data;
+  logic [CONFIG_BEAT_BITS-1:0]      window_beat;
+  logic [CONFIG_BEAT_BITS-1:0]      bist_command;
 
   apb_register_file u_apb_register_file (
     .clk               (clk),
@@ -292,13 +277,7 @@ module audio_array
     .bist_fail_map     (bist_fail_map),
     .bist_start        (bist_start),
     .config_valid      (config_valid),
-    .config_write      (config_write),
-    .config_broadcast  (config_broadcast),
-    .config_high       (config_high),
-    .config_memory     (config_memory),
-    .config_lane       (config_lane),
-    .config_address    (config_address),
-    .config_wdata      (config_wdata),
+    .config_beat       (window_beat),
     .config_done       (config_done),
     .readback_waiting  (readback_waiting),
     .readback_tile     (readback_tile),
@@ -306,11 +285,10 @@ module audio_array
     .config_busy       (config_busy)
   );
 
-  // read-back chains along the spine: outputs to the router at the east end, memory
-  // reads to the register file at the west end
+  // read-back chains along the spine to the router and the register file
   readback_chain #(
-    .WIDTH    (32),
-    .EASTWARD (1'b1)
+    .WIDTH    (READBACK_BITS),
+    .EASTWARD (OUTPUT_CHAIN_EASTWARD)
   ) u_output_chain (
     .clk       (clk),
     .reset     (router_reset),
@@ -322,8 +300,8 @@ module audio_array
   );
 
   readback_chain #(
-    .WIDTH    (32),
-    .EASTWARD (1'b0)
+    .WIDTH    (READBACK_BITS),
+    .EASTWARD (MEMORY_CHAIN_EASTWARD)
   ) u_readback_chain (
     .clk       (clk),
     .reset     (register_reset),
@@ -340,16 +318,15 @@ module audio_array
     .bist_mode    (bist_mode_registered),
     .scan_en      (scan_en),
     .start        (bist_start),
-    .bist_valid   (bist_valid),
-    .bist_write   (bist_write),
-    .bist_data    (bist_data),
-    .bist_clear   (bist_clear),
-    .bist_address (bist_address),
+    .command      (bist_command),
     .bist_fail    (bist_fail),
     .running      (bist_running),
     .done         (bist_done),
     .fail_map     (bist_fail_map)
   );
+
+  // march operations in bist mode, where the memory window takes no access
+  assign config_beat = bist_mode_registered ? bist_command : window_beat;
 
   // tiles, lower row 0 to 3 and upper row 4 to 7
 
@@ -373,31 +350,17 @@ module audio_array
     .pass_lane_enable   (pass_lane_enable[0]),
     .pass_done          (pass_done[0]),
     .sample_in_valid    (sample_in_valid[0]),
-    .sample_in_lane     (sample_in_lane),
-    .sample_in_slot     (sample_in_slot),
-    .sample_in_parity   (sample_in_parity),
-    .sample_in_data     (sample_in_data),
+    .sample_in_beat     (sample_in_beat),
     .sample_in_done     (sample_in_done[0]),
     .sample_out_request (sample_out_request[0]),
     .sample_out_lane    (sample_out_lane),
     .sample_out_done    (sample_out_done[0]),
     .sample_out_data    (sample_out_data[0]),
     .config_valid       (config_valid[0]),
-    .config_write       (config_write),
-    .config_broadcast   (config_broadcast),
-    .config_high        (config_high),
-    .config_memory      (config_memory),
-    .config_lane        (config_lane),
-    .config_address     (config_address),
-    .config_wdata       (config_wdata),
+    .config_beat        (config_beat),
     .config_done        (config_done[0]),
     .config_rdata       (config_rdata[0]),
     .bist_mode          (bist_mode_registered),
-    .bist_valid         (bist_valid),
-    .bist_write         (bist_write),
-    .bist_data          (bist_data),
-    .bist_clear         (bist_clear),
-    .bist_address       (bist_address),
     .bist_fail          (bist_fail[0])
   );
 
@@ -421,31 +384,17 @@ module audio_array
     .pass_lane_enable   (pass_lane_enable[1]),
     .pass_done          (pass_done[1]),
     .sample_in_valid    (sample_in_valid[1]),
-    .sample_in_lane     (sample_in_lane),
-    .sample_in_slot     (sample_in_slot),
-    .sample_in_parity   (sample_in_parity),
-    .sample_in_data     (sample_in_data),
+    .sample_in_beat     (sample_in_beat),
     .sample_in_done     (sample_in_done[1]),
     .sample_out_request (sample_out_request[1]),
     .sample_out_lane    (sample_out_lane),
     .sample_out_done    (sample_out_done[1]),
     .sample_out_data    (sample_out_data[1]),
     .config_valid       (config_valid[1]),
-    .config_write       (config_write),
-    .config_broadcast   (config_broadcast),
-    .config_high        (config_high),
-    .config_memory      (config_memory),
-    .config_lane        (config_lane),
-    .config_address     (config_address),
-    .config_wdata       (config_wdata),
+    .config_beat        (config_beat),
     .config_done        (config_done[1]),
     .config_rdata       (config_rdata[1]),
     .bist_mode          (bist_mode_registered),
-    .bist_valid         (bist_valid),
-    .bist_write         (bist_write),
-    .bist_data          (bist_data),
-    .bist_clear         (bist_clear),
-    .bist_address       (bist_address),
     .bist_fail          (bist_fail[1])
   );
 
@@ -469,31 +418,17 @@ module audio_array
     .pass_lane_enable   (pass_lane_enable[2]),
     .pass_done          (pass_done[2]),
     .sample_in_valid    (sample_in_valid[2]),
-    .sample_in_lane     (sample_in_lane),
-    .sample_in_slot     (sample_in_slot),
-    .sample_in_parity   (sample_in_parity),
-    .sample_in_data     (sample_in_data),
+    .sample_in_beat     (sample_in_beat),
     .sample_in_done     (sample_in_done[2]),
     .sample_out_request (sample_out_request[2]),
     .sample_out_lane    (sample_out_lane),
     .sample_out_done    (sample_out_done[2]),
     .sample_out_data    (sample_out_data[2]),
     .config_valid       (config_valid[2]),
-    .config_write       (config_write),
-    .config_broadcast   (config_broadcast),
-    .config_high        (config_high),
-    .config_memory      (config_memory),
-    .config_lane        (config_lane),
-    .config_address     (config_address),
-    .config_wdata       (config_wdata),
+    .config_beat        (config_beat),
     .config_done        (config_done[2]),
     .config_rdata       (config_rdata[2]),
     .bist_mode          (bist_mode_registered),
-    .bist_valid         (bist_valid),
-    .bist_write         (bist_write),
-    .bist_data          (bist_data),
-    .bist_clear         (bist_clear),
-    .bist_address       (bist_address),
     .bist_fail          (bist_fail[2])
   );
 
@@ -517,31 +452,17 @@ module audio_array
     .pass_lane_enable   (pass_lane_enable[3]),
     .pass_done          (pass_done[3]),
     .sample_in_valid    (sample_in_valid[3]),
-    .sample_in_lane     (sample_in_lane),
-    .sample_in_slot     (sample_in_slot),
-    .sample_in_parity   (sample_in_parity),
-    .sample_in_data     (sample_in_data),
+    .sample_in_beat     (sample_in_beat),
     .sample_in_done     (sample_in_done[3]),
     .sample_out_request (sample_out_request[3]),
     .sample_out_lane    (sample_out_lane),
     .sample_out_done    (sample_out_done[3]),
     .sample_out_data    (sample_out_data[3]),
     .config_valid       (config_valid[3]),
-    .config_write       (config_write),
-    .config_broadcast   (config_broadcast),
-    .config_high        (config_high),
-    .config_memory      (config_memory),
-    .config_lane        (config_lane),
-    .config_address     (config_address),
-    .config_wdata       (config_wdata),
+    .config_beat        (config_beat),
     .config_done        (config_done[3]),
     .config_rdata       (config_rdata[3]),
     .bist_mode          (bist_mode_registered),
-    .bist_valid         (bist_valid),
-    .bist_write         (bist_write),
-    .bist_data          (bist_data),
-    .bist_clear         (bist_clear),
-    .bist_address       (bist_address),
     .bist_fail          (bist_fail[3])
   );
 
@@ -565,31 +486,17 @@ module audio_array
     .pass_lane_enable   (pass_lane_enable[4]),
     .pass_done          (pass_done[4]),
     .sample_in_valid    (sample_in_valid[4]),
-    .sample_in_lane     (sample_in_lane),
-    .sample_in_slot     (sample_in_slot),
-    .sample_in_parity   (sample_in_parity),
-    .sample_in_data     (sample_in_data),
+    .sample_in_beat     (sample_in_beat),
     .sample_in_done     (sample_in_done[4]),
     .sample_out_request (sample_out_request[4]),
     .sample_out_lane    (sample_out_lane),
     .sample_out_done    (sample_out_done[4]),
     .sample_out_data    (sample_out_data[4]),
     .config_valid       (config_valid[4]),
-    .config_write       (config_write),
-    .config_broadcast   (config_broadcast),
-    .config_high        (config_high),
-    .config_memory      (config_memory),
-    .config_lane        (config_lane),
-    .config_address     (config_address),
-    .config_wdata       (config_wdata),
+    .config_beat        (config_beat),
     .config_done        (config_done[4]),
     .config_rdata       (config_rdata[4]),
     .bist_mode          (bist_mode_registered),
-    .bist_valid         (bist_valid),
-    .bist_write         (bist_write),
-    .bist_data          (bist_data),
-    .bist_clear         (bist_clear),
-    .bist_address       (bist_address),
     .bist_fail          (bist_fail[4])
   );
 
@@ -613,31 +520,17 @@ module audio_array
     .pass_lane_enable   (pass_lane_enable[5]),
     .pass_done          (pass_done[5]),
     .sample_in_valid    (sample_in_valid[5]),
-    .sample_in_lane     (sample_in_lane),
-    .sample_in_slot     (sample_in_slot),
-    .sample_in_parity   (sample_in_parity),
-    .sample_in_data     (sample_in_data),
+    .sample_in_beat     (sample_in_beat),
     .sample_in_done     (sample_in_done[5]),
     .sample_out_request (sample_out_request[5]),
     .sample_out_lane    (sample_out_lane),
     .sample_out_done    (sample_out_done[5]),
     .sample_out_data    (sample_out_data[5]),
     .config_valid       (config_valid[5]),
-    .config_write       (config_write),
-    .config_broadcast   (config_broadcast),
-    .config_high        (config_high),
-    .config_memory      (config_memory),
-    .config_lane        (config_lane),
-    .config_address     (config_address),
-    .config_wdata       (config_wdata),
+    .config_beat        (config_beat),
     .config_done        (config_done[5]),
     .config_rdata       (config_rdata[5]),
     .bist_mode          (bist_mode_registered),
-    .bist_valid         (bist_valid),
-    .bist_write         (bist_write),
-    .bist_data          (bist_data),
-    .bist_clear         (bist_clear),
-    .bist_address       (bist_address),
     .bist_fail          (bist_fail[5])
   );
 
@@ -661,31 +554,17 @@ module audio_array
     .pass_lane_enable   (pass_lane_enable[6]),
     .pass_done          (pass_done[6]),
     .sample_in_valid    (sample_in_valid[6]),
-    .sample_in_lane     (sample_in_lane),
-    .sample_in_slot     (sample_in_slot),
-    .sample_in_parity   (sample_in_parity),
-    .sample_in_data     (sample_in_data),
+    .sample_in_beat     (sample_in_beat),
     .sample_in_done     (sample_in_done[6]),
     .sample_out_request (sample_out_request[6]),
     .sample_out_lane    (sample_out_lane),
     .sample_out_done    (sample_out_done[6]),
     .sample_out_data    (sample_out_data[6]),
     .config_valid       (config_valid[6]),
-    .config_write       (config_write),
-    .config_broadcast   (config_broadcast),
-    .config_high        (config_high),
-    .config_memory      (config_memory),
-    .config_lane        (config_lane),
-    .config_address     (config_address),
-    .config_wdata       (config_wdata),
+    .config_beat        (config_beat),
     .config_done        (config_done[6]),
     .config_rdata       (config_rdata[6]),
     .bist_mode          (bist_mode_registered),
-    .bist_valid         (bist_valid),
-    .bist_write         (bist_write),
-    .bist_data          (bist_data),
-    .bist_clear         (bist_clear),
-    .bist_address       (bist_address),
     .bist_fail          (bist_fail[6])
   );
 
@@ -709,31 +588,17 @@ module audio_array
     .pass_lane_enable   (pass_lane_enable[7]),
     .pass_done          (pass_done[7]),
     .sample_in_valid    (sample_in_valid[7]),
-    .sample_in_lane     (sample_in_lane),
-    .sample_in_slot     (sample_in_slot),
-    .sample_in_parity   (sample_in_parity),
-    .sample_in_data     (sample_in_data),
+    .sample_in_beat     (sample_in_beat),
     .sample_in_done     (sample_in_done[7]),
     .sample_out_request (sample_out_request[7]),
     .sample_out_lane    (sample_out_lane),
     .sample_out_done    (sample_out_done[7]),
     .sample_out_data    (sample_out_data[7]),
     .config_valid       (config_valid[7]),
-    .config_write       (config_write),
-    .config_broadcast   (config_broadcast),
-    .config_high        (config_high),
-    .config_memory      (config_memory),
-    .config_lane        (config_lane),
-    .config_address     (config_address),
-    .config_wdata       (config_wdata),
+    .config_beat        (config_beat),
     .config_done        (config_done[7]),
     .config_rdata       (config_rdata[7]),
     .bist_mode          (bist_mode_registered),
-    .bist_valid         (bist_valid),
-    .bist_write         (bist_write),
-    .bist_data          (bist_data),
-    .bist_clear         (bist_clear),
-    .bist_address       (bist_address),
     .bist_fail          (bist_fail[7])
   );
 

@@ -17,8 +17,29 @@ package audio_pkg;
   localparam logic [1:0] MEMORY_COEFFICIENT = 2'd1;
   localparam logic [1:0] MEMORY_STATE = 2'd2;
 
-  // read-back chain registers between a tile and its reader: one a tile of a row, one merge
-  localparam int READBACK_STAGES = TILES / 2 + 1;
+  // tile buses across the spine, sent in beats
+  localparam int SAMPLE_BEAT_BITS = 20;
+  localparam int CONFIG_BEAT_BITS = 12;
+  localparam int READBACK_BITS = 8;
+
+  // fail flag of one macro, selected by the low march address bits
+  localparam int FLAG_BITS = $clog2(MACROS_PER_TILE);
+
+  // read-back chains, one stage beside each tile of a row, both toward the central logic at the west end
+  localparam int ROW_TILES = TILES / 2;
+  localparam bit OUTPUT_CHAIN_EASTWARD = 1'b0;
+  localparam bit MEMORY_CHAIN_EASTWARD = 1'b0;
+
+  // stage of a tile in its row, counted from the row end away from the reader
+  function automatic int readback_position(input int tile, input bit eastward);
+    return eastward ? tile % ROW_TILES : ROW_TILES - 1 - tile % ROW_TILES;
+  endfunction
+
+  // registers from a tile's data register to the reader's capture register: the row stages
+  // from the tile's own on, the merge register and the capture register
+  function automatic int readback_delay(input int tile, input bit eastward);
+    return ROW_TILES - readback_position(tile, eastward) + 2;
+  endfunction
 
   // pass end, counted from the decode cycle of the end word
   localparam int END_DRAIN_CYCLES = 10;

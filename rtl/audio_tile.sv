@@ -23,36 +23,25 @@ module audio_tile
   input  logic [LANES-1:0]     pass_lane_enable,
   output logic                 pass_done,
 
-  input  logic                 sample_in_valid,
-  input  logic [LANE_BITS-1:0] sample_in_lane,
-  input  logic [SLOT_BITS-1:0] sample_in_slot,
-  input  logic                 sample_in_parity,
-  input  logic [31:0]          sample_in_data,
-  output logic [LANES-1:0]     sample_in_done,
+  input  logic                        sample_in_valid,
+  // the top bit of the second beat is always zero
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [SAMPLE_BEAT_BITS-1:0] sample_in_beat,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [LANES-1:0]            sample_in_done,
 
-  input  logic                 sample_out_request,
-  input  logic [LANE_BITS-1:0] sample_out_lane,
-  output logic                 sample_out_done,
-  output logic [31:0]          sample_out_data,
+  input  logic                        sample_out_request,
+  input  logic [LANE_BITS-1:0]        sample_out_lane,
+  output logic                        sample_out_done,
+  output logic [READBACK_BITS-1:0]    sample_out_data,
 
-  input  logic                 config_valid,
-  input  logic                 config_write,
-  input  logic                 config_broadcast,
-  input  logic                 config_high,
-  input  logic [1:0]           config_memory,
-  input  logic [LANE_BITS-1:0] config_lane,
-  input  logic [7:0]           config_address,
-  input  logic [31:0]          config_wdata,
-  output logic                 config_done,
-  output logic [31:0]          config_rdata,
+  input  logic                        config_valid,
+  input  logic [CONFIG_BEAT_BITS-1:0] config_beat,
+  output logic                        config_done,
+  output logic [READBACK_BITS-1:0]    config_rdata,
 
-  input  logic                 bist_mode,
-  input  logic                 bist_valid,
-  input  logic                 bist_write,
-  input  logic                 bist_data,
-  input  logic                 bist_clear,
-  input  logic [7:0]           bist_address,
-  output logic [MACROS_PER_TILE-1:0] bist_fail
+  input  logic                        bist_mode,
+  output logic                        bist_fail
 );
 
   // root clock and reset
@@ -97,33 +86,58 @@ module audio_tile
     end
   end
 
+  logic                 sample_in_second;
   logic                 sample_in_valid_q;
-  logic [LANE_BITS-1:0] sample_in_lane_q;
-  logic [SLOT_BITS-1:0] sample_in_slot_q;
-  logic                 sample_in_parity_q;
-  logic [31:0]          sample_in_data_q;
   logic                 sample_out_request_q;
   logic [LANE_BITS-1:0] sample_out_lane_q;
 
   always_ff @(posedge root_clock) begin
     if (reset_q) begin
+      sample_in_second <= 1'b0;
       sample_in_valid_q <= 1'b0;
       sample_out_request_q <= 1'b0;
     end else begin
-      sample_in_valid_q <= sample_in_valid;
+      sample_in_second <= sample_in_valid;
+      sample_in_valid_q <= sample_in_second;
       sample_out_request_q <= sample_out_request;
     end
   end
 
   always_ff @(posedge root_clock) begin
-    sample_in_lane_q <= sample_in_lane;
-    sample_in_slot_q <= sample_in_slot;
-    sample_in_parity_q <= sample_in_parity;
-    sample_in_data_q <= sample_in_data;
     sample_out_lane_q <= sample_out_lane;
   end
 
+  // sample beats
+  logic                 sample_beat_clock;
+  logic [38:0]          sample_fields;
+  logic [LANE_BITS-1:0] sample_in_lane_q;
+  logic [SLOT_BITS-1:0] sample_in_slot_q;
+  logic                 sample_in_parity_q;
+  logic [31:0]          sample_in_data_q;
+
+  clock_gate u_sample_beat_gate (
+    .clk         (root_clock),
+    .enable      (sample_in_valid | sample_in_second),
+    .test_enable (scan_en),
+    .gated_clock (sample_beat_clock)
+  );
+
+  always_ff @(posedge sample_beat_clock) begin
+    if (sample_in_valid) begin
+      sample_fields[19:0] <= sample_in_beat;
+    end
+    if (sample_in_second) begin
+      sample_fields[38:20] <= sample_in_beat[18:0];
+    end
+  end
+
+  assign {sample_in_parity_q, sample_in_slot_q, sample_in_lane_q, sample_in_data_q} = sample_fields;
+
+  // configuration beats
+  logic [2:0]           config_arriving;
   logic                 config_valid_q;
+  logic                 config_beat_clock;
+  logic [46:0]          config_fields;
   logic                 config_write_q;
   logic                 config_broadcast_q;
   logic                 config_high_q;
@@ -134,47 +148,91 @@ module audio_tile
 
   always_ff @(posedge root_clock) begin
     if (reset_q) begin
+      config_arriving <= '0;
       config_valid_q <= 1'b0;
     end else begin
-      config_valid_q <= config_valid;
+      config_arriving <= {config_arriving[1:0], config_valid};
+      config_valid_q <= config_arriving[2];
     end
   end
 
-  always_ff @(posedge root_clock) begin
+  clock_gate u_config_beat_gate (
+    .clk         (root_clock),
+    .enable      (config_valid | (|config_arriving)),
+    .test_enable (scan_en),
+    .gated_clock (config_beat_clock)
+  );
+
+  always_ff @(posedge config_beat_clock) begin
     if (config_valid) begin
-      config_write_q <= config_write;
-      config_broadcast_q <= config_broadcast;
-      config_high_q <= config_high;
-      config_memory_q <= config_memory;
-      config_lane_q <= config_lane;
-      config_address_q <= config_address;
-      config_wdata_q <= config_wdata;
+      config_fields[11:0] <= config_beat;
+    end
+    if (config_arriving[0]) begin
+      config_fields[23:12] <= config_beat;
+    end
+    if (config_arriving[1]) begin
+      config_fields[35:24] <= config_beat;
+    end
+    if (config_arriving[2]) begin
+      config_fields[46:36] <= config_beat[10:0];
     end
   end
 
-  logic       bist_mode_q;
-  logic       bist_valid_q;
-  logic       bist_write_q;
-  logic       bist_data_q;
-  logic       bist_clear_q;
-  logic [7:0] bist_address_q;
+  assign {config_write_q, config_broadcast_q, config_high_q, config_memory_q, config_lane_q, config_address_q,
+          config_wdata_q} = config_fields;
+
+  // march operations share the configuration bus and load only in bist mode
+  logic                       bist_mode_q;
+  logic                       bist_clock;
+  logic                       bist_valid_q;
+  logic                       bist_write_q;
+  logic                       bist_data_q;
+  logic                       bist_clear_q;
+  logic [7:0]                 bist_address_q;
+  logic [MACROS_PER_TILE-1:0] bist_flags;
 
   always_ff @(posedge root_clock) begin
     if (reset_q) begin
       bist_mode_q <= 1'b0;
-      bist_valid_q <= 1'b0;
-      bist_clear_q <= 1'b0;
     end else begin
       bist_mode_q <= bist_mode;
-      bist_valid_q <= bist_valid;
-      bist_clear_q <= bist_clear;
     end
   end
 
-  always_ff @(posedge root_clock) begin
-    bist_write_q <= bist_write;
-    bist_data_q <= bist_data;
-    bist_address_q <= bist_address;
+  clock_gate u_bist_gate (
+    .clk         (root_clock),
+    .enable      (bist_mode | bist_mode_q | reset_q),
+    .test_enable (scan_en),
+    .gated_clock (bist_clock)
+  );
+
+  always_ff @(posedge bist_clock) begin
+    if (reset_q) begin
+      bist_valid_q <= 1'b0;
+      bist_clear_q <= 1'b0;
+    end else begin
+      bist_valid_q <= bist_mode & config_beat[11];
+      bist_clear_q <= bist_mode & config_beat[8];
+    end
+  end
+
+  always_ff @(posedge bist_clock) begin
+    if (bist_mode) begin
+      bist_write_q <= config_beat[10];
+      bist_data_q <= config_beat[9];
+      bist_address_q <= config_beat[7:0];
+    end
+  end
+
+  // one fail flag out, selected by the march address
+  always_ff @(posedge bist_clock) begin
+    if (reset_q) begin
+      bist_fail <= 1'b0;
+    end else if (32'(bist_address_q[FLAG_BITS-1:0]) < MACROS_PER_TILE) begin
+      bist_fail <= bist_flags[bist_address_q[FLAG_BITS-1:0]];
+    end else begin
+      bist_fail <= 1'b0;
+    end
   end
 
   // configuration requests
@@ -194,8 +252,11 @@ module audio_tile
   logic [63:0]      coefficient_read_data [LANES];
   logic [31:0]      state_read_data [LANES];
   logic [31:0]      return_data;
+  logic [2:0]       return_beats;
+  logic             config_lane_present;
 
   assign config_write_data = {staging, config_wdata_q};
+  assign config_lane_present = 32'(config_lane_q) < LANES;
   assign lane_mask = (config_write_q && config_broadcast_q) ? '1 : LANES'(1) << config_lane_q;
   assign requests_left = (microcode_request & ~microcode_grant)
                        | (|(coefficient_request & ~coefficient_grant))
@@ -205,12 +266,14 @@ module audio_tile
     if (reset_q) begin
       config_busy <= 1'b0;
       config_return <= 1'b0;
+      return_beats <= '0;
       config_done <= 1'b0;
       microcode_request <= 1'b0;
       coefficient_request <= '0;
       state_request <= '0;
     end else begin
       config_return <= 1'b0;
+      return_beats <= {return_beats[1:0], config_return};
       microcode_request <= microcode_request & ~microcode_grant;
       coefficient_request <= coefficient_request & ~coefficient_grant;
       state_request <= state_request & ~state_grant;
@@ -239,16 +302,17 @@ module audio_tile
           config_return <= 1'b1;
         end
       end
-      if (config_return) begin
+      if (return_beats[2]) begin
         config_done <= ~config_done;
       end
     end
   end
 
   // staging and read data clocked only when they load
-  logic staging_load;
-  logic staging_clock;
-  logic read_data_clock;
+  logic        staging_load;
+  logic        staging_clock;
+  logic        read_data_clock;
+  logic [23:0] return_rest;
 
   assign staging_load = config_valid_q && config_write_q && config_high_q;
 
@@ -261,7 +325,7 @@ module audio_tile
 
   clock_gate u_read_data_gate (
     .clk         (root_clock),
-    .enable      (config_return | reset_q),
+    .enable      (config_return | (|return_beats) | reset_q),
     .test_enable (scan_en),
     .gated_clock (read_data_clock)
   );
@@ -275,10 +339,6 @@ module audio_tile
   end
 
   // read data, one cycle after the grant; a lane number past the last lane reads zero
-  logic config_lane_present;
-
-  assign config_lane_present = 32'(config_lane_q) < LANES;
-
   always_comb begin
     if (config_memory_q == MEMORY_MICROCODE) begin
       return_data = config_high_q ? microcode_read_data[63:32] : microcode_read_data[31:0];
@@ -291,11 +351,15 @@ module audio_tile
     end
   end
 
+  // read data leaves in four beats, low byte first
   always_ff @(posedge read_data_clock) begin
     if (reset_q) begin
       config_rdata <= '0;
+      return_rest <= '0;
     end else if (config_return) begin
-      config_rdata <= return_data;
+      {return_rest, config_rdata} <= return_data;
+    end else begin
+      {return_rest, config_rdata} <= {8'd0, return_rest};
     end
   end
 
@@ -419,20 +483,29 @@ module audio_tile
   assign shift_east_out = east_link[LANES - 1];
   assign shift_west_out = west_link[0];
 
-  // sample output
+  // sample output in four beats, low byte first, the toggle with the last
+  logic [2:0]  output_beats;
+  logic [31:0] output_word;
+  logic [23:0] output_rest;
+  logic        output_data_clock;
+
   always_ff @(posedge root_clock) begin
     if (reset_q) begin
+      output_beats <= '0;
       sample_out_done <= 1'b0;
-    end else if (sample_out_request_q) begin
-      sample_out_done <= ~sample_out_done;
+    end else begin
+      output_beats <= {output_beats[1:0], sample_out_request_q};
+      if (output_beats[2]) begin
+        sample_out_done <= ~sample_out_done;
+      end
     end
   end
 
-  logic output_data_clock;
+  assign output_word = (32'(sample_out_lane_q) < LANES) ? output_head[sample_out_lane_q] : '0;
 
   clock_gate u_output_data_gate (
     .clk         (root_clock),
-    .enable      (sample_out_request_q | reset_q),
+    .enable      (sample_out_request_q | (|output_beats) | reset_q),
     .test_enable (scan_en),
     .gated_clock (output_data_clock)
   );
@@ -440,11 +513,14 @@ module audio_tile
   always_ff @(posedge output_data_clock) begin
     if (reset_q) begin
       sample_out_data <= '0;
-    end else if (sample_out_request_q && 32'(sample_out_lane_q) < LANES) begin
-      sample_out_data <= output_head[sample_out_lane_q];
+      output_rest <= '0;
+    end else if (sample_out_request_q) begin
+      {output_rest, sample_out_data} <= output_word;
+    end else begin
+      {output_rest, sample_out_data} <= {8'd0, output_rest};
     end
   end
 
-  assign bist_fail = {microcode_bist_fail, state_bist_fail, coefficient_bist_fail};
+  assign bist_flags = {microcode_bist_fail, state_bist_fail, coefficient_bist_fail};
 
 endmodule

@@ -18,17 +18,11 @@ module memory_window
   output logic [31:0]                 rdata,
 
   output logic [TILES-1:0]            config_valid,
-  output logic                        config_write,
-  output logic                        config_broadcast,
-  output logic                        config_high,
-  output logic [1:0]                  config_memory,
-  output logic [LANE_BITS-1:0]        config_lane,
-  output logic [7:0]                  config_address,
-  output logic [31:0]                 config_wdata,
+  output logic [CONFIG_BEAT_BITS-1:0] config_beat,
   input  logic [TILES-1:0]            config_done,
   output logic                        readback_waiting,
   output logic [TILE_BITS-1:0]        readback_tile,
-  input  logic [31:0]                 readback_data,
+  input  logic [READBACK_BITS-1:0]    readback_data,
   output logic [TILES-1:0]            config_busy
 );
 
@@ -48,42 +42,50 @@ module memory_window
     end
   end
 
-  // completion toggles
-  logic [TILES-1:0] done_captured;
-  logic [TILES-1:0] done_previous;
-  logic [TILES-1:0] completed;
+  // Read data comes back in beats on the read-back chain. Each tile's completion toggle passes
+  // as many registers as its data and is then compared with its copy one register later, so an
+  // access completes as the last beat enters the capture register.
+  logic [TILES-1:0]     completed;
   logic [TILE_BITS-1:0] read_tile;
   logic [31:0]          rdata_captured;
 
-  // read data trails the completion toggle on the read-back chain
-  logic [READBACK_STAGES:0][TILES-1:0] done_delay;
+  for (genvar t = 0; t < TILES; t++) begin : done_delay
+    localparam int DEPTH = readback_delay(t, MEMORY_CHAIN_EASTWARD);
 
-  always_ff @(posedge clk) begin
-    done_delay[0] <= config_done;
-    for (int stage = 1; stage <= READBACK_STAGES; stage++) begin
-      done_delay[stage] <= done_delay[stage - 1];
+    logic [DEPTH:0] delay;
+
+    always_ff @(posedge clk) begin
+      delay <= {delay[DEPTH-1:0], config_done[t]};
     end
-    done_previous <= done_captured;
-    rdata_captured <= readback_data;
+
+    assign completed[t] = delay[DEPTH] ^ delay[DEPTH-1];
   end
 
-  assign done_captured = done_delay[READBACK_STAGES];
-
-  assign completed = done_captured ^ done_previous;
+  always_ff @(posedge clk) begin
+    rdata_captured <= {readback_data, rdata_captured[31:READBACK_BITS]};
+  end
 
   // busy is raised a cycle before the valid so that the tile clock is running
-  logic issue;
-  logic waiting;
+  logic        issue;
+  logic        waiting;
+  logic [1:0]  beats_left;
+  logic [47:0] command;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       config_busy <= '0;
       config_valid <= '0;
       issue <= 1'b0;
+      beats_left <= '0;
       waiting <= 1'b0;
       done <= 1'b0;
     end else begin
       issue <= start;
+      if (issue) begin
+        beats_left <= 2'd3;
+      end else if (beats_left != 2'd0) begin
+        beats_left <= beats_left - 2'd1;
+      end
       done <= 1'b0;
       if (start) begin
         config_busy <= targets;
@@ -106,16 +108,24 @@ module memory_window
     end
   end
 
+  // four beats, low first, from a copy of the access that shifts down a beat at a time
   always_ff @(posedge clk) begin
     if (start) begin
       read_tile <= tile;
-      config_write <= write;
-      config_broadcast <= write && (high || all_lanes);
-      config_high <= high;
-      config_memory <= memory;
-      config_lane <= lane;
-      config_address <= address;
-      config_wdata <= wdata;
+      command <= {1'b0, write, write && (high || all_lanes), high, memory, lane, address, wdata};
+    end else if (issue || beats_left != 2'd0) begin
+      command <= command >> CONFIG_BEAT_BITS;
+    end
+  end
+
+  // the bus rests at zero between accesses
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      config_beat <= '0;
+    end else if (issue || beats_left != 2'd0) begin
+      config_beat <= command[CONFIG_BEAT_BITS-1:0];
+    end else begin
+      config_beat <= '0;
     end
   end
 

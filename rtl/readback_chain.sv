@@ -1,7 +1,7 @@
 module readback_chain
   import audio_pkg::*;
 #(
-  parameter int WIDTH = 32,
+  parameter int WIDTH = READBACK_BITS,
   parameter bit EASTWARD = 1'b1
 )
 (
@@ -13,8 +13,6 @@ module readback_chain
   input  logic [TILES-1:0][WIDTH-1:0] tile_data,
   output logic [WIDTH-1:0]           data
 );
-
-  localparam int ROW_TILES = TILES / 2;
 
   // one stage beside each tile, first stage at the row end away from the reader
   logic [1:0][ROW_TILES-1:0][WIDTH-1:0] stage;

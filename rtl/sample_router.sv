@@ -33,10 +33,7 @@ module sample_router
   output logic                        pass_room,
 
   output logic [TILES-1:0]            sample_in_valid,
-  output logic [LANE_BITS-1:0]        sample_in_lane,
-  output logic [SLOT_BITS-1:0]        sample_in_slot,
-  output logic                        sample_in_parity,
-  output logic [31:0]                 sample_in_data,
+  output logic [SAMPLE_BEAT_BITS-1:0] sample_in_beat,
   input  logic [TILES-1:0][LANES-1:0] sample_in_done,
 
   output logic [TILES-1:0]            sample_out_request,
@@ -44,7 +41,7 @@ module sample_router
   input  logic [TILES-1:0]            sample_out_done,
   output logic                        output_waiting,
   output logic [TILE_BITS-1:0]        output_tile,
-  input  logic [31:0]                 output_chain_data,
+  input  logic [READBACK_BITS-1:0]    output_chain_data,
 
   output logic [TILES-1:0]            sample_busy,
   output logic [TILES-1:0]            output_busy
@@ -145,7 +142,11 @@ module sample_router
     end
   end
 
-  assign send = buffer_count != 2'd0 && (buffer_select[0] & lane_full) == '0 && !sample_hold && !reset;
+  // no send in the cycle after a send, whose second beat then holds the bus
+  logic send_valid;
+
+  assign send = buffer_count != 2'd0 && (buffer_select[0] & lane_full) == '0 && !sample_hold && !send_valid
+                && !reset;
   assign send_select = send ? buffer_select[0] : '0;
   assign buffer_count_next = buffer_count + 2'(push) - 2'(send);
 
@@ -196,7 +197,6 @@ module sample_router
   end
 
   // send stage, one cycle ahead of the tile bus for the clock enable
-  logic                     send_valid;
   logic [POSITION_BITS-1:0] send_position;
   logic [SLOT_BITS-1:0]     send_slot;
   logic                     send_parity;
@@ -229,12 +229,25 @@ module sample_router
     end
   end
 
+  // two beats, low half of the sample word first
+  logic        second_beat;
+  logic [39:0] send_word;
+
+  assign send_word = {1'b0, send_parity, send_slot, position_lane(send_position), send_data};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_beat <= 1'b0;
+    end else begin
+      second_beat <= send_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (send_valid) begin
-      sample_in_lane <= position_lane(send_position);
-      sample_in_slot <= send_slot;
-      sample_in_parity <= send_parity;
-      sample_in_data <= send_data;
+      sample_in_beat <= send_word[19:0];
+    end else if (second_beat) begin
+      sample_in_beat <= send_word[39:20];
     end
   end
 
@@ -397,19 +410,25 @@ module sample_router
   logic                     issue;
   logic                     response;
 
-  // The data comes back on the read-back chain, up to READBACK_STAGES cycles behind the
-  // completion toggle, so the toggle is delayed by as much before the response is taken.
-  logic [READBACK_STAGES:0][TILES-1:0] out_done_delay;
-  logic [TILES-1:0]                    out_done_changed;
-  logic [31:0]                         out_data_captured;
+  // The beats come back on the read-back chain, so each tile's completion toggle passes as
+  // many registers as its data, the last being the registered compare, and the response is
+  // taken as the last beat enters the capture register.
+  logic [TILES-1:0] out_done_changed;
+  logic [31:0]      out_data_captured;
+
+  for (genvar t = 0; t < TILES; t++) begin : out_done_delay
+    localparam int DEPTH = readback_delay(t, OUTPUT_CHAIN_EASTWARD);
+
+    logic [DEPTH-1:0] delay;
+
+    always_ff @(posedge clk) begin
+      delay <= {delay[DEPTH-2:0], sample_out_done[t]};
+      out_done_changed[t] <= delay[DEPTH-1] ^ delay[DEPTH-2];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    out_done_delay[0] <= sample_out_done;
-    for (int stage = 1; stage <= READBACK_STAGES; stage++) begin
-      out_done_delay[stage] <= out_done_delay[stage - 1];
-    end
-    out_done_changed <= out_done_delay[READBACK_STAGES] ^ out_done_delay[READBACK_STAGES - 1];
-    out_data_captured <= output_chain_data;
+    out_data_captured <= {output_chain_data, out_data_captured[31:READBACK_BITS]};
   end
 
   assign response = outstanding && out_done_changed[request_tile];

@@ -16,10 +16,8 @@ foreach name {scan_mode scan_en bist_mode} {
 }
 set static_inputs [get_ports $static_names]
 set data_inputs [get_ports {reset clock_enable scan_in* shift_east_in* shift_west_in* pass_start pass_slot* pass_parity
-                            pass_lane_enable* sample_in_valid sample_in_lane* sample_in_slot* sample_in_parity
-                            sample_in_data* sample_out_request sample_out_lane* config_valid config_write
-                            config_broadcast config_high config_memory* config_lane* config_address* config_wdata*
-                            bist_valid bist_write bist_data bist_clear bist_address*}]
+                            pass_lane_enable* sample_in_valid sample_in_beat* sample_out_request sample_out_lane*
+                            config_valid config_beat*}]
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -7,7 +7,6 @@ close $channel
 if {![regexp {localparam\s+int\s+LANES\s*=\s*([0-9]+)} $text -> lanes]} {
   error "no LANES in $package"
 }
-set macros [expr {2 * $lanes + 1}]
 
 set period 1111
 set outside_share 0.6
@@ -34,32 +33,18 @@ set ports [subst -nocommands {
   pass_lane_enable   in  $lanes data
   pass_done          out 1  data
   sample_in_valid    in  1  data
-  sample_in_lane     in  2  data
-  sample_in_slot     in  4  data
-  sample_in_parity   in  1  data
-  sample_in_data     in  32 data
+  sample_in_beat     in  20 data
   sample_in_done     out $lanes data
   sample_out_request in  1  data
   sample_out_lane    in  2  data
   sample_out_done    out 1  data
-  sample_out_data    out 32 data
+  sample_out_data    out 8  data
   config_valid       in  1  data
-  config_write       in  1  data
-  config_broadcast   in  1  data
-  config_high        in  1  data
-  config_memory      in  2  data
-  config_lane        in  2  data
-  config_address     in  8  data
-  config_wdata       in  32 data
+  config_beat        in  12 data
   config_done        out 1  data
-  config_rdata       out 32 data
+  config_rdata       out 8  data
   bist_mode          in  1  static
-  bist_valid         in  1  data
-  bist_write         in  1  data
-  bist_data          in  1  data
-  bist_clear         in  1  data
-  bist_address       in  8  data
-  bist_fail          out $macros data
+  bist_fail          out 1  data
 }]
 
 proc bits {name count} {
