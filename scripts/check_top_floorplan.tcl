@@ -141,7 +141,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  set east [expr {[string match m_axis_* $name] || [string match scan_out* $name]}]
+  set east [string match scan_out* $name]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set at_edge [expr {$east ? [$box xMax] == [$die xMax] : [$box xMin] == [$die xMin]}]

@@ -16,9 +16,11 @@ if {[catch {
     error "expected 8 tiles, found [dict size $tiles]"
   }
 
-  # cuts: the middle of the die and every channel between two tiles of the lower row
+  # cuts: the middle of the central logic over tile 0, the middle of the die and every channel
+  # between two tiles of the lower row
   set die [$block getDieArea]
-  set cuts [list middle [expr {([$die xMin] + [$die xMax]) / 2}]]
+  set first [dict get $tiles 0]
+  set cuts [list central [expr {([$first xMin] + [$first xMax]) / 2}] middle [expr {([$die xMin] + [$die xMax]) / 2}]]
   for {set index 0} {$index < 3} {incr index} {
     set west [dict get $tiles $index]
     set east [dict get $tiles [expr {$index + 1}]]

@@ -28,11 +28,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB)
 
 # floorplan
 export TILE_CHANNEL_UM = 4
-# The spine is 18.36 um (68 rows) against the 12 um limit. With the read-back chains, their
-# stages beside the tiles, the shift ports at the tile ends and the tile pins spread, the
-# global router still ended with 15,877 tracks of overflow at 11.88 um, 4,199 at 16.2 um,
-# 2,453 at 17.28 um and 165 at 18.36 um, where the detailed router finished clean.
-export SPINE_MAX_UM = 18.4
+# The spine is 15.66 um (58 rows) against the 12 um limit. With the tile buses in beats the
+# boundaries fit, but the central logic's own wiring (the channel sets and their lookups) ends
+# global routing at 11.88 um with 3,233 tracks of overflow, and at 15.12 um with 42.
+export SPINE_MAX_UM = 15.7
 export DIE_EDGE_UM = 1.5
 export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 0.54
@@ -59,7 +58,10 @@ export PRE_IO_PLACEMENT_TCL = $(AUDIO_ARRAY_FLOW)/pins.tcl
 # Timing-driven placement spread the logic along its critical paths and gave 44% more
 # wire in the spine (793 against 549 mm at global route), with no better slack after the tree.
 export GPL_TIMING_DRIVEN = 0
-export PLACE_DENSITY = 0.75
+# At 0.75 the central logic packed into about 130 um of spine, where its own wiring overflowed
+# the global routes; 0.65 spreads it, and the blockage east of B12 keeps it off the links.
+export PLACE_DENSITY = 0.65
+export CENTRAL_EAST_CLEARANCE_UM = 30
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AUDIO_ARRAY_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(AUDIO_ARRAY_FLOW)/place_repair.tcl
@@ -77,7 +79,7 @@ export SETUP_SLACK_MARGIN = 0
 # edges that no limit asks for (9,000 buffers at the top), so it is left out, and only
 # setup and hold are repaired on the global routes.
 export PRE_GLOBAL_ROUTE_TCL = $(AUDIO_ARRAY_FLOW)/route_capacity.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(AUDIO_ARRAY_FLOW)/route_repair.tcl
 

@@ -44,6 +44,9 @@ proc place_beside {inst row x} {
   set window [expr {40 * [$block getDbUnitsPerMicron]}]
 
   set taken {}
+  foreach blockage [$block getBlockages] {
+    lappend taken [$blockage getBBox]
+  }
   foreach other [$block getInsts] {
     if {$other eq $inst || ![$other isPlaced]} {
       continue
@@ -96,6 +99,49 @@ proc spine_row {tile} {
     }
   }
   lindex $best 1
+}
+
+# Links between two tiles cross the boundary in a stretch from the first shift pin of one
+# tile to the last of the next, which a soft blockage keeps clear of the placer's cells so
+# that the links keep their tracks. A hard one would also cover the row's tap cells. The
+# stretch at B12 reaches further east, so that the central logic, which the placer puts
+# along tile 1, stays west of the links there instead of spreading over them.
+proc shift_pin_span {tile end} {
+  set xs {}
+  foreach iterm [$tile getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$end eq "east" && ![string match shift_east_out* $name] && ![string match shift_west_in* $name]} {
+      continue
+    }
+    if {$end eq "west" && ![string match shift_east_in* $name] && ![string match shift_west_out* $name]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+  }
+  if {[llength $xs] == 0} {
+    error "[$tile getName] has no shift pins at its $end end"
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+}
+
+set block [ord::get_db_block]
+lassign [spine_bounds] spine_low spine_high
+set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set tiles [tile_instances]
+set stretches {}
+for {set index 0} {$index < 3} {incr index} {
+  set west_tile [lindex $tiles $index]
+  set east_tile [lindex $tiles [expr {$index + 1}]]
+  set x0 [expr {[lindex [shift_pin_span $west_tile east] 0] - $margin}]
+  set x1 [expr {[lindex [shift_pin_span $east_tile west] 1] + $margin}]
+  if {$index == 1} {
+    set x1 [expr {$x1 + round($::env(CENTRAL_EAST_CLEARANCE_UM) * [$block getDbUnitsPerMicron])}]
+  }
+  set blockage [odb::dbBlockage_create $block $x0 $spine_low $x1 $spine_high]
+  $blockage setSoft
+  lappend stretches [list $x0 $x1]
+  puts "link stretch [expr {$index}][expr {$index + 1}]: [microns $x0] to [microns $x1] um, kept clear"
 }
 
 # root clock enable and reset registers beside each tile's clock pin, so that
@@ -164,7 +210,7 @@ proc spine_rows {tile} {
   lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }
 }
 
-# Each read-back chain stage sits beside its tile's data pin, so that only the chain's own 32
+# Each read-back chain stage sits beside its tile's data pin, so that only the chain's own 8
 # wires run between two tiles. Left to the placer, the stages of all eight tiles gathered near
 # their reader and every tile's data crossed the spine's middle.
 set chained 0

@@ -1,7 +1,7 @@
 source $::env(AUDIO_ARRAY_FLOW)/geometry.tcl
 
-# every port at an end of the spine: the sample output and scan outputs at the
-# east end, all others at the west end, clear of the tile corners
+# every port at an end of the spine: the scan outputs at the east end, all others
+# at the west end beside the central logic, clear of the tile corners
 lassign [spine_bounds] low high
 set clearance [expr {round(0.5 * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
 set span "[microns [expr {$low + $clearance}]]-[microns [expr {$high - $clearance}]]"
@@ -13,7 +13,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set name [$bterm getName]
-  if {[string match m_axis_* $name] || [string match scan_out* $name]} {
+  if {[string match scan_out* $name]} {
     lappend east $name
   } else {
     lappend west $name

@@ -36,16 +36,45 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend own {*}$names
 }
 
-# Shift ports at the two ends of the edge, so that a link to the next tile crosses only the
-# channel between them and takes no spine tracks beside the tiles. 65 pins 0.5 um apart on
-# each of two layers need 16.25 um, and the corner takes one slot more.
-set end_width [expr {round($::env(SHIFT_PIN_SPAN_UM) * [$block getDbUnitsPerMicron])}]
-set west_end [list {*}[ports shift_east_in*] {*}[ports shift_west_out*] shift_west_end]
-set east_end [list {*}[ports shift_west_in*] {*}[ports shift_east_out*] shift_east_end]
-set_io_pin_constraint -pin_names $west_end -region top:[microns [$die xMin]]-[microns [expr {[$die xMin] + $end_width}]]
-set_io_pin_constraint -pin_names $east_end -region top:[microns [expr {[$die xMax] - $end_width}]]-[microns [$die xMax]]
-lappend own {*}$west_end {*}$east_end
-
+# Shift ports packed at the two ends of the edge, eastward links on M3 and westward links on
+# M5, each layer at every second track. Bit i sits i pitches from the corner at both ends, so
+# the links between two tiles nest and cross the boundary within a few microns of it.
+set corner [expr {round($::env(SHIFT_PIN_CLEARANCE_UM) * [$block getDbUnitsPerMicron])}]
+set edge_y [microns [$die yMax]]
+set shift_groups {
+    west M3 {shift_east_in shift_west_end} M5 {shift_west_out}
+    east M3 {shift_east_out shift_east_end} M5 {shift_west_in}
+}
+set shift_span 0.0
+foreach {end layer_a names_a layer_b names_b} $shift_groups {
+    foreach layer [list $layer_a $layer_b] names [list $names_a $names_b] {
+        set pitch [expr {$layer eq "M3" ? 0.072 : 0.096}]
+        set size [expr {$layer eq "M3" ? {0.018 0.037} : {0.024 0.084}}]
+        set index 0
+        foreach base $names {
+            foreach name [lsort -dictionary [ports $base*]] {
+                if {![regexp "^$base\\\[(\[0-9\]+)\\\]$" $name -> bit]} {
+                    set bit 32
+                }
+                set offset [expr {[microns $corner] + $bit * $pitch}]
+                if {$end eq "west"} {
+                    set pin_x [expr {[microns [$die xMin]] + $offset}]
+                } else {
+                    set pin_x [expr {[microns [$die xMax]] - $offset}]
+                }
+                place_pin -pin_name $name -layer $layer -location [list $pin_x $edge_y] -pin_size $size \
+                    -force_to_die_boundary
+                lappend own $name
+                set shift_span [expr {max($shift_span, $offset)}]
+                incr index
+            }
+        }
+        if {$index == 0} {
+            error "no shift port for $names"
+        }
+    }
+}
+puts "shift ports within [format %.3f $shift_span] um of each corner"
 
 # root clock gate at the middle of the top row, clear of the taps
 set top_row ""
@@ -90,11 +119,9 @@ place_pin -pin_name clk -layer M5 -location [list [expr {$x / 2.0}] [microns [$d
 # Shared ports spread evenly between the two shift groups, in bus order, on M3 and M5 in turn.
 # Left to the pin placer they packed at the least spacing above the middle lanes, and the
 # spine's routing overflowed at that stretch of every tile's edge.
-set order {bist_mode bist_valid bist_write bist_data bist_clear bist_address* bist_fail* scan_mode scan_en
-    scan_in* sample_in_valid sample_in_lane* sample_in_slot* sample_in_parity sample_in_data* pass_start
-    pass_slot* pass_parity config_valid config_write config_broadcast config_high config_memory*
-    config_lane* config_address* config_wdata* clock_enable reset config_done config_rdata*
-    sample_out_request sample_out_lane* sample_out_done sample_out_data* pass_done scan_out*}
+set order {bist_mode scan_mode scan_en scan_in* sample_in_valid sample_in_beat* pass_start pass_slot*
+    pass_parity config_valid config_beat* clock_enable reset config_done config_rdata* sample_out_request
+    sample_out_lane* sample_out_done sample_out_data* pass_done bist_fail scan_out*}
 set shared {}
 foreach pattern $order {
     set names [lsort -dictionary [ports $pattern]]
@@ -115,7 +142,7 @@ foreach bterm [$block getBTerms] {
 }
 
 set clock_x [expr {$x / 2.0}]
-set gap [expr {$::env(SHIFT_PIN_SPAN_UM) + 1.0}]
+set gap [expr {$shift_span + 1.0}]
 set first [expr {[microns [$die xMin]] + $gap}]
 set last [expr {[microns [$die xMax]] - $gap}]
 set step [expr {($last - $first) / [llength $shared]}]
