@@ -640,9 +640,12 @@ long buses there.
 Top
 ~~~
 
-The top die is 635.04 x 211.68 um. Tiles 0 to 3 form the lower row (R0)
+The top die is 635.04 x 215.46 um. Tiles 0 to 3 form the lower row (R0)
 and tiles 4 to 7 the upper row (MX), with 4.32 um channels between the
-tiles of a row and an 11.88 um spine between the rows (44 rows). Tile
+tiles of a row and a 15.66 um spine between the rows (58 rows). The
+specified spine of at most 12 um, 11.88 um in whole rows, did not route
+(see the track budget below), so the die is 3.78 um higher than the frozen
+outline and both misses are listed as pending. Tile
 origins lie on the site grid and on the pitch of every vertical layer the
 top uses, and the spine is a whole number of rows. All top cells are placed
 in the spine and the channels. Top pins are on M4 and M6 at the spine's
@@ -675,10 +678,11 @@ and on M3 and M5 in turn.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The RTL is frozen as of commit 47ce4ff, its last change, which added the
-read-back chains and the clock gates of the lane queues, shift registers and
-tile data registers after the first freeze (commit 64d3524). From then on an
-RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen as of commit ca27d84, its last change, which sent the
+tile buses across the spine in beats, for the reason given in the top
+routing record of the third attempt. The freezes before it were commits
+64d3524 and 47ce4ff. From then on an RTL change needs a reason from a
+report, a review or a failing test.
 
 The outline below keeps the specified 12 um spine, and both levels are to
 be signed off inside it. The top's layout misses it (see Top above). The
@@ -842,6 +846,15 @@ Inside the central logic its own wiring comes on top. On placed layouts
 repeaters and local wiring) the densest stretch lies inside the central
 logic, not at a boundary. The top routing record gives these counts with
 the global router's overflow for each layout that was tried.
+
+At 11.88 um the placed top is crossed by 416 nets at B01, 574 at B12 and
+256 at B23, but by 540 to 640 inside the central logic, most of them from
+the 256-bit channel sets and their lookups, against about 590 horizontal
+tracks. The global router ends there with 3,233 tracks of overflow. The
+spine is therefore 15.66 um, the narrowest width at which the detailed
+route closes, and the 12 um target and the top's die-area goal stay
+pending. Closing them needs a central logic whose channel sets cross fewer
+cuts, which is an RTL change that this release does not make.
 
 Clocks
 ------

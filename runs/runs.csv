@@ -51,3 +51,9 @@ release-flat-timing,2026-12-20,array,flat,0.025,0.000,0.011,,,138540,e162cdd,rer
 release-targets,2026-12-20,array,final,,,,,,,3206552,own targets: spine 18.36 um (missed); SLVT 12.74% and 8.22%; clock-gated 97.02%; idle 3.3%; half 52.2%; every other channel 56.4%; IR sum 1.644% VDD 1.607% VSS
 release-tile-release,2026-12-20,audio_tile,signoff,0.024,,0.010,,0,15200,3206552,signoff run --release: SIGNOFF PASS
 release-top-release,2026-12-20,audio_array,signoff,0.110,,0.011,165,0,138540,3206552,signoff run --release: SIGNOFF FAIL on the pending die-area goal alone; 29 checks pass
+top-spine4-1188,2026-12-21,audio_array,global route,0.047,0.000,0.003,3233,,,79e0356,11.88 um spine; narrowed buses; density 0.75; nets central 237 B01 416 B12 574 B23 256
+top-spine4-1188-d065,2026-12-21,audio_array,detailed route,,,,484,21367,,79e0356,11.88 um; density 0.65; blockage 30 um east of B12; no M4 and M6 reserve; route did not close
+top-spine4-1512,2026-12-21,audio_array,global route,,,,42,,,79e0356,15.12 um; density 0.65; blockage east of B12
+top-spine4-1566,2026-12-21,audio_array,detailed route,0.062,0.000,0.015,6,0,136826,79e0356,15.66 um; density 0.65; blockage east of B12; detailed route clean; chosen
+top-spine4-1620,2026-12-21,audio_array,detailed route,0.051,0.000,0.015,10,0,137169,79e0356,16.2 um; density 0.75; detailed route clean
+tile-signoff-beats,2026-12-21,audio_tile,signoff,0.031,,0.007,,0,15200,ca27d84,tile with the beat ports and packed shift pins; every check passes but record (excepted endpoints 18004 and power 18.98 mW moved from the recorded run); lock not run from the scratch folder
