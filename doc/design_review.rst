@@ -324,10 +324,11 @@ the specification and the RTL before either was committed.
        single-cycle wires to tiles 3 and 7 grow to 390 to 620 um, and the
        release's own paths, scaled to that length, end near -25 ps at SS.
      - serious
-     - The central logic is not held at the west end: on the placed trial
-       the placer kept it near the middle, and the wires to the far tiles
-       stay below about 320 um. No relay stage was added, so the pass round
-       trip is unchanged.
+     - The central logic is not held at the west end (the trial that held
+       it there did not route): the placer keeps it along tile 1, about 330
+       um from the far pins of tiles 3 and 7. No relay stage was added, so
+       the pass round trip is unchanged, and the sign-off and flat timing of
+       the final layouts give the slack of these paths.
      - top trial at global route (setup and hold at both corners); flat
        timing on the final layouts
    * - R5-2

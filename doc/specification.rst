@@ -687,7 +687,7 @@ report, a review or a failing test.
 The outline below keeps the specified 12 um spine, and both levels are to
 be signed off inside it. The top's layout misses it (see Top above). The
 sign-off command's own figure of core area is 14,125.6 um2 for the tile and
-10,913.8 um2 for the top, which leaves out the tiles in the top's core box.
+9,208.5 um2 for the top, which leaves out the tiles in the top's core box.
 
 .. list-table::
    :header-rows: 1
