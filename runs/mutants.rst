@@ -349,3 +349,38 @@ the array could see that, and the bench may not reach inside the design.
 
 The changed idle, core reset and bist runs have been run on RTL only, and
 gatesim has not repeated them.
+
+Tile buses in beats
+-------------------
+
+After commit ca27d84 (tile buses in beats) the bench could no longer change:
+the top-level bench and its vectors are now fixed files of the
+specification. The sign-off command drew new mutants from the changed RTL;
+the runs below are those of ``signoff run --only
+lock,design,bench,coverage,mutants`` at that commit, as CI runs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+     - Lines / branches covered
+   * - top
+     - 28 of 30 (3 proved equivalent, 2 set aside)
+     - 20 of 20 (1 proved equivalent)
+     - 98.3% / 97.4%
+   * - tile
+     - 30 of 30
+     - 18 of 20 (3 proved equivalent, 1 set aside)
+     - 98.4% / 97.2%
+
+Four survive. Tile mutants 96 (the sequencer's configuration request held
+in the microcode memory's enable) and 109 (``pass_begin`` held as the
+condition of ``pass_base``) are those of the earlier draws. Top mutant 7
+holds ``lane_second_parity[0]`` of the router at 0 in one of its updates,
+which no run of the bench catches. Top
+mutant 8 resets the March element of the BIST controller to 2 instead of 0;
+a run sets the element to 0 when it starts, so by reading the RTL (no proof
+was run) it changes nothing at the ports. No test was added for them, since
+the bench can no longer change, and they are listed here as open.

@@ -8,7 +8,7 @@ audio_array,exceptions,15
 audio_array,hold_slack_ns,0.009639
 audio_array,max_delays_ns,1.111
 audio_array,period_ns,1.111
-audio_array,power_mw,2.53925
+audio_array,power_mw,154.38
 audio_array,setup_slack_ns,0.106894
 audio_array,synth_cells,8077
 audio_array,timed_endpoints,17343
