@@ -253,3 +253,33 @@ reports. Given a report without an ir check it ended as not judged
 (``ERROR ir sum: ... the run has no ir check``, status 2), and with a limit
 of 0.5% on the tile's figures counted twice it missed (``ir sum: VDD 1.25 x
 (0.217 tile + 0.217 top) = 0.544% (at most 0.5)``, status 1).
+
+Power window after the beat buses
+---------------------------------
+
+With the read-back data in beats, the last output of frame 1's last pass
+leaves 10 ns after the next ``frame_sync``, so the power check found 255
+outputs in its window where the full load has 256, and stopped without a
+figure (release 1.1 build). The check now counts the outputs of frame 1's
+passes from the first after frame 0 through the first with ``tlast``,
+requires the load's number of them, compares the activity run with the
+bench run over the window alone (the activity run ends with it) and allows
+at most 24 of them, one pass's outputs, after the window; the table gives
+that number. On the release 1.1 build it reads 256 outputs with 1 late for
+the full load. Seen to fail on copies of that build's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - the last 30 outputs of frame 1 stamped after the window, in both
+       the bench and the activity log
+     - ``ERROR power: workload: 31 outputs of frame 1 came after the
+       window, more than 24`` (exit 2)
+   * - the same 30 outputs stamped late in the bench log alone
+     - ``ERROR power: workload: the activity run gave 255 outputs in the
+       window, the bench run 225``
+   * - the output with ``tlast`` removed from the bench log
+     - ``ERROR power: workload: no output with tlast after 510 outputs of
+       frame 1``

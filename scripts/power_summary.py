@@ -13,13 +13,16 @@ import sys
 SCENARIOS = ("workload", "half", "idle", "spread")
 TILES = 8
 LIMITS = {"idle": 15.0, "half": 60.0, "spread": 60.0}
-# sample outputs in frame 1: all 256 channels, 128 of them in the two half-load patterns, none idle
+# sample outputs of frame 1's passes: all 256 channels, 128 of them in the two half-load patterns, none idle
 OUTPUTS = {"workload": 256, "half": 128, "idle": 0, "spread": 128}
+# The last pass of a frame drains after the frame's end, so a few of its outputs may leave after the window;
+# more than one pass's outputs would mean the window misses work.
+LATE_OUTPUTS = 24
 ANNOTATED = 95.0
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 ROW = re.compile(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%$")
 FRAME_SYNC = re.compile(r"^FRAME_SYNC (\d+) ps$")
-OUTPUT = re.compile(r"^OUTPUT cycle \d+ frame (\d+) ")
+OUTPUT = re.compile(r"^OUTPUT cycle \d+ frame (\d+) .* last ([01])$")
 
 
 class Unusable(Exception):
@@ -75,11 +78,31 @@ def check_runs(work, scenario):
     errors = [line for line in activity if line.startswith("ERROR") or "BENCH FAIL" in line]
     if errors:
         raise Unusable(f"{scenario}: the activity run reports {errors[0]}")
-    outputs = [line for line in bench if OUTPUT.match(line) and OUTPUT.match(line).group(1) == "1"]
-    seen = [line for line in activity if OUTPUT.match(line) and OUTPUT.match(line).group(1) == "1"]
-    if seen != outputs:
-        raise Unusable(f"{scenario}: the activity run gave {len(seen)} outputs of frame 1, the bench run {len(outputs)}")
-    return (pulses[2] - pulses[1]) / 1000.0, len(outputs)
+    # the activity run ends with the window, so it is compared over the window alone
+    outputs = frame_one_outputs(scenario, bench)
+    inside = [line for line in outputs if int(OUTPUT.match(line).group(1)) == 1]
+    seen = [line for line in activity if OUTPUT.match(line) and int(OUTPUT.match(line).group(1)) == 1]
+    if seen != inside:
+        raise Unusable(f"{scenario}: the activity run gave {len(seen)} outputs in the window, the bench run {len(inside)}")
+    late = len(outputs) - len(inside)
+    if late > LATE_OUTPUTS:
+        raise Unusable(f"{scenario}: {late} outputs of frame 1 came after the window, more than {LATE_OUTPUTS}")
+    return (pulses[2] - pulses[1]) / 1000.0, len(outputs), late
+
+
+def frame_one_outputs(scenario, lines):
+    # the outputs from the first one after frame 0 through the first with tlast
+    outputs = []
+    for line in lines:
+        match = OUTPUT.match(line)
+        if not match or int(match.group(1)) < 1:
+            continue
+        outputs.append(line)
+        if match.group(2) == "1":
+            return outputs
+    if outputs:
+        raise Unusable(f"{scenario}: no output with tlast after {len(outputs)} outputs of frame 1")
+    return outputs
 
 
 def main():
@@ -92,14 +115,14 @@ def main():
     try:
         sources = read_lines(arguments.sources)
         for scenario in SCENARIOS:
-            window_ns, outputs = check_runs(arguments.work, scenario)
+            window_ns, outputs, late = check_runs(arguments.work, scenario)
             if outputs != OUTPUTS[scenario]:
                 raise Unusable(f"{scenario}: {outputs} outputs in frame 1, where the load has {OUTPUTS[scenario]}")
             folder = os.path.join(arguments.work, scenario)
             tiles = [read_report(os.path.join(folder, f"tile.u_tile_{tile}.rpt")) for tile in range(TILES)]
             top = read_report(os.path.join(folder, "top.dut.rpt"))
             results[scenario] = {
-                "window_ns": window_ns, "outputs": outputs,
+                "window_ns": window_ns, "outputs": outputs, "late": late,
                 "tiles": [tile[0] for tile in tiles], "top": top[0],
                 "annotated": min([top[2]] + [tile[2] for tile in tiles]),
             }
@@ -109,7 +132,8 @@ def main():
 
     for line in sources:
         print(f"power: {line}")
-    print(f"  {'load':<10} {'outputs':>7} {'window ns':>10} {'tiles mW':>9} {'top mW':>7} {'array mW':>9} {'of full':>8}")
+    print(f"  {'load':<10} {'outputs':>7} {'late':>5} {'window ns':>10} {'tiles mW':>9} {'top mW':>7} {'array mW':>9} "
+          f"{'of full':>8}")
     full = sum(results["workload"]["tiles"]) + results["workload"]["top"]
     full_tile = sum(results["workload"]["tiles"]) / TILES
     full_top = results["workload"]["top"]
@@ -118,7 +142,7 @@ def main():
         result = results[scenario]
         array = sum(result["tiles"]) + result["top"]
         shares[scenario] = 100.0 * array / full
-        print(f"  {scenario:<10} {result['outputs']:>7} {result['window_ns']:>10.1f} {sum(result['tiles']):>9.3f} "
+        print(f"  {scenario:<10} {result['outputs']:>7} {result['late']:>5} {result['window_ns']:>10.1f} {sum(result['tiles']):>9.3f} "
               f"{result['top']:>7.3f} {array:>9.3f} {shares[scenario]:>7.1f}%")
     for scenario in SCENARIOS:
         result = results[scenario]
