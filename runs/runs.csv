@@ -57,3 +57,8 @@ top-spine4-1512,2026-12-21,audio_array,global route,,,,42,,,79e0356,15.12 um; de
 top-spine4-1566,2026-12-21,audio_array,detailed route,0.062,0.000,0.015,6,0,136826,79e0356,15.66 um; density 0.65; blockage east of B12; detailed route clean; chosen
 top-spine4-1620,2026-12-21,audio_array,detailed route,0.051,0.000,0.015,10,0,137169,79e0356,16.2 um; density 0.75; detailed route clean
 tile-signoff-beats,2026-12-21,audio_tile,signoff,0.031,,0.007,,0,15200,ca27d84,tile with the beat ports and packed shift pins; every check passes but record (excepted endpoints 18004 and power 18.98 mW moved from the recorded run); lock not run from the scratch folder
+candidate-1-1-tile-release,2026-12-21,audio_tile,signoff,0.031,,0.007,,0,15200,898c816,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 29 checks pass; 18.98 mW; IR 0.180% VDD 0.228% VSS
+candidate-1-1-top-release,2026-12-21,audio_array,signoff,0.107,,0.010,6,0,136826,898c816,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF FAIL on the pending die-area goal alone; 29 checks pass; 154.38 mW; IR 0.983% VDD 0.961% VSS; 234450 cells in all levels
+candidate-1-1-flat-timing,2026-12-21,array,flat,0.031,,-0.002,,,136826,898c816,hold missed by 1.7 ps at FF on m_axis_tready to u_sample_router.fifo_channel[13]; enables +502.3 ps setup and +221.1 ps hold; shift links +531.1 and +75.1 ps
+candidate-1-1-clock-arrivals,2026-12-21,array,final,,,,,,,898c816,port register u_sample_router.input_data[25] 32.3 ps from the mean at SS (missed; 15.0 ps at FF); all 37399 clock pins within 61.9 ps (SS)
+candidate-1-1-targets,2026-12-21,array,final,,,,,,,b57fb53,own targets: spine 15.66 um (missed); SLVT 12.50% and 7.57%; clock-gated 97.07%; idle 3.2%; half 52.1%; every other channel 55.9% (power summary rerun with the fixed check on the release build's logs); IR sum 1.453% VDD 1.486% VSS

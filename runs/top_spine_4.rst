@@ -167,6 +167,12 @@ with none (4 to 24 tracks at 16.2 to 17.28 um), and the 16.2 um run with
 10 tracks had closed clean. At global route the flow read setup met with
 +62.4 ps and hold with +15.0 ps.
 
+``make spine-cuts`` on this layout counts 237 nets at the middle of tile 0,
+415 at B01, 357 at B12 and 255 at B23, against 712 at the middle in the
+third attempt. A scan every 10 um finds the most, 609, inside the central
+logic at x = 270 um, where the 15.66 um spine has about 790 horizontal
+tracks with the reserve.
+
 The die is 635.04 x 215.46 um = 136,826 um2, 1,714 um2 less than release
 1.0 and 2,316 um2 more than the frozen outline. ``floorplan_spine`` and the
 top's die-area goal stay pending with these figures.
