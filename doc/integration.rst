@@ -7,13 +7,18 @@ instances of three lanes each sit in two rows of four around a spine of top
 logic: the channel scheduler, the AXI4-Stream sample router, the APB3
 register file, the memory BIST controller and the two read-back chains that
 return output samples and memory-window read data from the tiles. The top
-die is 635.04 x 218.16 um and the tile die 154.656 x 98.28 um. The block
+die is 635.04 x 215.46 um and the tile die 154.656 x 98.28 um. The block
 runs in three modes, ``func``, ``shift`` and ``bist``.
 
-The figures below come from the release run of commit 3206552, in which
-``make signoff`` built both levels from the committed files to GDS, ran the
-sign-off command on each and then every check of the project's own. A figure
-from any other run names that run.
+The figures below come from the release 1.1 candidate, commit 898c816. From
+a clean checkout of that commit, ``make signoff SIGNOFF_RUN_ARGS=--release``
+built both levels from the committed files to GDS, ran the sign-off command's
+release run on each and then every check of the project's own. A figure from
+any other run names that run. The candidate is not a release. Its flat
+timing misses hold at FF by 1.7 ps on one path, and one port register's
+clock arrives 32.3 ps from the port registers' mean at SS, against at most
+30 ps (see Clocks). Release 1.0 (commit 3206552) therefore stays the
+release.
 
 Hand-off views
 --------------
@@ -46,12 +51,12 @@ level, and the tile views the top was laid out with, have the SHA-256 sums
 recorded in that level's sign-off report, and that the netlist is the one
 that ``make scan-shift`` simulated. The sign-off command's own gate-level
 runs, the BIST runs among them, read a netlist that it writes from the same
-DEF. In the release run both netlists held the same 30,885 tile and 22,966
-top instances with the same connections. The rule then counts scan
-flip-flops and BIST logic and fails if either is absent. In the release run
-the tile netlist held 4,369 SDFH flip-flops and 21 SRAM collar registers
-(three for each of the seven SRAMs), and the top netlist 2,887 SDFH
-flip-flops and 89 cells of the BIST controller.
+DEF. The candidate's run neither counted nor compared the instances of
+these two netlists, so their match was not measured in this run. The rule
+then counts scan flip-flops and BIST logic and fails if either is absent. In
+the candidate the tile netlist held 4,380 SDFH flip-flops and 21 SRAM collar
+registers (three for each of the seven SRAMs), and the top netlist 2,441
+SDFH flip-flops and 102 cells of the BIST controller.
 
 Parasitics
 ~~~~~~~~~~
@@ -86,13 +91,13 @@ Pins
 ----
 
 The top has 210 signal pins, all at the two ends of the spine on M4 and M6
-(``flow/audio_array/pins.tcl``). The sample output and the scan outputs
-are at the east end and every other pin is at the west end, between 100.43
-and 117.71 um from the south edge of the die, so at least 0.5 um clear of
-the tile corners at 99.90 and 118.26 um. Counts are from the final DEF of
-the release run.
+(``flow/audio_array/pins.tcl``). The scan outputs are at the east end and
+every other pin, the sample output included, is at the west end beside the
+central logic. Pin centres lie between 100.43 and 115.02 um from the south
+edge of the die, so at least 0.5 um clear of the tile corners at 99.90 and
+115.56 um. Counts are from the final DEF of the candidate.
 
-.. list-table:: Top pins, release run
+.. list-table:: Top pins, release 1.1 candidate
    :header-rows: 1
 
    * - Side
@@ -104,53 +109,56 @@ the release run.
      - ``s_axis_tdata``, ``s_axis_tdest``, ``s_axis_tvalid``,
        ``s_axis_tlast``, ``s_axis_tready``
      - 43
-     - 27
-     - 16
+     - 26
+     - 17
    * - west
      - ``frame_sync``
      - 1
-     - 1
      - 0
+     - 1
    * - west
      - APB: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``irq``
      - 84
-     - 45
-     - 39
+     - 43
+     - 41
    * - west
      - ``clk``, ``rst_n``
      - 2
-     - 2
-     - 0
+     - 1
+     - 1
    * - west
      - test: ``scan_in[16:0]``, ``scan_en``, ``scan_mode``, ``bist_mode``
      - 20
-     - 12
-     - 8
-   * - east
+     - 10
+     - 10
+   * - west
      - ``m_axis_tdata``, ``m_axis_tdest``, ``m_axis_tvalid``,
        ``m_axis_tlast``, ``m_axis_tready``
      - 43
-     - 27
-     - 16
+     - 30
+     - 13
    * - east
      - ``scan_out[16:0]``
      - 17
-     - 10
-     - 7
+     - 9
+     - 8
 
-The west end holds 150 pins (87 on M4, 63 on M6) and the east end 60 (37 on
-M4, 23 on M6).
+The west end holds 193 pins (110 on M4, 83 on M6) and the east end 17 (9 on
+M4, 8 on M6).
 
-The tile has 329 signal pins, all on its north edge, 167 on M3 and 162 on
-M5 (``flow/audio_tile/pins.tcl``). The shift ports lie at the two ends of
-the edge, so that a shift link crosses only the channel between two tiles.
-The 192 shared pins are spread evenly between the two shift groups in bus
-order, on M3 and M5 in turn, and each lane's two own ports lie above its
-logic among them. Positions are measured from the tile's west edge in the
-final DEF of the release run.
+The tile has 209 signal pins, all on its north edge, 105 on M3 and 104 on
+M5 (``flow/audio_tile/pins.tcl``). The shift ports are packed at the two
+corners of the edge, the eastward links on M3 at a 0.072 um pitch and the
+westward links on M5 at 0.096 um. Each bit lies as far from the corner at
+one end as at the other, so the links between two tiles nest and cross the
+boundary within a few microns of it. The 72 shared pins are spread evenly
+between the two shift groups in bus order, on M3 and M5 in turn, and each
+lane's two own ports lie above its logic among them. Positions are pin
+centres measured from the tile's west edge in the final DEF of the
+candidate.
 
-.. list-table:: Tile pins on the north edge, release run
+.. list-table:: Tile pins on the north edge, release 1.1 candidate
    :header-rows: 1
 
    * - Group
@@ -160,19 +168,19 @@ final DEF of the release run.
      - M5
    * - ``shift_east_in``, ``shift_west_out``, ``shift_west_end``
      - 65
-     - 1.79 to 18.19
+     - 0.49 to 3.47
      - 33
      - 32
    * - shared, in bus order from ``bist_mode`` to ``scan_out``
-     - 192
-     - 19.81 to 134.84, 0.57 to 0.64 um apart
-     - 97
-     - 95
+     - 72
+     - 5.48 to 149.15, 1.99 to 2.06 um apart
+     - 36
+     - 36
    * - ``sample_in_done``, ``pass_lane_enable``
      - 6
-     - 48.93 to 105.38, above their lanes
-     - 4
-     - 2
+     - 49.31 to 105.38, above their lanes
+     - 3
+     - 3
    * - ``clk``
      - 1
      - 77.82
@@ -180,12 +188,16 @@ final DEF of the release run.
      - 1
    * - ``shift_west_in``, ``shift_east_out``, ``shift_east_end``
      - 65
-     - 136.43 to 152.80
+     - 151.16 to 154.16
      - 33
      - 32
 
-Both shift groups lie within 18.5 um of their corner. The tile pins are
-reached only by the top and never by the chip.
+Both shift groups lie within 3.5 um of their corner. The buses between the
+spine and a tile carry their words in beats (``sample_in_beat[19:0]`` in
+two, ``config_beat[11:0]``, ``sample_out_data[7:0]`` and
+``config_rdata[7:0]`` in four), and each tile returns its BIST fail flags
+on the one ``bist_fail`` pin (interface description, section Tile ports).
+The tile pins are reached only by the top and never by the chip.
 
 Recount after a new layout by reading the ``PINS`` section of
 ``6_final.def`` of each level.
@@ -214,36 +226,46 @@ variation of 5% each way. The clock trees are built inside the block and
 every clock is propagated. ``make clock-arrivals`` measured the core clock
 at every register and SRAM clock pin of both levels in flat timing:
 
-.. list-table:: Core clock arrival from the ``clk`` pin in ps, release run
+.. list-table:: Core clock arrival from the ``clk`` pin in ps, release 1.1 candidate
    :header-rows: 1
 
    * - Corner
-     - Top registers (2,749)
-     - Tile pins (35,008)
+     - Top registers (2,303)
+     - Tile pins (35,096)
      - Skew, all pins
      - Port registers from their mean
    * - SS
-     - 534.0 to 594.4, mean 546.8
-     - 517.0 to 570.3, mean 530.1
-     - 77.4
-     - 14.2 (169 registers)
+     - 547.0 to 608.9, mean 588.7
+     - 547.0 to 608.2, mean 562.3
+     - 61.9
+     - 32.3 (169 registers), missed
    * - FF
-     - 328.0 to 370.6, mean 336.8
-     - 313.2 to 341.6, mean 321.0
-     - 57.4
-     - 8.4
+     - 346.7 to 383.6, mean 368.9
+     - 330.0 to 368.6, mean 341.2
+     - 53.5
+     - 15.0
 
-The port registers lie within the 30 ps of their mean that the budgets
-assume. The one farthest from it is ``u_sample_router.input_data[26]`` at
-both corners.
+The budgets assume that every port register lies within 30 ps of the mean.
+The one farthest from it is ``u_sample_router.input_data[25]`` at both
+corners. At SS it lies 32.3 ps from the mean, so the candidate misses this
+limit and ``make clock-arrivals`` fails. At FF it lies 15.0 ps away.
 
-The reference registers that the hand-off SDC of the release run resolved
-against are clocked 535.8 ps (SS) and 326.9 ps (FF) after ``clk`` for
-``core_clk``, and 142.9 ps (SS) and 90.0 ps (FF) after ``pclk`` for
-``apb_clk``. The tile alone is clocked 280.9 ps (SS) and 157.2 ps (FF)
-after its own ``clk`` pin. Each port budget counts from the mean arrival of
-the level's own registers, so the chip must launch and capture with the
-clock as it arrives at the block's port registers, not at the ``clk`` pin.
+The reference registers that the hand-off SDC of the candidate resolved
+against are clocked 580.4 ps (SS) and 358.2 ps (FF) after ``clk`` for
+``core_clk``, and 136.6 ps (SS) and 81.7 ps (FF) after ``pclk`` for
+``apb_clk``. The tile alone is clocked 297.9 ps (SS) and 164.1 ps (FF) after
+its own ``clk`` pin. Each port budget counts from the mean arrival of the
+level's own registers, so the chip must launch and capture with the clock
+as it arrives at the block's port registers, not at the ``clk`` pin.
+
+``make flat-timing`` times both levels together through the tile pins in
+every mode. In the candidate it gave setup +31.2 ps (SS) and hold -1.7 ps
+(FF), at least +502.3 ps and +221.1 ps on the tiles' root clock enables, and
+at least +531.1 ps and +75.1 ps on the 12 shift links. The hold miss is a
+single path in ``func`` and ``bist``, from the ``m_axis_tready`` port to
+``u_sample_router.fifo_channel[13]``, so the check fails. The top's own
+sign-off run, which times the tiles from their Liberty views, gives the
+same path +27.0 ps.
 
 Port budgets
 ------------
@@ -251,10 +273,10 @@ Port budgets
 The budget is the part of the period taken outside the block. The margin is
 the least slack of any path from or to a port of the group in the top's
 sign-off run (``build/signoff/audio_array/timing``), setup at SS and hold at
-FF, in ``func``. The ``bist`` margins are the same to 0.1 ps. Paths are
-those reported worst at their endpoint.
+FF, in ``func``. The ``bist`` margins are the same. Paths are those reported
+worst at their endpoint.
 
-.. list-table:: Top port budgets and margins in ps, release sign-off run
+.. list-table:: Top port budgets and margins in ps, sign-off run of the release 1.1 candidate
    :header-rows: 1
 
    * - Ports
@@ -266,48 +288,53 @@ those reported worst at their endpoint.
        ``s_axis_tlast``, ``frame_sync``
      - input
      - 450
-     - +133.2
-     - +53.9
+     - +153.6
+     - +55.5
    * - ``s_axis_tready``
      - output
      - 450
-     - +225.8
-     - +192.2
+     - +237.3
+     - +198.2
    * - ``m_axis_tdata``, ``m_axis_tdest``, ``m_axis_tvalid``,
        ``m_axis_tlast``
      - output
      - 500
-     - +155.1
-     - +61.2
+     - +174.3
+     - +108.7
    * - ``m_axis_tready``
      - input
      - 500
-     - +116.0
-     - not among the reported paths
+     - +127.4
+     - +26.6
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - input
      - 5,000
-     - +4,409.0
-     - +99.6
+     - +4,542.8
+     - +66.3
    * - ``prdata``, ``pready``, ``pslverr``, ``irq``
      - output
      - 5,000
-     - +4,373.2
-     - +152.9
+     - +4,493.8
+     - +132.0
 
 The hold delay of every port is 0, counted from the same mean arrival.
 ``s_axis_tlast`` is accepted and ignored. The scan ports, ``rst_n`` and
 ``presetn`` have no budget. They are bounded to one core period (1,111 ps)
 without clock latency and carry no hold check, and in ``shift`` every data
-port is bounded in the same way. The tile's own ports take 60% of the
-period (667 ps) outside the tile, which concerns only the top. Refresh
-these figures from the ``slack`` rows of ``sta.tsv`` in each mode and
-corner of a new sign-off run.
+port is bounded in the same way. Note that flat timing misses the hold of
+``m_axis_tready`` by 1.7 ps on one path, which the top's own run meets (see
+Clocks). The tile's own ports take 60% of the period (667 ps) outside the
+tile, which concerns only the top. Refresh these figures from the ``slack``
+rows of ``sta.tsv`` in each mode and corner of a new sign-off run.
 
-A memory-window read returns over the memory read-back chain and takes 5
-core cycles longer than it would without the chain, with ``pready`` low
-meanwhile (specification, section Read-back chains). The delay lies inside
-the APB handshake and needs no budget.
+Memory-window data and output samples return from the tiles over the
+read-back chains in four 8-bit beats, and the delay grows with the tile's
+distance from the west end (specification, section Read-back chains). A
+memory-window read takes 16 to 19 core cycles from the request to the data
+and a write 12 to 15, with ``pready`` low meanwhile. The delay lies inside
+the APB handshake and needs no budget. An output request takes 11 to 14
+core cycles from one issue to the next, so the 24 outputs of a pass drain
+in at most 336 cycles, well within the 834 cycles between pass starts.
 
 Resets
 ------
@@ -335,8 +362,9 @@ The resets can be released in either order. Both clocks must run while a
 reset is released, because each release passes through its synchronizer.
 For 32 core cycles after the core reset ends, the APB side ends every
 access with ``pslverr``, so software must retry the first access or wait.
-In the gate-level runs of the top's release sign-off, the first access
-after both resets was accepted after three refused attempts.
+In the gate-level runs of the candidate's top sign-off, the first access
+after both resets was accepted after three refused attempts, and after one
+in the idle runs.
 
 Routing over the block
 ----------------------
@@ -344,18 +372,19 @@ Routing over the block
 The top routes signals on M2 to M7, and M8 and M9 carry its supply mesh.
 The tile keeps M6 free of its own signals over its SRAM row
 (``flow/audio_tile/band.tcl``), which leaves a band 44.16 um high along the
-SRAM edge of every tile. In the release layout these eight bands hold the
-tiles' M6 supply straps (0.672 um wide at a 5.4 um pitch) and a few of the
-top's wires at the band edges beside the channel between tiles 1 and 2.
+SRAM edge of every tile. In the candidate's layout these eight bands hold
+only the tiles' M6 supply straps, in pairs 0.672 um wide at a 5.4 um pitch.
+The top's own signal wires stay in the spine and over the tile pins at its
+edges.
 
 The top's LEF (``flow/audio_array/abstract.tcl``) obstructs M1 to M7 over
 the whole die except the M6 bands. In the bands it shows only the straps and
-the top's own wires, so a chip router can use the free M6 tracks between
-them and no other track below M8 over the block. The chip therefore needs no
-routing blockage of its own. M8 and M9 are obstructed over the extent of the
-top's mesh, M8 from 4.58 to 216.08 um in y and M9 from 3.02 to 632.02 um in
-x, which leaves narrow strips at the die edge outside the mesh open on these
-two layers.
+any wire of the top's own, so a chip router can use the free M6 tracks
+between them and no other track below M8 over the block. The chip therefore
+needs no routing blockage of its own. M8 and M9 are obstructed over the
+extent of the top's mesh, M8 from 3.23 to 212.23 um in y and M9 from 3.02
+to 632.02 um in x, which leaves narrow strips at the die edge outside the
+mesh open on these two layers.
 
 Power
 -----
@@ -395,13 +424,13 @@ Static drop is budgeted at 3% per rail at 1.25 times full-load power, 0.7%
 inside the tile and 1.7% in the top grid down to the tile pins.
 
 The sign-off figures are taken on the full 256-channel workload at the
-typical corner. The top's run counts each tile at the 19.5 mW of the tile's
-own run, 16.2 mW of which is in its seven SRAMs. The sign-off command marks
-its power and IR figures as estimates, because the kit's SRAM views are
-typical only and the IR analysis draws a fixed 1.5 mW from each 256x64 and
-1.0 mW from each 256x32 macro (9 mW a tile).
+typical corner. The top's run counts each tile at the 18.98 mW of the
+tile's own run, 15.8 mW of which is in its seven SRAMs. The sign-off
+command marks its power and IR figures as estimates, because the kit's SRAM
+views are typical only and the IR analysis draws a fixed 1.5 mW from each
+256x64 and 1.0 mW from each 256x32 macro (9 mW a tile).
 
-.. list-table:: Power and static IR drop at full load, release run
+.. list-table:: Power and static IR drop at full load, release 1.1 candidate
    :header-rows: 1
 
    * - Workload
@@ -410,19 +439,19 @@ typical only and the IR analysis draws a fixed 1.5 mW from each 256x64 and
      - IR drop VSS
      - Run
    * - full workload, tile alone
-     - 19.5 mW (estimate)
-     - 0.282%
-     - 0.320%
+     - 18.98 mW (estimate)
+     - 0.180%
+     - 0.228%
      - tile sign-off
    * - full workload, whole array
-     - 158.6 mW (estimate)
-     - 1.033%
-     - 0.966%
+     - 154.4 mW (estimate)
+     - 0.983%
+     - 0.961%
      - top sign-off
    * - 1.25 x full load, tile and top drop added
      - not applicable
-     - 1.644%
-     - 1.607%
+     - 1.453%
+     - 1.486%
      - ``make ir-sum``
 
 ``make targets`` measures standard-cell power at the typical corner over
@@ -430,10 +459,20 @@ frame 1 of each load, from gate-level activity of the final netlists with
 their extracted parasitics and without the SRAMs. ``make power-reports``
 adds the SRAMs from the kit's typical view, which charges each macro for
 every clock edge that reaches it whatever its enables, and scales the
-sign-off drop of each level by its current against full load. Both ran on
-the release build.
+sign-off drop of each level by its current against full load.
 
-.. list-table:: Power and static IR drop by load, release run
+In the candidate's run the power check of ``make targets`` stopped on 255
+outputs in frame 1 where the full load has 256, because with the read-back
+data in beats the last output of frame 1 leaves after the next
+``frame_sync``. The standard-cell figures below therefore come from the
+check as corrected in commit b57fb53, which counts frame 1's outputs through
+the first ``tlast`` and allows one pass of them after the window. It was run
+afterwards on the power logs of the candidate's build and found one output
+of the full load after the window. ``make power-reports`` was then run on
+the same build. It runs no layout tool and reads only those logs, the kit's
+SRAM views and the sign-off reports.
+
+.. list-table:: Power and static IR drop by load, release 1.1 candidate
    :header-rows: 1
 
    * - Load
@@ -443,50 +482,53 @@ the release build.
      - IR drop VDD, 1.25 x
      - IR drop VSS, 1.25 x
    * - full 256-channel workload
-     - 87.332 mW
+     - 86.897 mW
      - 100%
-     - 140.8 mW
+     - 140.9 mW
      - as ``make ir-sum``
      - as ``make ir-sum``
    * - channels 0 to 127
-     - 45.591 mW
-     - 52.2%
-     - 80.0 mW
-     - 1.242% (estimate)
-     - 1.214% (estimate)
+     - 45.296 mW
+     - 52.1%
+     - 80.1 mW
+     - 1.099% (estimate)
+     - 1.124% (estimate)
    * - every other channel
-     - 49.265 mW
-     - 56.4%
-     - 140.2 mW
-     - 1.375% (estimate)
-     - 1.344% (estimate)
+     - 48.578 mW
+     - 55.9%
+     - 140.3 mW
+     - 1.214% (estimate)
+     - 1.241% (estimate)
    * - idle
-     - 2.907 mW
-     - 3.3%
+     - 2.821 mW
+     - 3.2%
      - 7.2 mW
-     - 0.758% (estimate)
-     - 0.741% (estimate)
+     - 0.672% (estimate)
+     - 0.687% (estimate)
 
 Every 128-channel pattern that fills all 11 slots runs the same passes as
 every other channel, which is therefore the worst half load. Both half loads
-stay below 60% of full-load standard-cell power, and idle below 15%. The
-SRAM estimate for the busiest tile at full load is 17.6 mW, against the 9 mW
-that the sign-off IR analysis draws. Scaled with that figure, the summed
-full-load drop would be 2.347% on VDD and 2.295% on VSS (estimate).
+must stay below 60% of full-load standard-cell power, and idle below 15%.
+The SRAM estimate for the busiest tile at full load is 17.6 mW, against the
+9 mW that the sign-off IR analysis draws. Scaled with that figure, the
+summed full-load drop would be 2.077% on VDD and 2.124% on VSS (estimate).
 
 Scan
 ----
 
 Scan uses the kit's SDFH flip-flops, which drive only QN, so a chain can
-invert. The top has 17 chains. Chains 0 to 15 each hold 171 or 172 of the
+invert. The top has 17 chains. Chains 0 to 15 each hold 143 to 145 of the
 top's core flip-flops and one tile chain (chains 2t and 2t + 1 pass through
 chains 0 and 1 of tile t). A chain takes the top flip-flops west of its
 tile's scan input ahead of the tile and the others after it, so that every
 link is short. Chain 16 holds the 138 flip-flops of the APB domain. Each
-tile has two chains, of 2,184 flip-flops (chain 0) and 2,185 (chain 1, output
-inverted).
+tile has two chains of 2,190 flip-flops, and neither inverts. The lengths
+below are traced in the final netlists of the candidate, from each scan
+input through the scan inputs of the flip-flops and the buffers and
+inverters between them, and ``make scan-shift`` shifted every chain at
+exactly that length.
 
-.. list-table:: Top scan chains, release run (``make scan-shift``)
+.. list-table:: Top scan chains, release 1.1 candidate
    :header-rows: 1
 
    * - Chains
@@ -494,25 +536,20 @@ inverted).
      - Tile chain
      - Flip-flops
      - Output inverted
-   * - 0, 2, 4, 6, 8, 10, 12
-     - 172
-     - 2,184
-     - 2,356
-     - no
-   * - 1, 3, 5, 7, 9, 11
-     - 172
-     - 2,185
-     - 2,357
+   * - 0
+     - 145
+     - 2,190
+     - 2,335
      - yes
-   * - 13, 15
-     - 171
-     - 2,185
-     - 2,356
+   * - 1 to 12, 15
+     - 144
+     - 2,190
+     - 2,334
      - no
-   * - 14
-     - 171
-     - 2,184
-     - 2,355
+   * - 13, 14
+     - 143
+     - 2,190
+     - 2,333
      - yes
    * - 16
      - 138
@@ -541,8 +578,11 @@ Memory BIST
 
 The BIST controller in the spine runs March C- on all 56 SRAMs (seven in
 each tile) in parallel: up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
-down(r1,w0); up(r0). Each SRAM's collar compares its read data and keeps a
-sticky fail flag. BIST destroys the SRAM contents.
+down(r1,w0); up(r0). The operations reach the tiles on their configuration
+bus, which carries one March operation a cycle in ``bist_mode``. Each SRAM's
+collar compares its read data and keeps a sticky fail flag. After the March
+the controller reads each tile's seven flags one at a time over the tile's
+``bist_fail`` wire into the fail map. BIST destroys the SRAM contents.
 
 #. Drive ``bist_mode`` to 1 with ``scan_mode`` and ``scan_en`` at 0.
 #. Write 1 to bit 0 of ``BIST_CONTROL`` (0x050). The write is ignored
@@ -559,11 +599,12 @@ and memory-window accesses end with ``pslverr``. BIST runs at the core
 clock, and its timing is signed off in the ``bist`` mode.
 
 The controller issues one March operation a cycle. The six elements take
-2,560 operations on the 256 words, and with the start cycle and 16 settle
-cycles for the collars' flags to return, a run takes about 2,578 core
-cycles (2.9 us at 900 MHz). This figure is derived from the controller's
-RTL and has not been measured. In the gate-level BIST runs of the top's
-release sign-off the test reported done after 41 ``STATUS`` reads.
+2,560 operations on the 256 words. With the start cycle, 16 settle cycles
+for the collars' flags and about 10 cycles to read out the flags, a run
+takes about 2,588 core cycles (2.9 us at 900 MHz). This figure is derived
+from the controller's RTL and has not been measured. In the gate-level BIST
+runs of the candidate's top sign-off the test reported done after 42
+``STATUS`` reads.
 
 Open items
 ----------
@@ -578,14 +619,15 @@ configuration, and the points below that concern the chip.
      - Figure
      - Source
    * - top die
-     - 138,540 um2 against the frozen outline of 635.04 x 211.68 um and the
-       sign-off goal of at most 134,510 um2
-     - pending list; top sign-off of the release run
+     - 136,826 um2 (635.04 x 215.46 um) against the frozen outline of
+       635.04 x 211.68 um and the sign-off goal of at most 134,510 um2
+     - pending list; top sign-off of the candidate
    * - spine height
-     - 18.36 um against at most 12 um; about 700 nets cross the middle of
-       the spine against 432 M4 and M6 tracks at 11.88 um, where the global
-       router ends with 15,877 tracks of overflow
-     - pending list; top routing record of the third attempt
+     - 15.66 um against at most 12 um; with the tile buses in beats the
+       boundaries fit, but 540 to 640 nets cross the central logic against
+       about 590 horizontal tracks at 11.88 um, where the global router ends
+       with 3,233 tracks of overflow
+     - pending list; top routing record of the fourth attempt
    * - per-corner parasitics
      - none; the kit gives one extraction rule set
      - see Parasitics
@@ -594,20 +636,20 @@ configuration, and the points below that concern the chip.
        the tiles' SRAM rows, which are left to the chip, and M8 and M9 over
        the mesh; the chip needs no blockage of its own
      - see Routing over the block
-   * - flat timing of both levels
-     - not judged in the release run, because the timer warned that the two
-       ``-through`` lists of a shift link fell on one pin; run again on the
-       release build with the check of commit e162cdd: setup +24.6 ps (SS),
-       hold +11.0 ps (FF), root enables at least +495.3 ps and +225.4 ps,
-       shift links at least +430.0 ps and +96.6 ps
-     - ``runs/release_1_0.rst``
+   * - flat hold and port register arrival
+     - hold at FF misses by 1.7 ps on one path, from ``m_axis_tready`` to
+       ``u_sample_router.fifo_channel[13]``; ``u_sample_router.input_data[25]``
+       is clocked 32.3 ps from the port registers' mean at SS, against at
+       most 30 ps
+     - see Clocks
    * - BIST run time
-     - about 2,578 core cycles (2.9 us), derived from the RTL and not
+     - about 2,588 core cycles (2.9 us), derived from the RTL and not
        measured
      - see Memory BIST
 
-In the release run the tile's verdict is ``SIGNOFF PASS`` (28 checks
-passed). The top's is ``SIGNOFF OPEN``: 28 checks passed, and it is open
-only on the die-area goal, which is pending. The release runs of the sign-off
-command say ``SIGNOFF PASS`` for the tile and ``SIGNOFF FAIL`` for the top,
-on that goal alone, because a release allows no open item.
+Both sign-off runs of the candidate were release runs. The tile's verdict
+is ``SIGNOFF PASS`` (29 checks passed). The top's is ``SIGNOFF FAIL`` with 29
+checks passed, on the die-area goal alone, because a release allows no open
+item and that goal is pending. Of the project's own checks, flat timing and
+clock arrivals fail on the two misses above, and ``make targets`` fails on
+the pending spine height and on the stopped power check (see Power).
