@@ -16,18 +16,21 @@ set_load 5 [all_outputs]
 
 # port budgets from the mean clock arrival, in the functional modes
 source /opt/signoff/sdc.tcl
+if {![info exists core_hold_lead]} {
+  set core_hold_lead 0
+}
 if {$port_budgets} {
   # sample input and frame sync
   set core_outside [at_mean_arrival core_clk]
   set sample_inputs [get_ports {s_axis_tdata[*] s_axis_tdest[*] s_axis_tvalid s_axis_tlast frame_sync}]
   set_input_delay {*}$core_outside -max 450 $sample_inputs
-  set_input_delay {*}$core_outside -min 0 $sample_inputs
+  set_input_delay {*}$core_outside -min [expr {-$core_hold_lead}] $sample_inputs
   set_output_delay {*}$core_outside -max 450 [get_ports s_axis_tready]
   set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
   # sample output
   set_input_delay {*}$core_outside -max 500 [get_ports m_axis_tready]
-  set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+  set_input_delay {*}$core_outside -min [expr {-$core_hold_lead}] [get_ports m_axis_tready]
   set sample_outputs [get_ports {m_axis_tdata[*] m_axis_tdest[*] m_axis_tvalid m_axis_tlast}]
   set_output_delay {*}$core_outside -max 500 $sample_outputs
   set_output_delay {*}$core_outside -min 0 $sample_outputs

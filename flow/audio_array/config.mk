@@ -86,3 +86,10 @@ export POST_GLOBAL_ROUTE_TCL = $(AUDIO_ARRAY_FLOW)/route_repair.tcl
 # final
 export GDS_ALLOW_EMPTY = fakeram.*
 export ADDITIONAL_GDS = $(TILE_GDS)
+
+# timing ECO on the routed top
+export TOP_ECO_SDC = $(AUDIO_ARRAY_ROOT)/constraints/audio_array/eco.sdc
+export ECO_PORT_SPREAD_PS = 20
+export ECO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+export ECO_HOLD_MARGIN_PS = 12
+export ECO_SETUP_MARGIN_PS = 125

@@ -41,9 +41,9 @@ $(TILE_COPY)/audio_tile_slow.lib $(TILE_COPY)/audio_tile_fast.lib $(TILE_COPY)/a
 $(TILE_PLACEHOLDER)/audio_tile.lef $(TILE_PLACEHOLDER)/audio_tile.lib: flow/audio_array/tile_placeholder.tcl rtl/audio_pkg.sv
 	tclsh $< rtl/audio_pkg.sv $(TILE_PLACEHOLDER) $(TILE_PLACEHOLDER_SIZE)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-abstract top-check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-abstract top-check-floorplan
 
-top-synth top-floorplan top-place top-cts top-grt top-route top-final top-abstract top-check-floorplan: \
+top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-abstract top-check-floorplan: \
   THREADS = $(TOP_THREADS)
 
 top-synth: $(TOP_WORK)/1_synth.done
@@ -83,12 +83,19 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(call layout,$(TOP_CONFIG),$(TOP_WORK),route)
+
+# The timing ECO starts from the router's own 5_2_route.odb, which it leaves as it is, and
+# writes 5_route.odb with fill, from which the final steps go on. The DEF of 5_route.odb is
+# removed first because the flow's rule for it does not look at the database's date.
+top-eco: top-route
+	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/eco_timing.tcl,5_4_eco)
+	rm -f $(TOP_RESULTS)/5_route.odb.def
 	$(call layout,$(TOP_CONFIG),$(TOP_WORK),5_route.odb.def)
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_RESULTS)/5_route.odb.def IMAGE=$(abspath $(TOP_WORK))/route.png \
 	  openroad -no_init -threads $(TOP_THREADS) -gui flow/audio_array/picture.tcl > $(TOP_WORK)/picture_route.log 2>&1
 
 # GDS merged with the tile's, final DEF and netlist, and the timing of the extracted layout
-top-final: top-route
+top-final: top-eco
 	$(call layout,$(TOP_CONFIG),$(TOP_WORK),finish)
 	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/report_timing.tcl,6_report_corners \
 	  REPORT_STAGE=6_final REPORT_PARASITICS=extracted)
