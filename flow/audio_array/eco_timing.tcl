@@ -93,9 +93,30 @@ proc centre {pins} {
   list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]
 }
 
-# Port registers that the tree clocks early get a buffer ahead of their clock pins, one for
-# each leaf net, placed among them. The late ones were left alone: neither a larger leaf
-# buffer nor a leaf of their own brought them nearer the mean.
+# Leaf nets that the tree clocks early, a quarter of the registers, get a buffer after their
+# driver. That raises the mean towards the late port registers, which neither a larger leaf
+# buffer nor a leaf of their own brought nearer it.
+set pins [dict get [::clock_arrival::sinks core_clk] slow]
+set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+set leaves {}
+dict for {pin time} $pins {
+  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [expr {$time - $mean}]
+}
+set count 0
+dict for {net offsets} $leaves {
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {$offset >= -$::env(ECO_LEAF_SPREAD_PS)} continue
+  set driver [$block findInst [get_full_name [get_cells -of_objects \
+    [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]]
+  lassign [$driver getLocation] x y
+  incr count
+  insert_buffer -net $net -buffer_cell $::env(ECO_CLOCK_BUFFER) -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_leaf_$count -net_name eco_leaf_net_$count
+  puts [format "eco: %s (%d registers, %.1f ps) behind eco_leaf_%d" $net [llength $offsets] $offset $count]
+}
+
+# Port registers still clocked early get a buffer ahead of their clock pins, one for each
+# leaf net, placed among them.
 set limit $::env(ECO_PORT_SPREAD_PS)
 set early {}
 dict for {name offset} [dict get [port_offsets] slow] {
@@ -104,7 +125,6 @@ dict for {name offset} [dict get [port_offsets] slow] {
     dict lappend early [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
   }
 }
-set count 0
 dict for {net pins} $early {
   incr count
   insert_buffer -load_pins $pins -buffer_cell $::env(ECO_CLOCK_BUFFER) -location [centre $pins] \
