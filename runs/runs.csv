@@ -62,3 +62,5 @@ candidate-1-1-top-release,2026-12-21,audio_array,signoff,0.107,,0.010,6,0,136826
 candidate-1-1-flat-timing,2026-12-21,array,flat,0.031,,-0.002,,,136826,898c816,hold missed by 1.7 ps at FF on m_axis_tready to u_sample_router.fifo_channel[13]; enables +502.3 ps setup and +221.1 ps hold; shift links +531.1 and +75.1 ps
 candidate-1-1-clock-arrivals,2026-12-21,array,final,,,,,,,898c816,port register u_sample_router.input_data[25] 32.3 ps from the mean at SS (missed; 15.0 ps at FF); all 37399 clock pins within 61.9 ps (SS)
 candidate-1-1-targets,2026-12-21,array,final,,,,,,,b57fb53,own targets: spine 15.66 um (missed); SLVT 12.50% and 7.57%; clock-gated 97.07%; idle 3.2%; half 52.1%; every other channel 55.9% (power summary rerun with the fixed check on the release build's logs); IR sum 1.453% VDD 1.486% VSS
+top-eco-1,2026-12-21,audio_array,eco,0.123,,0.017,,0,136826,e21ea6e,on the candidate's routed top: early port registers buffered; flat hold +14.4 ps; port registers within 17.1 ps (SS); sign-off --only timing and layout checks pass
+top-eco-2,2026-12-21,audio_array,eco,0.118,,0.017,,0,136826,e58f079,on the candidate's routed top: 46 early leaf nets buffered; flat hold +13.9 ps; port registers within 10.8 ps (SS) and 9.3 ps (FF); skew 40.3 ps; sign-off --only timing and layout checks pass
