@@ -37,21 +37,28 @@ proc port_registers {} {
   return $found
 }
 
+# core_clk arrival at every register's clock pin at one corner, midway between early and late
+proc clock_arrivals {corner} {
+  set found {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "eco: no core_clk arrival at [get_full_name $pin] in '$text'"
+    }
+    dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+  }
+  return $found
+}
+
 # clock arrival of each port register against the mean of every register, by corner
 proc port_offsets {} {
-  set sinks [::clock_arrival::sinks core_clk]
   set offsets {}
-  dict for {corner pins} $sinks {
+  foreach corner {slow fast} {
+    set pins [clock_arrivals $corner]
     set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
-    set by_name {}
-    dict for {pin time} $pins {
-      dict set by_name [get_full_name $pin] $time
-    }
     dict for {name clock_pin} [port_registers] {
-      set key [get_full_name $clock_pin]
-      if {[dict exists $by_name $key]} {
-        dict set offsets $corner $name [expr {[dict get $by_name $key] - $mean}]
-      }
+      dict set offsets $corner $name [expr {[dict get $pins [get_full_name $clock_pin]] - $mean}]
     }
   }
   return $offsets
@@ -96,11 +103,11 @@ proc centre {pins} {
 # Leaf nets that the tree clocks early, a quarter of the registers, get a buffer after their
 # driver. That raises the mean towards the late port registers, which neither a larger leaf
 # buffer nor a leaf of their own brought nearer it.
-set pins [dict get [::clock_arrival::sinks core_clk] slow]
+set pins [clock_arrivals slow]
 set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
 set leaves {}
 dict for {pin time} $pins {
-  dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [expr {$time - $mean}]
+  dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] [expr {$time - $mean}]
 }
 set count 0
 dict for {net offsets} $leaves {
