@@ -97,9 +97,10 @@ $(TILE_WORK)/route.done: $(TILE_WORK)/grt.done $(TILE_WORK)/stamps/route
 
 # The routing ECO starts from the router's own 5_2_route.odb, which it leaves as it is, and
 # writes 5_route.odb with fill, from which the final steps go on. The DEF of 5_route.odb is
-# removed first because the flow's rule for it does not look at the database's date.
+# removed first because the flow's rule for it does not look at the database's date. Its hold
+# step times the fast corner alone, as sign-off does.
 $(TILE_WORK)/eco.done: $(TILE_WORK)/route.done $(TILE_WORK)/stamps/eco
-	$(call layout_run,$(TILE_CONFIG),$(TILE_WORK),flow/audio_tile/eco_route.tcl,5_4_eco)
+	$(call layout_run,$(TILE_CONFIG),$(TILE_WORK),flow/audio_tile/eco_route.tcl,5_4_eco CORNERS=fast)
 	rm -f $(TILE_RESULTS)/5_route.odb.def
 	$(call layout,$(TILE_CONFIG),$(TILE_WORK),5_route.odb.def)
 	touch $@
