@@ -64,4 +64,4 @@ candidate-1-1-clock-arrivals,2026-12-21,array,final,,,,,,,898c816,port register 
 candidate-1-1-targets,2026-12-21,array,final,,,,,,,b57fb53,own targets: spine 15.66 um (missed); SLVT 12.50% and 7.57%; clock-gated 97.07%; idle 3.2%; half 52.1%; every other channel 55.9% (power summary rerun with the fixed check on the release build's logs); IR sum 1.453% VDD 1.486% VSS
 top-eco-1,2026-12-21,audio_array,eco,0.123,,0.017,,0,136826,e21ea6e,on the candidate's routed top: early port registers buffered; flat hold +14.4 ps; port registers within 17.1 ps (SS); sign-off --only timing and layout checks pass
 top-eco-2,2026-12-21,audio_array,eco,0.118,,0.017,,0,136826,e58f079,on the candidate's routed top: 46 early leaf nets buffered; flat hold +13.9 ps; port registers within 10.8 ps (SS) and 9.3 ps (FF); skew 40.3 ps; sign-off --only timing and layout checks pass
-tile-hold-eco,2026-12-21,audio_tile,signoff,0.031,,0.014,,0,15200,f686e8f,hold step in the routing ECO: 26 BUFx2_ASAP7_75t_R on port and scan paths; whole run SIGNOFF PASS; 29 checks pass; 18.98 mW; 31446 cells
+tile-hold-eco,2026-12-21,audio_tile,signoff,0.031,,0.014,,0,15200,7e3c67f,hold step in the routing ECO: 26 BUFx2_ASAP7_75t_R on port and scan paths; whole run SIGNOFF PASS; 29 checks pass; 18.98 mW; 31446 cells

@@ -98,12 +98,12 @@ locked, the cut nets lose their wires, and an incremental global route and
 a detailed route follow. The stage then checks DRC as before, times hold
 again on new extraction, and places fill.
 
-With a target of 13 ps (commit 3e86f9d) the stage put in 14 buffers and
+With a target of 13 ps (commit 4fc3e16) the stage put in 14 buffers and
 sign-off read +12.7 ps at FF on ``shift_east_in[31]``, a path the stage had
 read at +13.5 ps. Sign-off sets via resistances of its own before it
 extracts, while the stage keeps the platform's, so the two read these paths
 a picosecond or two apart. The target is therefore 15 ps in the stage's
-timing (commit f686e8f). That gave 26 buffers on 26 pins:
+timing (commit 7e3c67f). That gave 26 buffers on 26 pins:
 
 - 24 on the paths of 19 ports: ``shift_east_in`` bits 2, 14, 19, 20, 21,
   25, 27 and 31, ``shift_west_in`` bits 15, 19, 21 and 24, ``config_beat``
@@ -125,7 +125,7 @@ arc and the clock pin's arcs are the same within 0.1 ps.
 Sign-off
 --------
 
-The whole sign-off run on the layout of commit f686e8f took 2,495 s with
+The whole sign-off run on the layout of commit 7e3c67f took 2,495 s with
 ``-j 6`` (mutants the last) and ended::
 
    SIGNOFF PASS audio_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -187,7 +187,7 @@ agree within 0.2 ps. The setup slack at FF lost 0.5 ps and the two skews
 0.02 ps. Against release 1.0 (setup +24.0 ps, hold +10.4 ps, 19.5 mW,
 0.320%) the setup, hold, power and IR figures are all better.
 
-Commit 685eb53 changed only a comment of the stage. The stage and the final
+Commit 9fd2328 changed only a comment of the stage. The stage and the final
 steps were run again on it, and the final DEF, database, netlist, LEF and
 Liberty views came out the same to the byte. The GDS differs only in its
 time stamps (``strmcmp`` finds no difference).
