@@ -10,15 +10,13 @@ return output samples and memory-window read data from the tiles. The top
 die is 635.04 x 215.46 um and the tile die 154.656 x 98.28 um. The block
 runs in three modes, ``func``, ``shift`` and ``bist``.
 
-The figures below come from the release 1.1 candidate, commit 898c816. From
-a clean checkout of that commit, ``make signoff SIGNOFF_RUN_ARGS=--release``
-built both levels from the committed files to GDS, ran the sign-off command's
-release run on each and then every check of the project's own. A figure from
-any other run names that run. The candidate is not a release. Its flat
-timing misses hold at FF by 1.7 ps on one path, and one port register's
-clock arrives 32.3 ps from the port registers' mean at SS, against at most
-30 ps (see Clocks). Release 1.0 (commit 3206552) therefore stays the
-release.
+This manual describes release 1.1, commit 429022f. The figures below come
+from its release run: from a clean checkout of that commit,
+``make signoff SIGNOFF_RUN_ARGS=--release`` built both levels from the
+committed files to GDS, ran the sign-off command's release run on each and
+then every check of the project's own. A figure from any other run names
+that run. Release 1.0 is superseded and can still be built from commit
+3206552.
 
 Hand-off views
 --------------
@@ -51,12 +49,12 @@ level, and the tile views the top was laid out with, have the SHA-256 sums
 recorded in that level's sign-off report, and that the netlist is the one
 that ``make scan-shift`` simulated. The sign-off command's own gate-level
 runs, the BIST runs among them, read a netlist that it writes from the same
-DEF. The candidate's run neither counted nor compared the instances of
-these two netlists, so their match was not measured in this run. The rule
-then counts scan flip-flops and BIST logic and fails if either is absent. In
-the candidate the tile netlist held 4,380 SDFH flip-flops and 21 SRAM collar
-registers (three for each of the seven SRAMs), and the top netlist 2,441
-SDFH flip-flops and 102 cells of the BIST controller.
+DEF. The release run neither counted nor compared the instances of these
+two netlists, so their match was not measured. The rule then counts scan
+flip-flops and BIST logic and fails if either is absent. In release 1.1 the
+tile netlist holds 4,380 SDFH flip-flops and 21 SRAM collar registers (three
+for each of the seven SRAMs), and the top netlist 2,441 SDFH flip-flops and
+102 cells of the BIST controller.
 
 Parasitics
 ~~~~~~~~~~
@@ -95,9 +93,12 @@ The top has 210 signal pins, all at the two ends of the spine on M4 and M6
 every other pin, the sample output included, is at the west end beside the
 central logic. Pin centres lie between 100.43 and 115.02 um from the south
 edge of the die, so at least 0.5 um clear of the tile corners at 99.90 and
-115.56 um. Counts are from the final DEF of the candidate.
+115.56 um. Counts are from the final DEF of release 1.1. The pin placer
+chooses the layer of each pin, so the split between M4 and M6 differs from
+that of the release 1.1 candidate (commit 898c816), while sides, counts and
+the range of positions are the same.
 
-.. list-table:: Top pins, release 1.1 candidate
+.. list-table:: Top pins, release 1.1
    :header-rows: 1
 
    * - Side
@@ -109,43 +110,43 @@ edge of the die, so at least 0.5 um clear of the tile corners at 99.90 and
      - ``s_axis_tdata``, ``s_axis_tdest``, ``s_axis_tvalid``,
        ``s_axis_tlast``, ``s_axis_tready``
      - 43
-     - 26
-     - 17
+     - 22
+     - 21
    * - west
      - ``frame_sync``
      - 1
-     - 0
      - 1
+     - 0
    * - west
      - APB: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``irq``
      - 84
-     - 43
-     - 41
+     - 52
+     - 32
    * - west
      - ``clk``, ``rst_n``
      - 2
-     - 1
-     - 1
+     - 2
+     - 0
    * - west
      - test: ``scan_in[16:0]``, ``scan_en``, ``scan_mode``, ``bist_mode``
      - 20
-     - 10
-     - 10
+     - 11
+     - 9
    * - west
      - ``m_axis_tdata``, ``m_axis_tdest``, ``m_axis_tvalid``,
        ``m_axis_tlast``, ``m_axis_tready``
      - 43
-     - 30
-     - 13
+     - 23
+     - 20
    * - east
      - ``scan_out[16:0]``
      - 17
-     - 9
-     - 8
+     - 10
+     - 7
 
-The west end holds 193 pins (110 on M4, 83 on M6) and the east end 17 (9 on
-M4, 8 on M6).
+The west end holds 193 pins (111 on M4, 82 on M6) and the east end 17 (10 on
+M4, 7 on M6).
 
 The tile has 209 signal pins, all on its north edge, 105 on M3 and 104 on
 M5 (``flow/audio_tile/pins.tcl``). The shift ports are packed at the two
@@ -155,10 +156,10 @@ one end as at the other, so the links between two tiles nest and cross the
 boundary within a few microns of it. The 72 shared pins are spread evenly
 between the two shift groups in bus order, on M3 and M5 in turn, and each
 lane's two own ports lie above its logic among them. Positions are pin
-centres measured from the tile's west edge in the final DEF of the
-candidate.
+centres measured from the tile's west edge in the final DEF of release 1.1,
+and every tile pin lies where it lay in the candidate.
 
-.. list-table:: Tile pins on the north edge, release 1.1 candidate
+.. list-table:: Tile pins on the north edge, release 1.1
    :header-rows: 1
 
    * - Group
@@ -223,10 +224,20 @@ Clocks
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold, with an on-chip
 variation of 5% each way. The clock trees are built inside the block and
-every clock is propagated. ``make clock-arrivals`` measured the core clock
-at every register and SRAM clock pin of both levels in flat timing:
+every clock is propagated.
 
-.. list-table:: Core clock arrival from the ``clk`` pin in ps, release 1.1 candidate
+The top's core clock tree is adjusted after routing by a timing ECO
+(``flow/audio_array/eco_timing.tcl``). Every leaf net whose registers the
+tree clocks on average more than 15 ps before the mean of the top's
+registers at SS gets a ``BUFx4f`` after its driver, and any port register
+still more than 20 ps early gets a buffer ahead of its clock pin. In
+release 1.1 two leaf nets, of 12 and 11 registers, were buffered, and no
+port register needed a buffer of its own.
+
+``make clock-arrivals`` measured the core clock at every register and SRAM
+clock pin of both levels in flat timing:
+
+.. list-table:: Core clock arrival from the ``clk`` pin in ps, release 1.1
    :header-rows: 1
 
    * - Corner
@@ -235,37 +246,50 @@ at every register and SRAM clock pin of both levels in flat timing:
      - Skew, all pins
      - Port registers from their mean
    * - SS
-     - 547.0 to 608.9, mean 588.7
-     - 547.0 to 608.2, mean 562.3
-     - 61.9
-     - 32.3 (169 registers), missed
+     - 537.7 to 565.0, mean 553.1
+     - 526.5 to 582.4, mean 539.5
+     - 55.9
+     - 9.9 (169 registers)
    * - FF
-     - 346.7 to 383.6, mean 368.9
-     - 330.0 to 368.6, mean 341.2
-     - 53.5
-     - 15.0
+     - 332.2 to 350.7, mean 341.9
+     - 313.3 to 349.5, mean 324.8
+     - 37.4
+     - 6.3
 
 The budgets assume that every port register lies within 30 ps of the mean.
-The one farthest from it is ``u_sample_router.input_data[25]`` at both
-corners. At SS it lies 32.3 ps from the mean, so the candidate misses this
-limit and ``make clock-arrivals`` fails. At FF it lies 15.0 ps away.
+The one farthest from it is ``u_sample_router.input_data[6]`` at SS
+(9.9 ps) and ``u_sample_router.m_axis_tdata[26]`` at FF (6.3 ps).
 
-The reference registers that the hand-off SDC of the candidate resolved
-against are clocked 580.4 ps (SS) and 358.2 ps (FF) after ``clk`` for
-``core_clk``, and 136.6 ps (SS) and 81.7 ps (FF) after ``pclk`` for
+The reference registers that the hand-off SDC of release 1.1 resolved
+against are clocked 543.2 ps (SS) and 332.2 ps (FF) after ``clk`` for
+``core_clk``, and 133.3 ps (SS) and 83.0 ps (FF) after ``pclk`` for
 ``apb_clk``. The tile alone is clocked 297.9 ps (SS) and 164.1 ps (FF) after
 its own ``clk`` pin. Each port budget counts from the mean arrival of the
 level's own registers, so the chip must launch and capture with the clock
 as it arrives at the block's port registers, not at the ``clk`` pin.
 
 ``make flat-timing`` times both levels together through the tile pins in
-every mode. In the candidate it gave setup +31.2 ps (SS) and hold -1.7 ps
-(FF), at least +502.3 ps and +221.1 ps on the tiles' root clock enables, and
-at least +531.1 ps and +75.1 ps on the 12 shift links. The hold miss is a
-single path in ``func`` and ``bist``, from the ``m_axis_tready`` port to
-``u_sample_router.fifo_channel[13]``, so the check fails. The top's own
-sign-off run, which times the tiles from their Liberty views, gives the
-same path +27.0 ps.
+every mode, from the netlists and per-corner extraction of both sign-off
+runs. In release 1.1 it gave setup +31.2 ps (SS) and hold +14.5 ps (FF),
+at least +483.7 ps and +231.1 ps on the tiles' root clock enables, and at
+least +568.5 ps and +77.9 ps on the 12 shift links. The worst setup path
+lies inside the tiles, from lane 2's coefficient SRAM to its multiplier, and
+the worst hold path ends on a scan input of lane 0's register file in every
+tile.
+
+Flat timing counts the core ports' budgets from the mean clock arrival over
+the registers of both levels, which at FF lies ahead of the top's own mean.
+The top's timing ECO therefore repairs hold with the core ports' hold
+budgets starting 25 ps early (``constraints/audio_array/eco.sdc``), and then
+repairs setup. In release 1.1 it added 310 hold buffers, resized 69 cells
+and found no setup path to repair. The hand-off SDC and the margins under
+Port budgets use the mode's own budgets, which start at the mean.
+
+The tile's routing ECO puts a ``BUFx2`` on every routed path that its own
+timing reads under 15 ps of hold at FF. In release 1.1 these are 26
+buffers, 24 of them on paths from tile inputs, and the tile's timing views
+carry the slower setup and hold arcs of those inputs. The tile pins are
+reached only by the top.
 
 Port budgets
 ------------
@@ -276,7 +300,7 @@ sign-off run (``build/signoff/audio_array/timing``), setup at SS and hold at
 FF, in ``func``. The ``bist`` margins are the same. Paths are those reported
 worst at their endpoint.
 
-.. list-table:: Top port budgets and margins in ps, sign-off run of the release 1.1 candidate
+.. list-table:: Top port budgets and margins in ps, sign-off run of release 1.1
    :header-rows: 1
 
    * - Ports
@@ -288,44 +312,44 @@ worst at their endpoint.
        ``s_axis_tlast``, ``frame_sync``
      - input
      - 450
-     - +153.6
-     - +55.5
+     - +200.7
+     - +50.1
    * - ``s_axis_tready``
      - output
      - 450
-     - +237.3
-     - +198.2
+     - +281.1
+     - +168.1
    * - ``m_axis_tdata``, ``m_axis_tdest``, ``m_axis_tvalid``,
        ``m_axis_tlast``
      - output
      - 500
-     - +174.3
-     - +108.7
+     - +234.2
+     - +103.5
    * - ``m_axis_tready``
      - input
      - 500
-     - +127.4
-     - +26.6
+     - +145.0
+     - +64.3
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - input
      - 5,000
-     - +4,542.8
-     - +66.3
+     - +4,710.8
+     - +33.4
    * - ``prdata``, ``pready``, ``pslverr``, ``irq``
      - output
      - 5,000
-     - +4,493.8
-     - +132.0
+     - +4,515.6
+     - +135.4
 
 The hold delay of every port is 0, counted from the same mean arrival.
 ``s_axis_tlast`` is accepted and ignored. The scan ports, ``rst_n`` and
 ``presetn`` have no budget. They are bounded to one core period (1,111 ps)
 without clock latency and carry no hold check, and in ``shift`` every data
-port is bounded in the same way. Note that flat timing misses the hold of
-``m_axis_tready`` by 1.7 ps on one path, which the top's own run meets (see
-Clocks). The tile's own ports take 60% of the period (667 ps) outside the
-tile, which concerns only the top. Refresh these figures from the ``slack``
-rows of ``sta.tsv`` in each mode and corner of a new sign-off run.
+port is bounded in the same way. Flat timing meets hold on every port path
+as well (see Clocks). The tile's own ports take 60% of the period (667 ps)
+outside the tile, which concerns only the top. Refresh these figures from
+the ``slack`` rows of ``sta.tsv`` in each mode and corner of a new sign-off
+run.
 
 Memory-window data and output samples return from the tiles over the
 read-back chains in four 8-bit beats, and the delay grows with the tile's
@@ -362,7 +386,7 @@ The resets can be released in either order. Both clocks must run while a
 reset is released, because each release passes through its synchronizer.
 For 32 core cycles after the core reset ends, the APB side ends every
 access with ``pslverr``, so software must retry the first access or wait.
-In the gate-level runs of the candidate's top sign-off, the first access
+In the gate-level runs of the top's sign-off of release 1.1, the first access
 after both resets was accepted after three refused attempts, and after one
 in the idle runs.
 
@@ -372,7 +396,7 @@ Routing over the block
 The top routes signals on M2 to M7, and M8 and M9 carry its supply mesh.
 The tile keeps M6 free of its own signals over its SRAM row
 (``flow/audio_tile/band.tcl``), which leaves a band 44.16 um high along the
-SRAM edge of every tile. In the candidate's layout these eight bands hold
+SRAM edge of every tile. In the layout of release 1.1 these eight bands hold
 only the tiles' M6 supply straps, in pairs 0.672 um wide at a 5.4 um pitch.
 The top's own signal wires stay in the spine and over the tile pins at its
 edges.
@@ -430,7 +454,7 @@ command marks its power and IR figures as estimates, because the kit's SRAM
 views are typical only and the IR analysis draws a fixed 1.5 mW from each
 256x64 and 1.0 mW from each 256x32 macro (9 mW a tile).
 
-.. list-table:: Power and static IR drop at full load, release 1.1 candidate
+.. list-table:: Power and static IR drop at full load, release 1.1
    :header-rows: 1
 
    * - Workload
@@ -446,11 +470,11 @@ views are typical only and the IR analysis draws a fixed 1.5 mW from each
    * - full workload, whole array
      - 154.4 mW (estimate)
      - 0.983%
-     - 0.961%
+     - 0.960%
      - top sign-off
    * - 1.25 x full load, tile and top drop added
      - not applicable
-     - 1.453%
+     - 1.454%
      - 1.486%
      - ``make ir-sum``
 
@@ -461,18 +485,16 @@ adds the SRAMs from the kit's typical view, which charges each macro for
 every clock edge that reaches it whatever its enables, and scales the
 sign-off drop of each level by its current against full load.
 
-In the candidate's run the power check of ``make targets`` stopped on 255
-outputs in frame 1 where the full load has 256, because with the read-back
-data in beats the last output of frame 1 leaves after the next
-``frame_sync``. The standard-cell figures below therefore come from the
-check as corrected in commit b57fb53, which counts frame 1's outputs through
-the first ``tlast`` and allows one pass of them after the window. It was run
-afterwards on the power logs of the candidate's build and found one output
-of the full load after the window. ``make power-reports`` was then run on
-the same build. It runs no layout tool and reads only those logs, the kit's
-SRAM views and the sign-off reports.
+The power check counts frame 1's outputs through the first ``tlast`` and
+allows one pass of them after the window, because with the read-back data in
+beats the last output of frame 1 leaves after the next ``frame_sync``. In
+the release run it found all 256 outputs of the full load, one of them after
+the window. The release run does not include ``make power-reports``, so
+its script (``scripts/power_reports.py``) was run afterwards on the release
+build's power logs, the kit's SRAM views and the sign-off reports, with its
+output written outside the build. It runs no layout tool.
 
-.. list-table:: Power and static IR drop by load, release 1.1 candidate
+.. list-table:: Power and static IR drop by load, release 1.1
    :header-rows: 1
 
    * - Load
@@ -482,25 +504,25 @@ SRAM views and the sign-off reports.
      - IR drop VDD, 1.25 x
      - IR drop VSS, 1.25 x
    * - full 256-channel workload
-     - 86.897 mW
+     - 86.889 mW
      - 100%
      - 140.9 mW
      - as ``make ir-sum``
      - as ``make ir-sum``
    * - channels 0 to 127
-     - 45.296 mW
+     - 45.294 mW
      - 52.1%
      - 80.1 mW
      - 1.099% (estimate)
-     - 1.124% (estimate)
+     - 1.123% (estimate)
    * - every other channel
-     - 48.578 mW
+     - 48.574 mW
      - 55.9%
      - 140.3 mW
      - 1.214% (estimate)
      - 1.241% (estimate)
    * - idle
-     - 2.821 mW
+     - 2.823 mW
      - 3.2%
      - 7.2 mW
      - 0.672% (estimate)
@@ -523,12 +545,12 @@ chains 0 and 1 of tile t). A chain takes the top flip-flops west of its
 tile's scan input ahead of the tile and the others after it, so that every
 link is short. Chain 16 holds the 138 flip-flops of the APB domain. Each
 tile has two chains of 2,190 flip-flops, and neither inverts. The lengths
-below are traced in the final netlists of the candidate, from each scan
+below are traced in the final netlists of release 1.1, from each scan
 input through the scan inputs of the flip-flops and the buffers and
 inverters between them, and ``make scan-shift`` shifted every chain at
 exactly that length.
 
-.. list-table:: Top scan chains, release 1.1 candidate
+.. list-table:: Top scan chains, release 1.1
    :header-rows: 1
 
    * - Chains
@@ -536,17 +558,17 @@ exactly that length.
      - Tile chain
      - Flip-flops
      - Output inverted
-   * - 0
-     - 145
-     - 2,190
-     - 2,335
-     - yes
-   * - 1 to 12, 15
+   * - 0 to 3, 6 to 12
      - 144
      - 2,190
      - 2,334
      - no
-   * - 13, 14
+   * - 4, 5
+     - 145
+     - 2,190
+     - 2,335
+     - yes
+   * - 13 to 15
      - 143
      - 2,190
      - 2,333
@@ -603,7 +625,7 @@ The controller issues one March operation a cycle. The six elements take
 for the collars' flags and about 10 cycles to read out the flags, a run
 takes about 2,588 core cycles (2.9 us at 900 MHz). This figure is derived
 from the controller's RTL and has not been measured. In the gate-level BIST
-runs of the candidate's top sign-off the test reported done after 42
+runs of the top's sign-off of release 1.1 the test reported done after 42
 ``STATUS`` reads.
 
 Open items
@@ -621,7 +643,7 @@ configuration, and the points below that concern the chip.
    * - top die
      - 136,826 um2 (635.04 x 215.46 um) against the frozen outline of
        635.04 x 211.68 um and the sign-off goal of at most 134,510 um2
-     - pending list; top sign-off of the candidate
+     - pending list; top sign-off of release 1.1
    * - spine height
      - 15.66 um against at most 12 um; with the tile buses in beats the
        boundaries fit, but 540 to 640 nets cross the central logic against
@@ -636,20 +658,15 @@ configuration, and the points below that concern the chip.
        the tiles' SRAM rows, which are left to the chip, and M8 and M9 over
        the mesh; the chip needs no blockage of its own
      - see Routing over the block
-   * - flat hold and port register arrival
-     - hold at FF misses by 1.7 ps on one path, from ``m_axis_tready`` to
-       ``u_sample_router.fifo_channel[13]``; ``u_sample_router.input_data[25]``
-       is clocked 32.3 ps from the port registers' mean at SS, against at
-       most 30 ps
-     - see Clocks
    * - BIST run time
      - about 2,588 core cycles (2.9 us), derived from the RTL and not
        measured
      - see Memory BIST
 
-Both sign-off runs of the candidate were release runs. The tile's verdict
-is ``SIGNOFF PASS`` (29 checks passed). The top's is ``SIGNOFF FAIL`` with 29
+Both sign-off runs of release 1.1 were release runs. The tile's verdict is
+``SIGNOFF PASS`` (29 checks passed). The top's is ``SIGNOFF FAIL`` with 29
 checks passed, on the die-area goal alone, because a release allows no open
-item and that goal is pending. Of the project's own checks, flat timing and
-clock arrivals fail on the two misses above, and ``make targets`` fails on
-the pending spine height and on the stopped power check (see Power).
+item and that goal is pending. Of the project's own checks, flat timing,
+clock arrivals, the IR sum, the scan shift, the four-state check and the
+hand-off pass, and ``make targets`` fails on the pending spine height
+alone.
