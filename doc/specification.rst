@@ -688,6 +688,9 @@ The outline below keeps the specified 12 um spine, and both levels are to
 be signed off inside it. The top's layout misses it (see Top above). The
 sign-off command's own figure of core area is 14,125.6 um2 for the tile and
 9,208.5 um2 for the top, which leaves out the tiles in the top's core box.
+In release 1.1 (commit 429022f, its release run) the tile is signed off in
+its outline at 15,199.6 um2, and the top's die is 635.04 x 215.46 um
+(136,825.7 um2) with the 15.66 um spine.
 
 .. list-table::
    :header-rows: 1
@@ -868,6 +871,14 @@ published for the chip to balance, and every register on a port path lies
 within 30 ps of that mean. In each tile the root clock gate sits at the
 clock pin, and the SRAM clock pins hang on the register tree. ``pclk`` has
 a small tree at the west end.
+
+The tree builder leaves some leaf nets of the top well ahead of the others.
+A timing ECO on the routed top therefore puts a buffer after the driver of
+every leaf net whose registers arrive more than 15 ps before the mean at
+SS, and ahead of the clock pins of any port register still more than 20 ps
+early. It then repairs hold with the core ports' hold budgets starting 25 ps
+early, since flat timing counts those budgets from the mean over the tiles'
+registers as well, which lies ahead of the top's own.
 
 Power grid and IR drop
 ----------------------

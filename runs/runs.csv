@@ -65,3 +65,8 @@ candidate-1-1-targets,2026-12-21,array,final,,,,,,,b57fb53,own targets: spine 15
 top-eco-1,2026-12-21,audio_array,eco,0.123,,0.017,,0,136826,e21ea6e,on the candidate's routed top: early port registers buffered; flat hold +14.4 ps; port registers within 17.1 ps (SS); sign-off --only timing and layout checks pass
 top-eco-2,2026-12-21,audio_array,eco,0.118,,0.017,,0,136826,e58f079,on the candidate's routed top: 46 early leaf nets buffered; flat hold +13.9 ps; port registers within 10.8 ps (SS) and 9.3 ps (FF); skew 40.3 ps; sign-off --only timing and layout checks pass
 tile-hold-eco,2026-12-21,audio_tile,signoff,0.031,,0.014,,0,15200,7e3c67f,hold step in the routing ECO: 26 BUFx2_ASAP7_75t_R on port and scan paths; whole run SIGNOFF PASS; 29 checks pass; 18.98 mW; 31446 cells
+release-1-1-tile,2026-12-21,audio_tile,signoff,0.031,,0.014,,0,15200,429022f,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 29 checks pass; 18.98 mW; IR 0.180% VDD 0.228% VSS
+release-1-1-top,2026-12-21,audio_array,signoff,0.145,,0.017,100,0,136826,429022f,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF FAIL on the pending die-area goal alone; 29 checks pass; 154.37 mW; IR 0.983% VDD 0.960% VSS; 234443 cells in all levels; global route left 100 tracks on edges with free tracks; detailed route clean
+release-1-1-flat-timing,2026-12-21,array,flat,0.031,,0.015,,,136826,429022f,met: setup +31.2 ps (SS) hold +14.5 ps (FF); enables +483.7 ps setup and +231.1 ps hold; shift links +568.5 and +77.9 ps
+release-1-1-clock-arrivals,2026-12-21,array,final,,,,,,,429022f,met: port registers within 9.9 ps of the mean at SS and 6.3 ps at FF; all 37399 clock pins within 55.9 ps (SS)
+release-1-1-targets,2026-12-21,array,final,,,,,,,429022f,own targets: spine 15.66 um (missed); SLVT 12.49% and 1.79%; clock-gated 97.07%; idle 3.2%; half 52.1%; every other channel 55.9%; IR sum 1.454% VDD 1.486% VSS
