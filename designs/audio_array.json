@@ -22,6 +22,7 @@
     "rtl/sample_router.sv",
     "rtl/mbist_controller.sv",
     "rtl/readback_chain.sv",
+    "rtl/channel_column.sv",
     "rtl/audio_array.sv"
   ],
   "inc": [],

@@ -20,6 +20,8 @@ module apb_register_file
   output logic                               irq,
 
   output logic [CHANNELS-1:0]                channel_enable,
+  output logic [ENABLE_WORDS-1:0]            enable_word_hit,
+  input  logic [31:0]                        enable_word,
   input  logic                               overrun,
   input  logic                               frame_in_progress,
   input  logic [15:0]                        dropped_passes,
@@ -38,8 +40,6 @@ module apb_register_file
   input  logic [READBACK_BITS-1:0]           readback_data,
   output logic [TILES-1:0]                   config_busy
 );
-
-  localparam int ENABLE_WORDS = CHANNELS / 32;
 
   // word addresses
   localparam logic [9:0] ARRAY_INFO = 10'h000;
@@ -188,25 +188,23 @@ module apb_register_file
   // read data
   logic [31:0]                   read_value;
   logic [FAIL_WORDS-1:0][31:0]   fail_words;
-  logic [ENABLE_WORDS-1:0][31:0] enable_words;
   logic                          irq_enable;
 
   always_comb begin
     fail_words = (FAIL_WORDS * 32)'(bist_fail_map);
-    enable_words = channel_enable;
     read_value = {32{hit_info}} & {8'd0, 8'(SLOTS), 8'(TILES), 8'(LANES)};
     read_value |= {32{hit_status}} & {27'd0, bist_running, |bist_fail_map, bist_done, frame_in_progress, overrun};
     read_value |= {32{hit_irq}} & {31'd0, irq_enable};
     read_value |= {32{hit_dropped}} & {16'd0, dropped_passes};
     read_value |= {32{hit_select}} & {14'd0, select_all_tiles, select_all_lanes, 1'b0, 3'(select_tile),
                                       2'(select_lane), select_memory, select_address};
-    for (int n = 0; n < ENABLE_WORDS; n++) begin
-      read_value |= {32{hit_enable[n]}} & enable_words[n];
-    end
+    read_value |= enable_word;
     for (int n = 0; n < FAIL_WORDS; n++) begin
       read_value |= {32{hit_fail[n]}} & fail_words[n];
     end
   end
+
+  assign enable_word_hit = hit_enable;
 
   // memory window
   logic        window_start;

@@ -142,6 +142,15 @@ module audio_array
   logic                     frame_parity;
   logic [CHANNELS-1:0]      channel_enable;
   logic [CHANNELS-1:0]      acceptance;
+  logic [SLOTS*TILES*LANES-1:0] processing;
+  logic [SLOTS-1:0]         slot_occupied;
+  logic [SLOTS-1:0]         slot_onehot;
+  logic [TILES*LANES-1:0]   slot_mask;
+  logic [SLOT_BITS-1:0]     lookup_slot;
+  logic [4:0]               lookup_position;
+  logic                     channel_accepted;
+  logic [ENABLE_WORDS-1:0]  enable_word_hit;
+  logic [31:0]              enable_word;
   logic [1:0]               samples_pending;
   logic                     pass_room;
   logic                     sample_hold;
@@ -173,6 +182,10 @@ module audio_array
     .frame_start       (frame_start),
     .frame_parity      (frame_parity),
     .acceptance        (acceptance),
+    .processing        (processing),
+    .slot_occupied     (slot_occupied),
+    .slot_onehot       (slot_onehot),
+    .slot_mask         (slot_mask),
     .samples_pending   (samples_pending),
     .pass_room         (pass_room),
     .sample_hold       (sample_hold),
@@ -214,8 +227,9 @@ module audio_array
     .m_axis_tready      (m_axis_tready),
     .frame_start        (frame_start),
     .frame_parity       (frame_parity),
-    .channel_enable     (channel_enable),
-    .acceptance         (acceptance),
+    .lookup_slot        (lookup_slot),
+    .lookup_position    (lookup_position),
+    .channel_accepted   (channel_accepted),
     .sample_hold        (sample_hold),
     .samples_pending    (samples_pending),
     .launch             (launch),
@@ -237,6 +251,65 @@ module audio_array
     .sample_busy        (sample_busy),
     .output_busy        (output_busy)
   );
+
+  // channel-set lookups, one a column of tiles, chained from the east column to the west one
+  logic [COLUMNS:0]                         column_accepted;
+  logic [COLUMNS:0][31:0]                   column_word;
+  logic [COLUMNS:0][SLOTS-1:0]              column_occupied;
+  logic [COLUMNS-1:0][COLUMN_POSITIONS-1:0] column_mask;
+
+  assign column_accepted[COLUMNS] = 1'b0;
+  assign column_word[COLUMNS] = '0;
+  assign column_occupied[COLUMNS] = '0;
+
+  for (genvar s = 0; s < COLUMNS; s++) begin : g_column
+    logic [COLUMN_BITS-1:0] enable_bits;
+    logic [COLUMN_BITS-1:0] acceptance_bits;
+    logic [COLUMN_BITS-1:0] processing_bits;
+
+    always_comb begin
+      enable_bits = '0;
+      acceptance_bits = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        for (int j = 0; j < COLUMN_POSITIONS; j++) begin
+          automatic int number = k * TILES * LANES + column_position(s, j);
+          if (number < CHANNELS) begin
+            enable_bits[k * COLUMN_POSITIONS + j] = channel_enable[number];
+            acceptance_bits[k * COLUMN_POSITIONS + j] = acceptance[number];
+          end
+          processing_bits[k * COLUMN_POSITIONS + j] = processing[number];
+        end
+      end
+    end
+
+    channel_column #(
+      .COLUMN (s)
+    ) u_lookup (
+      .enable_bits           (enable_bits),
+      .acceptance_bits       (acceptance_bits),
+      .processing_bits       (processing_bits),
+      .frame_start           (frame_start),
+      .channel_slot          (lookup_slot),
+      .channel_position      (lookup_position),
+      .channel_accepted_east (column_accepted[s + 1]),
+      .channel_accepted      (column_accepted[s]),
+      .enable_word_hit       (enable_word_hit),
+      .enable_word_east      (column_word[s + 1]),
+      .enable_word           (column_word[s]),
+      .slot_occupied_east    (column_occupied[s + 1]),
+      .slot_occupied         (column_occupied[s]),
+      .slot_onehot           (slot_onehot),
+      .slot_mask             (column_mask[s])
+    );
+
+    for (genvar j = 0; j < COLUMN_POSITIONS; j++) begin : g_position
+      assign slot_mask[column_position(s, j)] = column_mask[s][j];
+    end
+  end
+
+  assign channel_accepted = column_accepted[0];
+  assign enable_word = column_word[0];
+  assign slot_occupied = column_occupied[0];
 
   // registers and memory window
   logic                             bist_start;
@@ -267,6 +340,8 @@ module audio_array
     .pslverr           (pslverr),
     .irq               (irq),
     .channel_enable    (channel_enable),
+    .enable_word_hit   (enable_word_hit),
+    .enable_word       (enable_word),
     .overrun           (overrun),
     .frame_in_progress (frame_in_progress),
     .dropped_passes    (dropped_passes),

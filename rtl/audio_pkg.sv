@@ -41,6 +41,17 @@ package audio_pkg;
     return ROW_TILES - readback_position(tile, eastward) + 2;
   endfunction
 
+  // channel sets by column of tiles, a lower-row tile and the one above it
+  localparam int ENABLE_WORDS = CHANNELS / 32;
+  localparam int COLUMNS = ROW_TILES;
+  localparam int COLUMN_POSITIONS = 2 * LANES;
+  localparam int COLUMN_BITS = SLOTS * COLUMN_POSITIONS;
+
+  // lane position (tile * LANES + lane) of a column's position j, lower tile first
+  function automatic int column_position(input int column, input int j);
+    return j < LANES ? column * LANES + j : (column + ROW_TILES) * LANES + j - LANES;
+  endfunction
+
   // pass end, counted from the decode cycle of the end word
   localparam int END_DRAIN_CYCLES = 10;
 

@@ -11,6 +11,10 @@ module channel_scheduler
   output logic                        frame_start,
   output logic                        frame_parity,
   output logic [CHANNELS-1:0]         acceptance,
+  output logic [SLOTS*TILES*LANES-1:0] processing,
+  input  logic [SLOTS-1:0]            slot_occupied,
+  output logic [SLOTS-1:0]            slot_onehot,
+  input  logic [TILES*LANES-1:0]      slot_mask,
 
   input  logic [1:0]                  samples_pending,
   input  logic                        pass_room,
@@ -50,7 +54,6 @@ module channel_scheduler
 
   // enable sets, clocked only at a frame start or in reset
   logic                set_clock;
-  logic [SET_BITS-1:0] processing;
 
   clock_gate u_set_clock_gate (
     .clk         (clk),
@@ -69,16 +72,7 @@ module channel_scheduler
     end
   end
 
-  // slots of the incoming processing set
-  logic [SET_BITS-1:0] acceptance_padded;
-  logic [SLOTS-1:0]    slot_occupied;
-
-  always_comb begin
-    acceptance_padded = SET_BITS'(acceptance);
-    for (int k = 0; k < SLOTS; k++) begin
-      slot_occupied[k] = |acceptance_padded[k*POSITIONS +: POSITIONS];
-    end
-  end
+  // the slots of the incoming processing set and the lanes of the next slot come from the
 
   // next slot and its lanes
   logic [SLOTS-1:0]     remaining;
@@ -97,11 +91,13 @@ module channel_scheduler
       if (next_onehot[k]) begin
         next_slot = SLOT_BITS'(k);
       end
-      next_mask = next_mask | ({POSITIONS{next_onehot[k]}} & processing[k*POSITIONS +: POSITIONS]);
       remaining_count = remaining_count + 4'(remaining[k]);
     end
     next_last = (remaining & ~next_onehot) == '0;
+    next_mask = slot_mask;
   end
+
+  assign slot_onehot = next_onehot;
 
   // pass end, from the tiles' toggles
   logic [TILES-1:0] pass_done_captured;

@@ -19,8 +19,9 @@ module sample_router
 
   input  logic                        frame_start,
   input  logic                        frame_parity,
-  input  logic [CHANNELS-1:0]         channel_enable,
-  input  logic [CHANNELS-1:0]         acceptance,
+  output logic [SLOT_BITS-1:0]        lookup_slot,
+  output logic [4:0]                  lookup_position,
+  input  logic                        channel_accepted,
   input  logic                        sample_hold,
   output logic [1:0]                  samples_pending,
 
@@ -92,7 +93,9 @@ module sample_router
   logic input_parity;
 
   assign accepted = input_valid & input_ready;
-  assign input_enabled = frame_start ? channel_enable[input_channel] : acceptance[input_channel];
+  assign lookup_slot = channel_slot(input_channel);
+  assign lookup_position = 5'(channel_position(input_channel));
+  assign input_enabled = channel_accepted;
   assign input_parity = frame_start ? !frame_parity : frame_parity;
 
   // channel map and acceptance registered before the buffer
