@@ -41,6 +41,49 @@ define equivalence
 	  code=$$?; tail -15 eqcheck.log; [ $$code -eq 0 ] || { echo "equivalence: exit $$code"; exit 1; }
 endef
 
+# equivalence of the top's RTL with an earlier RTL, scan held off, through a netlist of the current
+# RTL with its inner stages as hints:
+# $(call rtl_equivalence,WORK,REFERENCE_FILES,PACKAGE,RTL_FILES,TILE_LIBERTY,SDC)
+# The tiles are boxes, compared at their pins. With clk, pclk and the gated clocks, the rule on
+# clock and reset control is off, so glitches there are not looked for.
+define rtl_equivalence
+	mkdir -p $(1)/in
+	gatesyn ref --top audio_array $(foreach lib,$(EQUIVALENCE_LIBERTY),--lib $(lib)) --blackbox audio_tile \
+	  --findings $(1)/in/findings.txt -o $(1)/in/reference.v $(2) > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; }
+	gatesyn -e "set_thread_count $(THREADS)" \
+	  $(foreach lib,$(TOP_CELL_LIBERTY) $(5),"read_liberty $(lib)") \
+	  "set_dont_use {$(TOP_DONT_USE)}" \
+	  "set_keep_hierarchy channel_column" \
+	  "read_rtl -top audio_array -blackbox audio_tile $(3) $(4)" \
+	  "set_register_policy keep" \
+	  "set_keep_registers" \
+	  "set_design_rules -same_polarity" \
+	  "read_sdc -read_dir /opt/signoff $(6)" \
+	  "synthesize -stages $(abspath $(1))/in/stages" \
+	  "write_netlist -flat $(1)/in/netlist.v" > $(1)/synthesis.log 2>&1 \
+	  || { tail -20 $(1)/synthesis.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'audio_array'" \
+	  "verilog_design2_top: 'audio_array'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBERTY)))]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'pclk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQUIVALENCE_WALL_S)" \
+	  "report_json: report.json" > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  code=$$?; tail -4 eqcheck.log; [ $$code -eq 0 ] || { echo "rtl equivalence: exit $$code"; exit 1; }
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)

@@ -18,6 +18,7 @@ define top_synthesis
 	gatesyn -e "set_thread_count $(TOP_THREADS)" \
 	  $(foreach lib,$(TOP_CELL_LIBERTY) $(2),"read_liberty $(lib)") \
 	  "set_dont_use {$(TOP_DONT_USE)}" \
+	  "set_keep_hierarchy channel_column" \
 	  "read_rtl -top audio_array -blackbox audio_tile $(4) $(5)" \
 	  "set_register_policy keep" \
 	  "set_keep_registers" \
