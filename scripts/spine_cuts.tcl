@@ -16,11 +16,14 @@ if {[catch {
     error "expected 8 tiles, found [dict size $tiles]"
   }
 
-  # cuts: the middle of the central logic over tile 0, the middle of the die and every channel
-  # between two tiles of the lower row
+  # cuts: the middle of each tile of the lower row, the middle of the die and every channel
+  # between two of those tiles
   set die [$block getDieArea]
-  set first [dict get $tiles 0]
-  set cuts [list central [expr {([$first xMin] + [$first xMax]) / 2}] middle [expr {([$die xMin] + [$die xMax]) / 2}]]
+  set cuts [list middle [expr {([$die xMin] + [$die xMax]) / 2}]]
+  for {set index 0} {$index < 4} {incr index} {
+    set tile [dict get $tiles $index]
+    lappend cuts "tile_$index" [expr {([$tile xMin] + [$tile xMax]) / 2}]
+  }
   for {set index 0} {$index < 3} {incr index} {
     set west [dict get $tiles $index]
     set east [dict get $tiles [expr {$index + 1}]]
@@ -49,15 +52,19 @@ if {[catch {
     return $xs
   }
 
-  # nets by group: a net between two tiles is a shift link, a net with a tile pin is a tile net
+  # nets by group: a net between two tiles is a shift link, a net with a tile pin is a tile net,
+  # and a net of a channel-set register or a column lookup belongs to the channel sets
   proc net_group {net} {
     set tile_pins 0
     set tile_names {}
+    set channel_sets 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] eq "audio_tile"} {
         incr tile_pins
         lappend tile_names [[$iterm getMTerm] getName]
+      } elseif {[regexp {^(u_apb_register_file\.channel_enable|u_channel_scheduler\.(acceptance|processing))\\?\[|^g_column} [$inst getName]]} {
+        set channel_sets 1
       }
     }
     if {$tile_pins >= 2 && [lsearch -glob $tile_names shift_*] >= 0} {
@@ -70,6 +77,9 @@ if {[catch {
     }
     if {$tile_pins > 1} {
       return tile_broadcast
+    }
+    if {$channel_sets} {
+      return channel_sets
     }
     return top_logic
   }

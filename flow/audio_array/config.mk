@@ -28,10 +28,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_TYPICAL_LIB)
 
 # floorplan
 export TILE_CHANNEL_UM = 4
-# The spine is 15.66 um (58 rows) against the 12 um limit. With the tile buses in beats the
-# boundaries fit, but the central logic's own wiring (the channel sets and their lookups) ends
-# global routing at 11.88 um with 3,233 tracks of overflow, and at 15.12 um with 42.
-export SPINE_MAX_UM = 15.7
+# The spine is 11.88 um (44 rows). It routes since the channel sets and their lookups stand
+# in four blocks east of B23 (channel_sets.tcl); inside the central logic, their wiring ended
+# global routing at 11.88 um with 3,824 tracks of overflow.
+export SPINE_MAX_UM = 11.9
 export DIE_EDGE_UM = 1.5
 export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 0.54
@@ -62,6 +62,13 @@ export GPL_TIMING_DRIVEN = 0
 # the global routes; 0.65 spreads it, and the blockage east of B12 keeps it off the links.
 export PLACE_DENSITY = 0.65
 export CENTRAL_EAST_CLEARANCE_UM = 30
+# channel-set registers east of B23, where the spine carries least: six channels a column of
+# a block, their three registers in rows two rows apart (35 of the spine's 40 placement rows),
+# blocks 14 um apart, so that the wires into the first block fan out ahead of it
+export CHANNEL_SET_REGIONS = EAST
+export CHANNEL_SET_ROWS_PER_SET = 6
+export CHANNEL_SET_ROW_STEP = 2
+export CHANNEL_SET_GAP_UM = 14
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(AUDIO_ARRAY_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(AUDIO_ARRAY_FLOW)/place_repair.tcl

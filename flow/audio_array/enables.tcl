@@ -241,3 +241,5 @@ foreach tile [tile_instances] {
   }
 }
 puts "read-back chains: $chained stage registers placed beside their tiles"
+
+source $::env(AUDIO_ARRAY_FLOW)/channel_sets.tcl

@@ -108,5 +108,19 @@ top-abstract:
 	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/abstract.tcl,abstract_typical CORNERS=typical)
 	$(call layout_run,$(TOP_CONFIG),$(TOP_WORK),flow/audio_array/abstract.tcl,abstract_fast CORNERS=fast)
 
+# the top's RTL against that of release 1.1 (commit 429022f), whose channel-set lookups lay
+# inside the register file, the scheduler and the router; RTL_EQUIVALENCE_RTL puts another RTL
+# folder to the same check
+TOP_REFERENCE_COMMIT := 429022f
+RTL_EQUIVALENCE_RTL ?= rtl
+RTL_EQUIVALENCE_WORK := $(TOP_WORK)/rtl_equivalence
+.PHONY: top-rtl-equivalence
+top-rtl-equivalence:
+	test -f $(TILE_SLOW_LIB)
+	rm -rf $(RTL_EQUIVALENCE_WORK)
+	mkdir -p $(RTL_EQUIVALENCE_WORK)/reference
+	git archive $(TOP_REFERENCE_COMMIT) rtl | tar -x -C $(RTL_EQUIVALENCE_WORK)/reference
+	$(call rtl_equivalence,$(RTL_EQUIVALENCE_WORK),$$(ls $(RTL_EQUIVALENCE_WORK)/reference/rtl/*.sv),$(RTL_EQUIVALENCE_RTL)/audio_pkg.sv,$$(ls $(RTL_EQUIVALENCE_RTL)/*.sv | grep -v /audio_pkg.sv),$(TILE_SLOW_LIB),$(TOP_SDC))
+
 top-check-floorplan:
 	DEF=$(TOP_RESULTS)/3_place.odb.def openroad -no_init -threads $(TOP_THREADS) -exit scripts/check_top_floorplan.tcl
