@@ -72,9 +72,7 @@ module channel_scheduler
     end
   end
 
-  // the slots of the incoming processing set and the lanes of the next slot come from the
-
-  // next slot and its lanes
+  // next slot; its lanes and the occupied slots come from the column lookups
   logic [SLOTS-1:0]     remaining;
   logic [SLOTS-1:0]     next_onehot;
   logic [SLOT_BITS-1:0] next_slot;
@@ -85,7 +83,6 @@ module channel_scheduler
   always_comb begin
     next_onehot = remaining & (~remaining + SLOTS'(1));
     next_slot = '0;
-    next_mask = '0;
     remaining_count = '0;
     for (int k = 0; k < SLOTS; k++) begin
       if (next_onehot[k]) begin
