@@ -20,6 +20,7 @@ signoff:
 	$(call signoff_step,tile_layout,$(MAKE) --no-print-directory tile-abstract); \
 	$(call signoff_step,tile_signoff,signoff run signoff/audio_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS)); \
 	$(call signoff_step,top_layout,$(MAKE) --no-print-directory top-final); \
+	$(call signoff_step,bumps,$(MAKE) --no-print-directory top-check-bumps); \
 	$(call signoff_step,top_views,$(MAKE) --no-print-directory top-abstract); \
 	$(call signoff_step,top_signoff,signoff run signoff/audio_array.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS)); \
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing); \

@@ -85,150 +85,150 @@ reason = "s_axis_tlast is accepted and ignored, as the interface states"
 # three M9 straps of its net under its 16 um pad, as flow/audio_array/bumps.tcl writes them
 [power]
 sources.VDD = [
-  ["M9", 46.270, 26.730], ["M9", 46.270, 30.730], ["M9", 46.270, 34.730], ["M9", 46.270, 38.730],
-  ["M9", 41.270, 26.730], ["M9", 41.270, 30.730], ["M9", 41.270, 34.730], ["M9", 41.270, 38.730],
-  ["M9", 36.270, 26.730], ["M9", 36.270, 30.730], ["M9", 36.270, 34.730], ["M9", 36.270, 38.730],
-  ["M9", 46.270, 126.730], ["M9", 46.270, 130.730], ["M9", 46.270, 134.730], ["M9", 46.270, 138.730],
-  ["M9", 41.270, 126.730], ["M9", 41.270, 130.730], ["M9", 41.270, 134.730], ["M9", 41.270, 138.730],
-  ["M9", 36.270, 126.730], ["M9", 36.270, 130.730], ["M9", 36.270, 134.730], ["M9", 36.270, 138.730],
-  ["M9", 96.270, 76.730], ["M9", 96.270, 80.730], ["M9", 96.270, 84.730], ["M9", 96.270, 88.730],
-  ["M9", 91.270, 76.730], ["M9", 91.270, 80.730], ["M9", 91.270, 84.730], ["M9", 91.270, 88.730],
-  ["M9", 86.270, 76.730], ["M9", 86.270, 80.730], ["M9", 86.270, 84.730], ["M9", 86.270, 88.730],
-  ["M9", 96.270, 176.730], ["M9", 96.270, 180.730], ["M9", 96.270, 184.730], ["M9", 96.270, 188.730],
-  ["M9", 91.270, 176.730], ["M9", 91.270, 180.730], ["M9", 91.270, 184.730], ["M9", 91.270, 188.730],
-  ["M9", 86.270, 176.730], ["M9", 86.270, 180.730], ["M9", 86.270, 184.730], ["M9", 86.270, 188.730],
-  ["M9", 146.270, 26.730], ["M9", 146.270, 30.730], ["M9", 146.270, 34.730], ["M9", 146.270, 38.730],
-  ["M9", 141.270, 26.730], ["M9", 141.270, 30.730], ["M9", 141.270, 34.730], ["M9", 141.270, 38.730],
-  ["M9", 136.270, 26.730], ["M9", 136.270, 30.730], ["M9", 136.270, 34.730], ["M9", 136.270, 38.730],
-  ["M9", 146.270, 126.730], ["M9", 146.270, 130.730], ["M9", 146.270, 134.730], ["M9", 146.270, 138.730],
-  ["M9", 141.270, 126.730], ["M9", 141.270, 130.730], ["M9", 141.270, 134.730], ["M9", 141.270, 138.730],
-  ["M9", 136.270, 126.730], ["M9", 136.270, 130.730], ["M9", 136.270, 134.730], ["M9", 136.270, 138.730],
-  ["M9", 196.270, 76.730], ["M9", 196.270, 80.730], ["M9", 196.270, 84.730], ["M9", 196.270, 88.730],
-  ["M9", 191.270, 76.730], ["M9", 191.270, 80.730], ["M9", 191.270, 84.730], ["M9", 191.270, 88.730],
-  ["M9", 186.270, 76.730], ["M9", 186.270, 80.730], ["M9", 186.270, 84.730], ["M9", 186.270, 88.730],
-  ["M9", 196.270, 176.730], ["M9", 196.270, 180.730], ["M9", 196.270, 184.730], ["M9", 196.270, 188.730],
-  ["M9", 191.270, 176.730], ["M9", 191.270, 180.730], ["M9", 191.270, 184.730], ["M9", 191.270, 188.730],
-  ["M9", 186.270, 176.730], ["M9", 186.270, 180.730], ["M9", 186.270, 184.730], ["M9", 186.270, 188.730],
-  ["M9", 246.270, 26.730], ["M9", 246.270, 30.730], ["M9", 246.270, 34.730], ["M9", 246.270, 38.730],
-  ["M9", 241.270, 26.730], ["M9", 241.270, 30.730], ["M9", 241.270, 34.730], ["M9", 241.270, 38.730],
-  ["M9", 236.270, 26.730], ["M9", 236.270, 30.730], ["M9", 236.270, 34.730], ["M9", 236.270, 38.730],
-  ["M9", 246.270, 126.730], ["M9", 246.270, 130.730], ["M9", 246.270, 134.730], ["M9", 246.270, 138.730],
-  ["M9", 241.270, 126.730], ["M9", 241.270, 130.730], ["M9", 241.270, 134.730], ["M9", 241.270, 138.730],
-  ["M9", 236.270, 126.730], ["M9", 236.270, 130.730], ["M9", 236.270, 134.730], ["M9", 236.270, 138.730],
-  ["M9", 296.270, 76.730], ["M9", 296.270, 80.730], ["M9", 296.270, 84.730], ["M9", 296.270, 88.730],
-  ["M9", 291.270, 76.730], ["M9", 291.270, 80.730], ["M9", 291.270, 84.730], ["M9", 291.270, 88.730],
-  ["M9", 286.270, 76.730], ["M9", 286.270, 80.730], ["M9", 286.270, 84.730], ["M9", 286.270, 88.730],
-  ["M9", 296.270, 176.730], ["M9", 296.270, 180.730], ["M9", 296.270, 184.730], ["M9", 296.270, 188.730],
-  ["M9", 291.270, 176.730], ["M9", 291.270, 180.730], ["M9", 291.270, 184.730], ["M9", 291.270, 188.730],
-  ["M9", 286.270, 176.730], ["M9", 286.270, 180.730], ["M9", 286.270, 184.730], ["M9", 286.270, 188.730],
-  ["M9", 346.270, 26.730], ["M9", 346.270, 30.730], ["M9", 346.270, 34.730], ["M9", 346.270, 38.730],
-  ["M9", 341.270, 26.730], ["M9", 341.270, 30.730], ["M9", 341.270, 34.730], ["M9", 341.270, 38.730],
-  ["M9", 336.270, 26.730], ["M9", 336.270, 30.730], ["M9", 336.270, 34.730], ["M9", 336.270, 38.730],
-  ["M9", 346.270, 126.730], ["M9", 346.270, 130.730], ["M9", 346.270, 134.730], ["M9", 346.270, 138.730],
-  ["M9", 341.270, 126.730], ["M9", 341.270, 130.730], ["M9", 341.270, 134.730], ["M9", 341.270, 138.730],
-  ["M9", 336.270, 126.730], ["M9", 336.270, 130.730], ["M9", 336.270, 134.730], ["M9", 336.270, 138.730],
-  ["M9", 396.270, 76.730], ["M9", 396.270, 80.730], ["M9", 396.270, 84.730], ["M9", 396.270, 88.730],
-  ["M9", 391.270, 76.730], ["M9", 391.270, 80.730], ["M9", 391.270, 84.730], ["M9", 391.270, 88.730],
-  ["M9", 386.270, 76.730], ["M9", 386.270, 80.730], ["M9", 386.270, 84.730], ["M9", 386.270, 88.730],
-  ["M9", 396.270, 176.730], ["M9", 396.270, 180.730], ["M9", 396.270, 184.730], ["M9", 396.270, 188.730],
-  ["M9", 391.270, 176.730], ["M9", 391.270, 180.730], ["M9", 391.270, 184.730], ["M9", 391.270, 188.730],
-  ["M9", 386.270, 176.730], ["M9", 386.270, 180.730], ["M9", 386.270, 184.730], ["M9", 386.270, 188.730],
-  ["M9", 446.270, 26.730], ["M9", 446.270, 30.730], ["M9", 446.270, 34.730], ["M9", 446.270, 38.730],
-  ["M9", 441.270, 26.730], ["M9", 441.270, 30.730], ["M9", 441.270, 34.730], ["M9", 441.270, 38.730],
-  ["M9", 436.270, 26.730], ["M9", 436.270, 30.730], ["M9", 436.270, 34.730], ["M9", 436.270, 38.730],
-  ["M9", 446.270, 126.730], ["M9", 446.270, 130.730], ["M9", 446.270, 134.730], ["M9", 446.270, 138.730],
-  ["M9", 441.270, 126.730], ["M9", 441.270, 130.730], ["M9", 441.270, 134.730], ["M9", 441.270, 138.730],
-  ["M9", 436.270, 126.730], ["M9", 436.270, 130.730], ["M9", 436.270, 134.730], ["M9", 436.270, 138.730],
-  ["M9", 496.270, 76.730], ["M9", 496.270, 80.730], ["M9", 496.270, 84.730], ["M9", 496.270, 88.730],
-  ["M9", 491.270, 76.730], ["M9", 491.270, 80.730], ["M9", 491.270, 84.730], ["M9", 491.270, 88.730],
-  ["M9", 486.270, 76.730], ["M9", 486.270, 80.730], ["M9", 486.270, 84.730], ["M9", 486.270, 88.730],
-  ["M9", 496.270, 176.730], ["M9", 496.270, 180.730], ["M9", 496.270, 184.730], ["M9", 496.270, 188.730],
-  ["M9", 491.270, 176.730], ["M9", 491.270, 180.730], ["M9", 491.270, 184.730], ["M9", 491.270, 188.730],
-  ["M9", 486.270, 176.730], ["M9", 486.270, 180.730], ["M9", 486.270, 184.730], ["M9", 486.270, 188.730],
-  ["M9", 546.270, 26.730], ["M9", 546.270, 30.730], ["M9", 546.270, 34.730], ["M9", 546.270, 38.730],
-  ["M9", 541.270, 26.730], ["M9", 541.270, 30.730], ["M9", 541.270, 34.730], ["M9", 541.270, 38.730],
-  ["M9", 536.270, 26.730], ["M9", 536.270, 30.730], ["M9", 536.270, 34.730], ["M9", 536.270, 38.730],
-  ["M9", 546.270, 126.730], ["M9", 546.270, 130.730], ["M9", 546.270, 134.730], ["M9", 546.270, 138.730],
-  ["M9", 541.270, 126.730], ["M9", 541.270, 130.730], ["M9", 541.270, 134.730], ["M9", 541.270, 138.730],
-  ["M9", 536.270, 126.730], ["M9", 536.270, 130.730], ["M9", 536.270, 134.730], ["M9", 536.270, 138.730],
-  ["M9", 596.270, 76.730], ["M9", 596.270, 80.730], ["M9", 596.270, 84.730], ["M9", 596.270, 88.730],
-  ["M9", 591.270, 76.730], ["M9", 591.270, 80.730], ["M9", 591.270, 84.730], ["M9", 591.270, 88.730],
-  ["M9", 586.270, 76.730], ["M9", 586.270, 80.730], ["M9", 586.270, 84.730], ["M9", 586.270, 88.730],
-  ["M9", 596.270, 176.730], ["M9", 596.270, 180.730], ["M9", 596.270, 184.730], ["M9", 596.270, 188.730],
-  ["M9", 591.270, 176.730], ["M9", 591.270, 180.730], ["M9", 591.270, 184.730], ["M9", 591.270, 188.730],
-  ["M9", 586.270, 176.730], ["M9", 586.270, 180.730], ["M9", 586.270, 184.730], ["M9", 586.270, 188.730]
+  ["M9", 46.270, 24.840], ["M9", 46.270, 28.840], ["M9", 46.270, 32.840], ["M9", 46.270, 36.840],
+  ["M9", 41.270, 24.840], ["M9", 41.270, 28.840], ["M9", 41.270, 32.840], ["M9", 41.270, 36.840],
+  ["M9", 36.270, 24.840], ["M9", 36.270, 28.840], ["M9", 36.270, 32.840], ["M9", 36.270, 36.840],
+  ["M9", 46.270, 124.840], ["M9", 46.270, 128.840], ["M9", 46.270, 132.840], ["M9", 46.270, 136.840],
+  ["M9", 41.270, 124.840], ["M9", 41.270, 128.840], ["M9", 41.270, 132.840], ["M9", 41.270, 136.840],
+  ["M9", 36.270, 124.840], ["M9", 36.270, 128.840], ["M9", 36.270, 132.840], ["M9", 36.270, 136.840],
+  ["M9", 96.270, 74.840], ["M9", 96.270, 78.840], ["M9", 96.270, 82.840], ["M9", 96.270, 86.840],
+  ["M9", 91.270, 74.840], ["M9", 91.270, 78.840], ["M9", 91.270, 82.840], ["M9", 91.270, 86.840],
+  ["M9", 86.270, 74.840], ["M9", 86.270, 78.840], ["M9", 86.270, 82.840], ["M9", 86.270, 86.840],
+  ["M9", 96.270, 174.840], ["M9", 96.270, 178.840], ["M9", 96.270, 182.840], ["M9", 96.270, 186.840],
+  ["M9", 91.270, 174.840], ["M9", 91.270, 178.840], ["M9", 91.270, 182.840], ["M9", 91.270, 186.840],
+  ["M9", 86.270, 174.840], ["M9", 86.270, 178.840], ["M9", 86.270, 182.840], ["M9", 86.270, 186.840],
+  ["M9", 146.270, 24.840], ["M9", 146.270, 28.840], ["M9", 146.270, 32.840], ["M9", 146.270, 36.840],
+  ["M9", 141.270, 24.840], ["M9", 141.270, 28.840], ["M9", 141.270, 32.840], ["M9", 141.270, 36.840],
+  ["M9", 136.270, 24.840], ["M9", 136.270, 28.840], ["M9", 136.270, 32.840], ["M9", 136.270, 36.840],
+  ["M9", 146.270, 124.840], ["M9", 146.270, 128.840], ["M9", 146.270, 132.840], ["M9", 146.270, 136.840],
+  ["M9", 141.270, 124.840], ["M9", 141.270, 128.840], ["M9", 141.270, 132.840], ["M9", 141.270, 136.840],
+  ["M9", 136.270, 124.840], ["M9", 136.270, 128.840], ["M9", 136.270, 132.840], ["M9", 136.270, 136.840],
+  ["M9", 196.270, 74.840], ["M9", 196.270, 78.840], ["M9", 196.270, 82.840], ["M9", 196.270, 86.840],
+  ["M9", 191.270, 74.840], ["M9", 191.270, 78.840], ["M9", 191.270, 82.840], ["M9", 191.270, 86.840],
+  ["M9", 186.270, 74.840], ["M9", 186.270, 78.840], ["M9", 186.270, 82.840], ["M9", 186.270, 86.840],
+  ["M9", 196.270, 174.840], ["M9", 196.270, 178.840], ["M9", 196.270, 182.840], ["M9", 196.270, 186.840],
+  ["M9", 191.270, 174.840], ["M9", 191.270, 178.840], ["M9", 191.270, 182.840], ["M9", 191.270, 186.840],
+  ["M9", 186.270, 174.840], ["M9", 186.270, 178.840], ["M9", 186.270, 182.840], ["M9", 186.270, 186.840],
+  ["M9", 246.270, 24.840], ["M9", 246.270, 28.840], ["M9", 246.270, 32.840], ["M9", 246.270, 36.840],
+  ["M9", 241.270, 24.840], ["M9", 241.270, 28.840], ["M9", 241.270, 32.840], ["M9", 241.270, 36.840],
+  ["M9", 236.270, 24.840], ["M9", 236.270, 28.840], ["M9", 236.270, 32.840], ["M9", 236.270, 36.840],
+  ["M9", 246.270, 124.840], ["M9", 246.270, 128.840], ["M9", 246.270, 132.840], ["M9", 246.270, 136.840],
+  ["M9", 241.270, 124.840], ["M9", 241.270, 128.840], ["M9", 241.270, 132.840], ["M9", 241.270, 136.840],
+  ["M9", 236.270, 124.840], ["M9", 236.270, 128.840], ["M9", 236.270, 132.840], ["M9", 236.270, 136.840],
+  ["M9", 296.270, 74.840], ["M9", 296.270, 78.840], ["M9", 296.270, 82.840], ["M9", 296.270, 86.840],
+  ["M9", 291.270, 74.840], ["M9", 291.270, 78.840], ["M9", 291.270, 82.840], ["M9", 291.270, 86.840],
+  ["M9", 286.270, 74.840], ["M9", 286.270, 78.840], ["M9", 286.270, 82.840], ["M9", 286.270, 86.840],
+  ["M9", 296.270, 174.840], ["M9", 296.270, 178.840], ["M9", 296.270, 182.840], ["M9", 296.270, 186.840],
+  ["M9", 291.270, 174.840], ["M9", 291.270, 178.840], ["M9", 291.270, 182.840], ["M9", 291.270, 186.840],
+  ["M9", 286.270, 174.840], ["M9", 286.270, 178.840], ["M9", 286.270, 182.840], ["M9", 286.270, 186.840],
+  ["M9", 346.270, 24.840], ["M9", 346.270, 28.840], ["M9", 346.270, 32.840], ["M9", 346.270, 36.840],
+  ["M9", 341.270, 24.840], ["M9", 341.270, 28.840], ["M9", 341.270, 32.840], ["M9", 341.270, 36.840],
+  ["M9", 336.270, 24.840], ["M9", 336.270, 28.840], ["M9", 336.270, 32.840], ["M9", 336.270, 36.840],
+  ["M9", 346.270, 124.840], ["M9", 346.270, 128.840], ["M9", 346.270, 132.840], ["M9", 346.270, 136.840],
+  ["M9", 341.270, 124.840], ["M9", 341.270, 128.840], ["M9", 341.270, 132.840], ["M9", 341.270, 136.840],
+  ["M9", 336.270, 124.840], ["M9", 336.270, 128.840], ["M9", 336.270, 132.840], ["M9", 336.270, 136.840],
+  ["M9", 396.270, 74.840], ["M9", 396.270, 78.840], ["M9", 396.270, 82.840], ["M9", 396.270, 86.840],
+  ["M9", 391.270, 74.840], ["M9", 391.270, 78.840], ["M9", 391.270, 82.840], ["M9", 391.270, 86.840],
+  ["M9", 386.270, 74.840], ["M9", 386.270, 78.840], ["M9", 386.270, 82.840], ["M9", 386.270, 86.840],
+  ["M9", 396.270, 174.840], ["M9", 396.270, 178.840], ["M9", 396.270, 182.840], ["M9", 396.270, 186.840],
+  ["M9", 391.270, 174.840], ["M9", 391.270, 178.840], ["M9", 391.270, 182.840], ["M9", 391.270, 186.840],
+  ["M9", 386.270, 174.840], ["M9", 386.270, 178.840], ["M9", 386.270, 182.840], ["M9", 386.270, 186.840],
+  ["M9", 446.270, 24.840], ["M9", 446.270, 28.840], ["M9", 446.270, 32.840], ["M9", 446.270, 36.840],
+  ["M9", 441.270, 24.840], ["M9", 441.270, 28.840], ["M9", 441.270, 32.840], ["M9", 441.270, 36.840],
+  ["M9", 436.270, 24.840], ["M9", 436.270, 28.840], ["M9", 436.270, 32.840], ["M9", 436.270, 36.840],
+  ["M9", 446.270, 124.840], ["M9", 446.270, 128.840], ["M9", 446.270, 132.840], ["M9", 446.270, 136.840],
+  ["M9", 441.270, 124.840], ["M9", 441.270, 128.840], ["M9", 441.270, 132.840], ["M9", 441.270, 136.840],
+  ["M9", 436.270, 124.840], ["M9", 436.270, 128.840], ["M9", 436.270, 132.840], ["M9", 436.270, 136.840],
+  ["M9", 496.270, 74.840], ["M9", 496.270, 78.840], ["M9", 496.270, 82.840], ["M9", 496.270, 86.840],
+  ["M9", 491.270, 74.840], ["M9", 491.270, 78.840], ["M9", 491.270, 82.840], ["M9", 491.270, 86.840],
+  ["M9", 486.270, 74.840], ["M9", 486.270, 78.840], ["M9", 486.270, 82.840], ["M9", 486.270, 86.840],
+  ["M9", 496.270, 174.840], ["M9", 496.270, 178.840], ["M9", 496.270, 182.840], ["M9", 496.270, 186.840],
+  ["M9", 491.270, 174.840], ["M9", 491.270, 178.840], ["M9", 491.270, 182.840], ["M9", 491.270, 186.840],
+  ["M9", 486.270, 174.840], ["M9", 486.270, 178.840], ["M9", 486.270, 182.840], ["M9", 486.270, 186.840],
+  ["M9", 546.270, 24.840], ["M9", 546.270, 28.840], ["M9", 546.270, 32.840], ["M9", 546.270, 36.840],
+  ["M9", 541.270, 24.840], ["M9", 541.270, 28.840], ["M9", 541.270, 32.840], ["M9", 541.270, 36.840],
+  ["M9", 536.270, 24.840], ["M9", 536.270, 28.840], ["M9", 536.270, 32.840], ["M9", 536.270, 36.840],
+  ["M9", 546.270, 124.840], ["M9", 546.270, 128.840], ["M9", 546.270, 132.840], ["M9", 546.270, 136.840],
+  ["M9", 541.270, 124.840], ["M9", 541.270, 128.840], ["M9", 541.270, 132.840], ["M9", 541.270, 136.840],
+  ["M9", 536.270, 124.840], ["M9", 536.270, 128.840], ["M9", 536.270, 132.840], ["M9", 536.270, 136.840],
+  ["M9", 596.270, 74.840], ["M9", 596.270, 78.840], ["M9", 596.270, 82.840], ["M9", 596.270, 86.840],
+  ["M9", 591.270, 74.840], ["M9", 591.270, 78.840], ["M9", 591.270, 82.840], ["M9", 591.270, 86.840],
+  ["M9", 586.270, 74.840], ["M9", 586.270, 78.840], ["M9", 586.270, 82.840], ["M9", 586.270, 86.840],
+  ["M9", 596.270, 174.840], ["M9", 596.270, 178.840], ["M9", 596.270, 182.840], ["M9", 596.270, 186.840],
+  ["M9", 591.270, 174.840], ["M9", 591.270, 178.840], ["M9", 591.270, 182.840], ["M9", 591.270, 186.840],
+  ["M9", 586.270, 174.840], ["M9", 586.270, 178.840], ["M9", 586.270, 182.840], ["M9", 586.270, 186.840]
 ]
 sources.VSS = [
-  ["M9", 48.770, 76.730], ["M9", 48.770, 80.730], ["M9", 48.770, 84.730], ["M9", 48.770, 88.730],
-  ["M9", 43.770, 76.730], ["M9", 43.770, 80.730], ["M9", 43.770, 84.730], ["M9", 43.770, 88.730],
-  ["M9", 38.770, 76.730], ["M9", 38.770, 80.730], ["M9", 38.770, 84.730], ["M9", 38.770, 88.730],
-  ["M9", 48.770, 176.730], ["M9", 48.770, 180.730], ["M9", 48.770, 184.730], ["M9", 48.770, 188.730],
-  ["M9", 43.770, 176.730], ["M9", 43.770, 180.730], ["M9", 43.770, 184.730], ["M9", 43.770, 188.730],
-  ["M9", 38.770, 176.730], ["M9", 38.770, 180.730], ["M9", 38.770, 184.730], ["M9", 38.770, 188.730],
-  ["M9", 98.770, 26.730], ["M9", 98.770, 30.730], ["M9", 98.770, 34.730], ["M9", 98.770, 38.730],
-  ["M9", 93.770, 26.730], ["M9", 93.770, 30.730], ["M9", 93.770, 34.730], ["M9", 93.770, 38.730],
-  ["M9", 88.770, 26.730], ["M9", 88.770, 30.730], ["M9", 88.770, 34.730], ["M9", 88.770, 38.730],
-  ["M9", 98.770, 126.730], ["M9", 98.770, 130.730], ["M9", 98.770, 134.730], ["M9", 98.770, 138.730],
-  ["M9", 93.770, 126.730], ["M9", 93.770, 130.730], ["M9", 93.770, 134.730], ["M9", 93.770, 138.730],
-  ["M9", 88.770, 126.730], ["M9", 88.770, 130.730], ["M9", 88.770, 134.730], ["M9", 88.770, 138.730],
-  ["M9", 148.770, 76.730], ["M9", 148.770, 80.730], ["M9", 148.770, 84.730], ["M9", 148.770, 88.730],
-  ["M9", 143.770, 76.730], ["M9", 143.770, 80.730], ["M9", 143.770, 84.730], ["M9", 143.770, 88.730],
-  ["M9", 138.770, 76.730], ["M9", 138.770, 80.730], ["M9", 138.770, 84.730], ["M9", 138.770, 88.730],
-  ["M9", 148.770, 176.730], ["M9", 148.770, 180.730], ["M9", 148.770, 184.730], ["M9", 148.770, 188.730],
-  ["M9", 143.770, 176.730], ["M9", 143.770, 180.730], ["M9", 143.770, 184.730], ["M9", 143.770, 188.730],
-  ["M9", 138.770, 176.730], ["M9", 138.770, 180.730], ["M9", 138.770, 184.730], ["M9", 138.770, 188.730],
-  ["M9", 198.770, 26.730], ["M9", 198.770, 30.730], ["M9", 198.770, 34.730], ["M9", 198.770, 38.730],
-  ["M9", 193.770, 26.730], ["M9", 193.770, 30.730], ["M9", 193.770, 34.730], ["M9", 193.770, 38.730],
-  ["M9", 188.770, 26.730], ["M9", 188.770, 30.730], ["M9", 188.770, 34.730], ["M9", 188.770, 38.730],
-  ["M9", 198.770, 126.730], ["M9", 198.770, 130.730], ["M9", 198.770, 134.730], ["M9", 198.770, 138.730],
-  ["M9", 193.770, 126.730], ["M9", 193.770, 130.730], ["M9", 193.770, 134.730], ["M9", 193.770, 138.730],
-  ["M9", 188.770, 126.730], ["M9", 188.770, 130.730], ["M9", 188.770, 134.730], ["M9", 188.770, 138.730],
-  ["M9", 248.770, 76.730], ["M9", 248.770, 80.730], ["M9", 248.770, 84.730], ["M9", 248.770, 88.730],
-  ["M9", 243.770, 76.730], ["M9", 243.770, 80.730], ["M9", 243.770, 84.730], ["M9", 243.770, 88.730],
-  ["M9", 238.770, 76.730], ["M9", 238.770, 80.730], ["M9", 238.770, 84.730], ["M9", 238.770, 88.730],
-  ["M9", 248.770, 176.730], ["M9", 248.770, 180.730], ["M9", 248.770, 184.730], ["M9", 248.770, 188.730],
-  ["M9", 243.770, 176.730], ["M9", 243.770, 180.730], ["M9", 243.770, 184.730], ["M9", 243.770, 188.730],
-  ["M9", 238.770, 176.730], ["M9", 238.770, 180.730], ["M9", 238.770, 184.730], ["M9", 238.770, 188.730],
-  ["M9", 298.770, 26.730], ["M9", 298.770, 30.730], ["M9", 298.770, 34.730], ["M9", 298.770, 38.730],
-  ["M9", 293.770, 26.730], ["M9", 293.770, 30.730], ["M9", 293.770, 34.730], ["M9", 293.770, 38.730],
-  ["M9", 288.770, 26.730], ["M9", 288.770, 30.730], ["M9", 288.770, 34.730], ["M9", 288.770, 38.730],
-  ["M9", 298.770, 126.730], ["M9", 298.770, 130.730], ["M9", 298.770, 134.730], ["M9", 298.770, 138.730],
-  ["M9", 293.770, 126.730], ["M9", 293.770, 130.730], ["M9", 293.770, 134.730], ["M9", 293.770, 138.730],
-  ["M9", 288.770, 126.730], ["M9", 288.770, 130.730], ["M9", 288.770, 134.730], ["M9", 288.770, 138.730],
-  ["M9", 348.770, 76.730], ["M9", 348.770, 80.730], ["M9", 348.770, 84.730], ["M9", 348.770, 88.730],
-  ["M9", 343.770, 76.730], ["M9", 343.770, 80.730], ["M9", 343.770, 84.730], ["M9", 343.770, 88.730],
-  ["M9", 338.770, 76.730], ["M9", 338.770, 80.730], ["M9", 338.770, 84.730], ["M9", 338.770, 88.730],
-  ["M9", 348.770, 176.730], ["M9", 348.770, 180.730], ["M9", 348.770, 184.730], ["M9", 348.770, 188.730],
-  ["M9", 343.770, 176.730], ["M9", 343.770, 180.730], ["M9", 343.770, 184.730], ["M9", 343.770, 188.730],
-  ["M9", 338.770, 176.730], ["M9", 338.770, 180.730], ["M9", 338.770, 184.730], ["M9", 338.770, 188.730],
-  ["M9", 398.770, 26.730], ["M9", 398.770, 30.730], ["M9", 398.770, 34.730], ["M9", 398.770, 38.730],
-  ["M9", 393.770, 26.730], ["M9", 393.770, 30.730], ["M9", 393.770, 34.730], ["M9", 393.770, 38.730],
-  ["M9", 388.770, 26.730], ["M9", 388.770, 30.730], ["M9", 388.770, 34.730], ["M9", 388.770, 38.730],
-  ["M9", 398.770, 126.730], ["M9", 398.770, 130.730], ["M9", 398.770, 134.730], ["M9", 398.770, 138.730],
-  ["M9", 393.770, 126.730], ["M9", 393.770, 130.730], ["M9", 393.770, 134.730], ["M9", 393.770, 138.730],
-  ["M9", 388.770, 126.730], ["M9", 388.770, 130.730], ["M9", 388.770, 134.730], ["M9", 388.770, 138.730],
-  ["M9", 448.770, 76.730], ["M9", 448.770, 80.730], ["M9", 448.770, 84.730], ["M9", 448.770, 88.730],
-  ["M9", 443.770, 76.730], ["M9", 443.770, 80.730], ["M9", 443.770, 84.730], ["M9", 443.770, 88.730],
-  ["M9", 438.770, 76.730], ["M9", 438.770, 80.730], ["M9", 438.770, 84.730], ["M9", 438.770, 88.730],
-  ["M9", 448.770, 176.730], ["M9", 448.770, 180.730], ["M9", 448.770, 184.730], ["M9", 448.770, 188.730],
-  ["M9", 443.770, 176.730], ["M9", 443.770, 180.730], ["M9", 443.770, 184.730], ["M9", 443.770, 188.730],
-  ["M9", 438.770, 176.730], ["M9", 438.770, 180.730], ["M9", 438.770, 184.730], ["M9", 438.770, 188.730],
-  ["M9", 498.770, 26.730], ["M9", 498.770, 30.730], ["M9", 498.770, 34.730], ["M9", 498.770, 38.730],
-  ["M9", 493.770, 26.730], ["M9", 493.770, 30.730], ["M9", 493.770, 34.730], ["M9", 493.770, 38.730],
-  ["M9", 488.770, 26.730], ["M9", 488.770, 30.730], ["M9", 488.770, 34.730], ["M9", 488.770, 38.730],
-  ["M9", 498.770, 126.730], ["M9", 498.770, 130.730], ["M9", 498.770, 134.730], ["M9", 498.770, 138.730],
-  ["M9", 493.770, 126.730], ["M9", 493.770, 130.730], ["M9", 493.770, 134.730], ["M9", 493.770, 138.730],
-  ["M9", 488.770, 126.730], ["M9", 488.770, 130.730], ["M9", 488.770, 134.730], ["M9", 488.770, 138.730],
-  ["M9", 548.770, 76.730], ["M9", 548.770, 80.730], ["M9", 548.770, 84.730], ["M9", 548.770, 88.730],
-  ["M9", 543.770, 76.730], ["M9", 543.770, 80.730], ["M9", 543.770, 84.730], ["M9", 543.770, 88.730],
-  ["M9", 538.770, 76.730], ["M9", 538.770, 80.730], ["M9", 538.770, 84.730], ["M9", 538.770, 88.730],
-  ["M9", 548.770, 176.730], ["M9", 548.770, 180.730], ["M9", 548.770, 184.730], ["M9", 548.770, 188.730],
-  ["M9", 543.770, 176.730], ["M9", 543.770, 180.730], ["M9", 543.770, 184.730], ["M9", 543.770, 188.730],
-  ["M9", 538.770, 176.730], ["M9", 538.770, 180.730], ["M9", 538.770, 184.730], ["M9", 538.770, 188.730],
-  ["M9", 598.770, 26.730], ["M9", 598.770, 30.730], ["M9", 598.770, 34.730], ["M9", 598.770, 38.730],
-  ["M9", 593.770, 26.730], ["M9", 593.770, 30.730], ["M9", 593.770, 34.730], ["M9", 593.770, 38.730],
-  ["M9", 588.770, 26.730], ["M9", 588.770, 30.730], ["M9", 588.770, 34.730], ["M9", 588.770, 38.730],
-  ["M9", 598.770, 126.730], ["M9", 598.770, 130.730], ["M9", 598.770, 134.730], ["M9", 598.770, 138.730],
-  ["M9", 593.770, 126.730], ["M9", 593.770, 130.730], ["M9", 593.770, 134.730], ["M9", 593.770, 138.730],
-  ["M9", 588.770, 126.730], ["M9", 588.770, 130.730], ["M9", 588.770, 134.730], ["M9", 588.770, 138.730]
+  ["M9", 48.770, 74.840], ["M9", 48.770, 78.840], ["M9", 48.770, 82.840], ["M9", 48.770, 86.840],
+  ["M9", 43.770, 74.840], ["M9", 43.770, 78.840], ["M9", 43.770, 82.840], ["M9", 43.770, 86.840],
+  ["M9", 38.770, 74.840], ["M9", 38.770, 78.840], ["M9", 38.770, 82.840], ["M9", 38.770, 86.840],
+  ["M9", 48.770, 174.840], ["M9", 48.770, 178.840], ["M9", 48.770, 182.840], ["M9", 48.770, 186.840],
+  ["M9", 43.770, 174.840], ["M9", 43.770, 178.840], ["M9", 43.770, 182.840], ["M9", 43.770, 186.840],
+  ["M9", 38.770, 174.840], ["M9", 38.770, 178.840], ["M9", 38.770, 182.840], ["M9", 38.770, 186.840],
+  ["M9", 98.770, 24.840], ["M9", 98.770, 28.840], ["M9", 98.770, 32.840], ["M9", 98.770, 36.840],
+  ["M9", 93.770, 24.840], ["M9", 93.770, 28.840], ["M9", 93.770, 32.840], ["M9", 93.770, 36.840],
+  ["M9", 88.770, 24.840], ["M9", 88.770, 28.840], ["M9", 88.770, 32.840], ["M9", 88.770, 36.840],
+  ["M9", 98.770, 124.840], ["M9", 98.770, 128.840], ["M9", 98.770, 132.840], ["M9", 98.770, 136.840],
+  ["M9", 93.770, 124.840], ["M9", 93.770, 128.840], ["M9", 93.770, 132.840], ["M9", 93.770, 136.840],
+  ["M9", 88.770, 124.840], ["M9", 88.770, 128.840], ["M9", 88.770, 132.840], ["M9", 88.770, 136.840],
+  ["M9", 148.770, 74.840], ["M9", 148.770, 78.840], ["M9", 148.770, 82.840], ["M9", 148.770, 86.840],
+  ["M9", 143.770, 74.840], ["M9", 143.770, 78.840], ["M9", 143.770, 82.840], ["M9", 143.770, 86.840],
+  ["M9", 138.770, 74.840], ["M9", 138.770, 78.840], ["M9", 138.770, 82.840], ["M9", 138.770, 86.840],
+  ["M9", 148.770, 174.840], ["M9", 148.770, 178.840], ["M9", 148.770, 182.840], ["M9", 148.770, 186.840],
+  ["M9", 143.770, 174.840], ["M9", 143.770, 178.840], ["M9", 143.770, 182.840], ["M9", 143.770, 186.840],
+  ["M9", 138.770, 174.840], ["M9", 138.770, 178.840], ["M9", 138.770, 182.840], ["M9", 138.770, 186.840],
+  ["M9", 198.770, 24.840], ["M9", 198.770, 28.840], ["M9", 198.770, 32.840], ["M9", 198.770, 36.840],
+  ["M9", 193.770, 24.840], ["M9", 193.770, 28.840], ["M9", 193.770, 32.840], ["M9", 193.770, 36.840],
+  ["M9", 188.770, 24.840], ["M9", 188.770, 28.840], ["M9", 188.770, 32.840], ["M9", 188.770, 36.840],
+  ["M9", 198.770, 124.840], ["M9", 198.770, 128.840], ["M9", 198.770, 132.840], ["M9", 198.770, 136.840],
+  ["M9", 193.770, 124.840], ["M9", 193.770, 128.840], ["M9", 193.770, 132.840], ["M9", 193.770, 136.840],
+  ["M9", 188.770, 124.840], ["M9", 188.770, 128.840], ["M9", 188.770, 132.840], ["M9", 188.770, 136.840],
+  ["M9", 248.770, 74.840], ["M9", 248.770, 78.840], ["M9", 248.770, 82.840], ["M9", 248.770, 86.840],
+  ["M9", 243.770, 74.840], ["M9", 243.770, 78.840], ["M9", 243.770, 82.840], ["M9", 243.770, 86.840],
+  ["M9", 238.770, 74.840], ["M9", 238.770, 78.840], ["M9", 238.770, 82.840], ["M9", 238.770, 86.840],
+  ["M9", 248.770, 174.840], ["M9", 248.770, 178.840], ["M9", 248.770, 182.840], ["M9", 248.770, 186.840],
+  ["M9", 243.770, 174.840], ["M9", 243.770, 178.840], ["M9", 243.770, 182.840], ["M9", 243.770, 186.840],
+  ["M9", 238.770, 174.840], ["M9", 238.770, 178.840], ["M9", 238.770, 182.840], ["M9", 238.770, 186.840],
+  ["M9", 298.770, 24.840], ["M9", 298.770, 28.840], ["M9", 298.770, 32.840], ["M9", 298.770, 36.840],
+  ["M9", 293.770, 24.840], ["M9", 293.770, 28.840], ["M9", 293.770, 32.840], ["M9", 293.770, 36.840],
+  ["M9", 288.770, 24.840], ["M9", 288.770, 28.840], ["M9", 288.770, 32.840], ["M9", 288.770, 36.840],
+  ["M9", 298.770, 124.840], ["M9", 298.770, 128.840], ["M9", 298.770, 132.840], ["M9", 298.770, 136.840],
+  ["M9", 293.770, 124.840], ["M9", 293.770, 128.840], ["M9", 293.770, 132.840], ["M9", 293.770, 136.840],
+  ["M9", 288.770, 124.840], ["M9", 288.770, 128.840], ["M9", 288.770, 132.840], ["M9", 288.770, 136.840],
+  ["M9", 348.770, 74.840], ["M9", 348.770, 78.840], ["M9", 348.770, 82.840], ["M9", 348.770, 86.840],
+  ["M9", 343.770, 74.840], ["M9", 343.770, 78.840], ["M9", 343.770, 82.840], ["M9", 343.770, 86.840],
+  ["M9", 338.770, 74.840], ["M9", 338.770, 78.840], ["M9", 338.770, 82.840], ["M9", 338.770, 86.840],
+  ["M9", 348.770, 174.840], ["M9", 348.770, 178.840], ["M9", 348.770, 182.840], ["M9", 348.770, 186.840],
+  ["M9", 343.770, 174.840], ["M9", 343.770, 178.840], ["M9", 343.770, 182.840], ["M9", 343.770, 186.840],
+  ["M9", 338.770, 174.840], ["M9", 338.770, 178.840], ["M9", 338.770, 182.840], ["M9", 338.770, 186.840],
+  ["M9", 398.770, 24.840], ["M9", 398.770, 28.840], ["M9", 398.770, 32.840], ["M9", 398.770, 36.840],
+  ["M9", 393.770, 24.840], ["M9", 393.770, 28.840], ["M9", 393.770, 32.840], ["M9", 393.770, 36.840],
+  ["M9", 388.770, 24.840], ["M9", 388.770, 28.840], ["M9", 388.770, 32.840], ["M9", 388.770, 36.840],
+  ["M9", 398.770, 124.840], ["M9", 398.770, 128.840], ["M9", 398.770, 132.840], ["M9", 398.770, 136.840],
+  ["M9", 393.770, 124.840], ["M9", 393.770, 128.840], ["M9", 393.770, 132.840], ["M9", 393.770, 136.840],
+  ["M9", 388.770, 124.840], ["M9", 388.770, 128.840], ["M9", 388.770, 132.840], ["M9", 388.770, 136.840],
+  ["M9", 448.770, 74.840], ["M9", 448.770, 78.840], ["M9", 448.770, 82.840], ["M9", 448.770, 86.840],
+  ["M9", 443.770, 74.840], ["M9", 443.770, 78.840], ["M9", 443.770, 82.840], ["M9", 443.770, 86.840],
+  ["M9", 438.770, 74.840], ["M9", 438.770, 78.840], ["M9", 438.770, 82.840], ["M9", 438.770, 86.840],
+  ["M9", 448.770, 174.840], ["M9", 448.770, 178.840], ["M9", 448.770, 182.840], ["M9", 448.770, 186.840],
+  ["M9", 443.770, 174.840], ["M9", 443.770, 178.840], ["M9", 443.770, 182.840], ["M9", 443.770, 186.840],
+  ["M9", 438.770, 174.840], ["M9", 438.770, 178.840], ["M9", 438.770, 182.840], ["M9", 438.770, 186.840],
+  ["M9", 498.770, 24.840], ["M9", 498.770, 28.840], ["M9", 498.770, 32.840], ["M9", 498.770, 36.840],
+  ["M9", 493.770, 24.840], ["M9", 493.770, 28.840], ["M9", 493.770, 32.840], ["M9", 493.770, 36.840],
+  ["M9", 488.770, 24.840], ["M9", 488.770, 28.840], ["M9", 488.770, 32.840], ["M9", 488.770, 36.840],
+  ["M9", 498.770, 124.840], ["M9", 498.770, 128.840], ["M9", 498.770, 132.840], ["M9", 498.770, 136.840],
+  ["M9", 493.770, 124.840], ["M9", 493.770, 128.840], ["M9", 493.770, 132.840], ["M9", 493.770, 136.840],
+  ["M9", 488.770, 124.840], ["M9", 488.770, 128.840], ["M9", 488.770, 132.840], ["M9", 488.770, 136.840],
+  ["M9", 548.770, 74.840], ["M9", 548.770, 78.840], ["M9", 548.770, 82.840], ["M9", 548.770, 86.840],
+  ["M9", 543.770, 74.840], ["M9", 543.770, 78.840], ["M9", 543.770, 82.840], ["M9", 543.770, 86.840],
+  ["M9", 538.770, 74.840], ["M9", 538.770, 78.840], ["M9", 538.770, 82.840], ["M9", 538.770, 86.840],
+  ["M9", 548.770, 174.840], ["M9", 548.770, 178.840], ["M9", 548.770, 182.840], ["M9", 548.770, 186.840],
+  ["M9", 543.770, 174.840], ["M9", 543.770, 178.840], ["M9", 543.770, 182.840], ["M9", 543.770, 186.840],
+  ["M9", 538.770, 174.840], ["M9", 538.770, 178.840], ["M9", 538.770, 182.840], ["M9", 538.770, 186.840],
+  ["M9", 598.770, 24.840], ["M9", 598.770, 28.840], ["M9", 598.770, 32.840], ["M9", 598.770, 36.840],
+  ["M9", 593.770, 24.840], ["M9", 593.770, 28.840], ["M9", 593.770, 32.840], ["M9", 593.770, 36.840],
+  ["M9", 588.770, 24.840], ["M9", 588.770, 28.840], ["M9", 588.770, 32.840], ["M9", 588.770, 36.840],
+  ["M9", 598.770, 124.840], ["M9", 598.770, 128.840], ["M9", 598.770, 132.840], ["M9", 598.770, 136.840],
+  ["M9", 593.770, 124.840], ["M9", 593.770, 128.840], ["M9", 593.770, 132.840], ["M9", 593.770, 136.840],
+  ["M9", 588.770, 124.840], ["M9", 588.770, 128.840], ["M9", 588.770, 132.840], ["M9", 588.770, 136.840]
 ]

@@ -120,7 +120,12 @@ top-rtl-equivalence:
 	rm -rf $(RTL_EQUIVALENCE_WORK)
 	mkdir -p $(RTL_EQUIVALENCE_WORK)/reference
 	git archive $(TOP_REFERENCE_COMMIT) rtl | tar -x -C $(RTL_EQUIVALENCE_WORK)/reference
-	$(call rtl_equivalence,$(RTL_EQUIVALENCE_WORK),$$(ls $(RTL_EQUIVALENCE_WORK)/reference/rtl/*.sv),$(RTL_EQUIVALENCE_RTL)/audio_pkg.sv,$$(ls $(RTL_EQUIVALENCE_RTL)/*.sv | grep -v /audio_pkg.sv),$(TILE_SLOW_LIB),$(TOP_SDC))
+	$(call rtl_equivalence,$(RTL_EQUIVALENCE_WORK),$$(ls $(RTL_EQUIVALENCE_WORK)/reference/rtl/*.sv),$(RTL_EQUIVALENCE_RTL)/audio_pkg.sv,$(filter-out $(RTL_EQUIVALENCE_RTL)/audio_pkg.sv,$(sort $(wildcard $(RTL_EQUIVALENCE_RTL)/*.sv))),$(TILE_SLOW_LIB),$(TOP_SDC))
+
+# the sign-off configuration's bump points against those the flow wrote for this layout
+.PHONY: top-check-bumps
+top-check-bumps:
+	python3 scripts/check_bumps.py signoff/audio_array.toml $(TOP_RESULTS)/power_sources.toml
 
 top-check-floorplan:
 	DEF=$(TOP_RESULTS)/3_place.odb.def openroad -no_init -threads $(TOP_THREADS) -exit scripts/check_top_floorplan.tcl
