@@ -1,4 +1,4 @@
-# the 776 channel-set registers are placed FIRM in four blocks, one for each column of tiles,
+# the channel-set registers are placed FIRM in four blocks, one for each column of tiles,
 # in the order of the column lookups: each lane position's slots in turn, with a channel's
 # three registers in one column of the block. Each lookup then lies beside its registers and
 # only the chain and the broadcast inputs run between the blocks. Left to the placer, the
@@ -42,6 +42,16 @@ proc channel_set_rows {count step} {
   return $picked
 }
 
+# lanes as the package sets them; a slot holds 8 x LANES channel positions
+set package [open [file normalize $::env(AUDIO_ARRAY_FLOW)/../../rtl/audio_pkg.sv]]
+if {![regexp {localparam int LANES = (\d+);} [read $package] -> lanes]} {
+  error "channel sets: no LANES in audio_pkg.sv"
+}
+close $package
+set positions [expr {8 * $lanes}]
+set slots [expr {(256 + $positions - 1) / $positions}]
+set expected [expr {512 + $slots * $positions}]
+
 set channel_registers [channel_set_registers]
 set channel_count 0
 dict for {channel sets} $channel_registers {
@@ -50,8 +60,8 @@ dict for {channel sets} $channel_registers {
   }
   incr channel_count [dict size $sets]
 }
-if {$channel_count != 776} {
-  error "channel sets: expected 776 registers (256 enables, 256 acceptance, 264 processing), found $channel_count"
+if {$channel_count != $expected} {
+  error "channel sets: expected $expected registers (256 enables, 256 acceptance, [expr {$expected - 512}] processing), found $channel_count"
 }
 
 set per_column $::env(CHANNEL_SET_ROWS_PER_SET)
@@ -91,10 +101,10 @@ foreach region $regions {
 for {set column 0} {$column < 4} {incr column} {
   # lane positions as column_position in the package
   set members {}
-  for {set j 0} {$j < 6} {incr j} {
-    set position [expr {$j < 3 ? 3 * $column + $j : 3 * ($column + 4) + $j - 3}]
-    for {set slot 0} {$slot < 11} {incr slot} {
-      set channel [expr {24 * $slot + $position}]
+  for {set j 0} {$j < 2 * $lanes} {incr j} {
+    set position [expr {$j < $lanes ? $lanes * $column + $j : $lanes * ($column + 4) + $j - $lanes}]
+    for {set slot 0} {$slot < $slots} {incr slot} {
+      set channel [expr {$positions * $slot + $position}]
       if {[dict exists $channel_registers $channel]} {
         lappend members $channel
       }

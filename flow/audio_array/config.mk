@@ -99,5 +99,5 @@ export TOP_ECO_SDC = $(AUDIO_ARRAY_ROOT)/constraints/audio_array/eco.sdc
 export ECO_LEAF_SPREAD_PS = 15
 export ECO_PORT_SPREAD_PS = 20
 export ECO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
-export ECO_HOLD_MARGIN_PS = 12
+export ECO_HOLD_MARGIN_PS = 15
 export ECO_SETUP_MARGIN_PS = 125
