@@ -50,6 +50,7 @@ if {[catch {
     readback_chains {u_output_chain.* u_readback_chain.*}
     scheduler     {u_channel_scheduler.*}
     router        {u_sample_router.*}
+    channel_lookups {g_column*}
     register_file {u_apb_register_file.* u_apb_bridge.*}
     bist          {u_mbist_controller.*}
     reset         {u_core_reset_synchronizer.* u_apb_reset_synchronizer.* tile_reset(* reset_hold(* reset_extension(*}

@@ -30,6 +30,21 @@ if {[catch {
     lappend cuts "channel_$index[expr {$index + 1}]" [expr {([$west xMax] + [$east xMin]) / 2}]
   }
 
+  # and the median of the central logic's cells, the channel-set registers left out
+  set central {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_(channel_scheduler|sample_router|apb_register_file|mbist_controller)\.} $name]
+        && ![regexp {^(u_apb_register_file\.channel_enable|u_channel_scheduler\.(acceptance|processing))\\?\[} $name]} {
+      set box [$inst getBBox]
+      lappend central [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  if {[llength $central] == 0} {
+    error "no cell of the central logic"
+  }
+  lappend cuts central_logic [lindex [lsort -integer $central] [expr {[llength $central] / 2}]]
+
   # x of every pin of a signal net: cell pins by their cell's box, tile pins by the pin shape,
   # ports by their placement
   proc pin_xs {net} {
