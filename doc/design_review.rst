@@ -424,3 +424,83 @@ The change must hold five limits, each shown by a run.
      - a delay for each tile equal to its data path
      - ``workload``, ``config``, ``core_reset`` (every output and read word
        compared after resets in mid-traffic)
+
+Rows R6 come from a review of the channel-set lookups (the ``channel_column``
+RTL, the floorplan script that places the channel-set registers, the Top and
+Track budget sections and the layout at 11.88 um), made from the
+requirements, the changed specification, the RTL and the layout while the
+change was being committed. The review found no fault in the function: it
+repeated the equivalence of the RTL with that of release 1.1 on its own and
+saw it fail on a copy with a planted fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - Drawn east by the channel-set blocks, the central logic lies along
+       tiles 2 and 6, not along tiles 1 and 5. The port registers lie 230
+       to 450 um from their pins, the ``pclk`` registers 418 to 492 um, and
+       the scheduler 340 to 490 um from the pins of tiles 0 and 4, so the
+       distances of R5-1 and the Top and Clocks sections no longer held.
+     - moderate
+     - The specification describes this layout. No relay stage was added.
+     - sign-off ``slack`` and ``clocks`` of the top; ``make flat-timing``;
+       ``make clock-arrivals``
+   * - R6-2
+     - The track budget had 132 channel-set wires crossing B12 (one does)
+       and called B12 the densest cut; B23 has 468 nets. The cut through
+       the central logic had been lost from ``make spine-cuts``.
+     - moderate
+     - The budget and the routing record give the placed counts at every
+       cut. ``make spine-cuts`` cuts at the median of the central logic's
+       cells as well.
+     - ``make spine-cuts``
+   * - R6-3
+     - The bump points of the top's sign-off configuration were those of
+       the 215.46 um die, 1.89 um north of the bumps that the flow draws.
+       IR sign-off would still have run.
+     - moderate
+     - The points are those the flow writes, and ``make top-check-bumps``
+       compares the two lists as a step of ``make signoff``.
+     - ``make top-check-bumps`` (fails on the old points); sign-off ``ir``
+   * - R6-4
+     - The table of channel-set wires gave 132; the synthesized netlist has
+       141 nets and two gated clock trunks, since synthesis builds a write
+       enable for each word.
+     - minor
+     - The table counts the netlist.
+     - count on the synthesized netlist
+   * - R6-5
+     - The Frozen outline, the integration manual, the pending rows and a
+       comment of the scheduler were left from before the change.
+     - minor
+     - Edited; the pending rows go once the release run has passed them.
+     - none beyond reading
+   * - R6-6
+     - The tightest gcells of the global route lie at the first block
+       (116% of what detailed routing can fill), and the trials were
+       sensitive to the block spacing (212, 110, 11 and 4 tracks at 2, 6,
+       10 and 14 um). All trials used release 1.1's tile views.
+     - minor
+     - None in the design. The rebuilt tile's netlist is that of release
+       1.1, and the release run routes the top again on it.
+     - the release run's global route (no overflow on M2, M4 and M6) and
+       detailed route
+   * - R6-7
+     - The floorplan script counted 776 registers, 11 slots and 3 lanes, so
+       a four-lane build would stop at the floorplan.
+     - minor
+     - The script takes ``LANES`` from the package; the three-lane
+       placement is unchanged register for register.
+     - the top floorplan of the release run
+   * - R6-8
+     - The power units had no unit for the column lookups.
+     - minor
+     - A unit ``channel_lookups``.
+     - ``make power-reports``

@@ -640,12 +640,10 @@ long buses there.
 Top
 ~~~
 
-The top die is 635.04 x 215.46 um. Tiles 0 to 3 form the lower row (R0)
-and tiles 4 to 7 the upper row (MX), with 4.32 um channels between the
-tiles of a row and a 15.66 um spine between the rows (58 rows). The
-specified spine of at most 12 um, 11.88 um in whole rows, did not route
-(see the track budget below), so the die is 3.78 um higher than the frozen
-outline and both misses are listed as pending. Tile
+The top die is 635.04 x 211.68 um, the frozen outline. Tiles 0 to 3 form
+the lower row (R0) and tiles 4 to 7 the upper row (MX), with 4.32 um
+channels between the tiles of a row and an 11.88 um spine between the rows
+(44 rows). Tile
 origins lie on the site grid and on the pitch of every vertical layer the
 top uses, and the spine is a whole number of rows. All top cells are placed
 in the spine and the channels. Top pins are on M4 and M6 at the spine's
@@ -653,19 +651,35 @@ ends: sample input and output, ``frame_sync``, APB, clocks, resets and test
 inputs at the west end, scan outputs at the east end. The top routes M2 to
 M7; M8 and M9 carry supply only.
 
-The central logic (scheduler, router, register file and BIST controller)
-is placed by the placer, which puts it along tiles 1 and 5, between the
-link stretches of B01 and B12. Its ports are at the west end, the sample
-output with the others, so the router's output registers lie beside its
-control and no sample output wire runs along the spine. Holding the logic
-west of B01 was tried and failed: its registers fitted there, but its
-logic did not, and the nets between them crossed B01 by the thousand (top
-routing record of the fourth attempt). The scheduler's enable register and
-the tile reset register of each tile are placed within 5 um of that tile's
-clock pin, and each read-back chain stage beside its tile's data pins. A
-soft placement blockage keeps the placer's cells out of the stretch where
-the shift links of a boundary cross, from the first link pin of one tile
-to the last of the next.
+The channel sets stand in four blocks east of B23, along tiles 3 and 7,
+where the spine carries least. Their 776 registers (``CHANNEL_ENABLE``,
+acceptance and processing) are placed there by the floorplan script, one
+block for each column of tiles (tile ``n`` of the lower row and tile
+``n + 4`` above it, the lane positions of ``channel_column``). A block holds
+its 66 channels in slot order for each lane position, with a channel's three
+registers in one column of the block and the registers in every second row.
+The lookups form a chain from the east block to the west one, which ORs the
+router's acceptance bit, the register file's read word and the slots'
+occupancy, so only the chain and the broadcast inputs run between the
+blocks and to the central logic (see the track budget below).
+
+The rest of the central logic (scheduler, router, register file and BIST
+controller) is placed by the placer. Drawn east by the channel-set blocks,
+it lies along tiles 2 and 6, between the link stretches of B12 and B23: the
+median x of the router's cells is 386 um, of the register file's 453 um,
+of the BIST controller's 462 um and of the scheduler's 496 um. The ports are
+at the west end, so their registers lie 230 um (sample data in and out) to
+450 um (the input channel) east of the pins, and the APB bridge's ``pclk``
+registers at 418 to 492 um. No relay stage was added: sign-off and flat
+timing give the slack of these paths. Holding the central logic west of B01
+was tried and failed: its registers fitted there, but its logic did not,
+and the nets between them crossed B01 by the thousand (top routing record
+of the fourth attempt). The scheduler's enable register and the tile reset
+register of each tile are placed within 5 um of that tile's clock pin, and
+each read-back chain stage beside its tile's data pins. A soft placement
+blockage keeps the placer's cells out of the stretch where the shift links
+of a boundary cross, from the first link pin of one tile to the last of the
+next, and 30 um further east at B12.
 
 The tile's shift ports lie at the two ends of its north edge
 (``shift_east_in``, ``shift_west_out`` and ``shift_west_end`` at the west
@@ -678,19 +692,18 @@ and on M3 and M5 in turn.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The RTL is frozen as of commit ca27d84, its last change, which sent the
-tile buses across the spine in beats, for the reason given in the top
-routing record of the third attempt. The freezes before it were commits
+The RTL is frozen as of commit 234a9ec. Its last change (commits 17722e5
+and 234a9ec) moved the channel-set lookups into column modules without
+changing the function, for the reason given in the top routing record of
+the fifth attempt. A netlist of it is proved equivalent to the RTL of
+release 1.1 (``make top-rtl-equivalence``). The freezes before it were commits ca27d84,
 64d3524 and 47ce4ff. From then on an RTL change needs a reason from a
 report, a review or a failing test.
 
-The outline below keeps the specified 12 um spine, and both levels are to
-be signed off inside it. The top's layout misses it (see Top above). The
-sign-off command's own figure of core area is 14,125.6 um2 for the tile and
-9,208.5 um2 for the top, which leaves out the tiles in the top's core box.
-In release 1.1 (commit 429022f, its release run) the tile is signed off in
-its outline at 15,199.6 um2, and the top's die is 635.04 x 215.46 um
-(136,825.7 um2) with the 15.66 um spine.
+Both levels are laid out inside the outline below, the top with the
+specified 12 um spine at 11.88 um. The sign-off command's own figure of core area is
+14,125.6 um2 for the tile and 6,821.1 um2 for the top, which leaves out the
+tiles in the top's core box.
 
 .. list-table::
    :header-rows: 1
@@ -720,8 +733,12 @@ tracks (432) for long wires, of which the four M6 supply straps take about
 24. Its 304 M2 tracks also carry the row rails and the pin access of every
 top cell, so they serve mainly local wiring. The table counts the wires
 that must cross the channels between tiles 1 and 2 (B12, the middle of the
-spine) and between tiles 2 and 3 (B23), east of the central logic, before
-and after the tile buses were narrowed.
+spine) and between tiles 2 and 3 (B23), before the tile buses were narrowed
+(release 1.0) and now. It was drawn with the central logic west of B12.
+Along tiles 2 and 6, where it lies now, the per-tile groups at B12 serve
+tiles 0, 1, 4 and 5 instead, in the same number, and the read-back chains
+cross B12 twice, since they run to the west end and back to their readers.
+The placed counts below are the measure.
 
 .. list-table::
    :header-rows: 1
@@ -798,11 +815,16 @@ and after the tile buses were narrowed.
      - 128
      - 128
      - 128
+   * - channel sets to the central logic (the blocks east of B23 now)
+     - 0
+     - 0
+     - 0
+     - 143
    * - total
      - 482
      - 285
      - 442
-     - 257
+     - 400
 
 The measures are chosen by what they free at every cut east of the
 central logic:
@@ -845,19 +867,52 @@ West of B12 the count depends on the placement. B01 carries the ports'
 wires to the central logic (about 170), the traffic of tiles 0 and 4 and
 both read-back chains twice, since they end at readers east of tile 0.
 Inside the central logic its own wiring comes on top. On placed layouts
-(``scripts/spine_cuts.tcl``, nets with pins on both sides of a cut, with
-repeaters and local wiring) the densest stretch lies inside the central
-logic, not at a boundary. The top routing record gives these counts with
-the global router's overflow for each layout that was tried.
+(``make spine-cuts``, nets with pins on both sides of a cut, with repeaters
+and local wiring) the densest cut is now B23, with 468 nets, where the
+shift links, the traffic of tiles 3 and 7 and the channel-set nets meet.
+B12 has 440, the middle of the central logic 383 and the middle of the
+channel-set blocks 242.
 
-At 11.88 um the placed top is crossed by 416 nets at B01, 574 at B12 and
-256 at B23, but by 540 to 640 inside the central logic, most of them from
-the 256-bit channel sets and their lookups, against about 590 horizontal
-tracks. The global router ends there with 3,233 tracks of overflow. The
-spine is therefore 15.66 um, the narrowest width at which the detailed
-route closes, and the 12 um target and the top's die-area goal stay
-pending. Closing them needs a central logic whose channel sets cross fewer
-cuts, which is an RTL change that this release does not make.
+The channel sets decided the spine's width. With their 776 registers and
+their lookups (a 256-to-1 selection of the router, the register file's eight
+read words and the scheduler's slot occupancy and lane masks) spread over
+the central logic, 540 to 640 nets crossed it, and the global router ended
+at 11.88 um with 3,824 tracks of overflow (3,233 in the fourth attempt's run
+at a density of 0.75 without the blockage east of B12). Without them (a
+trial with 24-bit sets) it ended with none on M2, M4 and M6, and the central
+logic's densest cut fell to 377 nets. Placing the registers in channel order
+or beside their tiles, with the lookups as synthesized, made it worse (4,667
+and 16,107 tracks), since each lookup still gathered bits from the whole
+array. The column lookups (``channel_column``) end in a chain, so the wires
+between the blocks and to the central logic are those of the table below,
+and the blocks stand where the spine's own traffic is least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel-set nets between the blocks and the central logic
+     - Nets
+   * - write data of ``CHANNEL_ENABLE``
+     - 32
+   * - word hits, and the write enables that synthesis builds for each word
+     - about 17
+   * - resets of the register file and the scheduler, a tie cell
+     - 3
+   * - router's channel (slot and lane position) and ``frame_start``
+     - 10
+   * - scheduler's next slot (one-hot)
+     - 11
+   * - acceptance bit, read word and slot occupancy (chain results)
+     - 44
+   * - lane masks of the next slot
+     - 24
+   * - access clock and set clock, after their gates
+     - 2
+   * - total, counted on the synthesized netlist
+     - 143
+
+The top routing record of the fifth attempt gives the placed counts at
+every cut and the global router's overflow for each layout that was tried.
 
 Clocks
 ------
@@ -869,8 +924,9 @@ insertion delay, taken from the tiles' timing views. Port budgets count
 from the mean clock arrival at the registers, so the insertion delay is
 published for the chip to balance, and every register on a port path lies
 within 30 ps of that mean. In each tile the root clock gate sits at the
-clock pin, and the SRAM clock pins hang on the register tree. ``pclk`` has
-a small tree at the west end.
+clock pin, and the SRAM clock pins hang on the register tree. ``pclk``
+enters at the west end and runs about 430 um along the spine to the APB
+bridge's registers.
 
 The tree builder leaves some leaf nets of the top well ahead of the others.
 A timing ECO on the routed top therefore puts a buffer after the driver of
