@@ -70,3 +70,10 @@ release-1-1-top,2026-12-21,audio_array,signoff,0.145,,0.017,100,0,136826,429022f
 release-1-1-flat-timing,2026-12-21,array,flat,0.031,,0.015,,,136826,429022f,met: setup +31.2 ps (SS) hold +14.5 ps (FF); enables +483.7 ps setup and +231.1 ps hold; shift links +568.5 and +77.9 ps
 release-1-1-clock-arrivals,2026-12-21,array,final,,,,,,,429022f,met: port registers within 9.9 ps of the mean at SS and 6.3 ps at FF; all 37399 clock pins within 55.9 ps (SS)
 release-1-1-targets,2026-12-21,array,final,,,,,,,429022f,own targets: spine 15.66 um (missed); SLVT 12.49% and 1.79%; clock-gated 97.07%; idle 3.2%; half 52.1%; every other channel 55.9%; IR sum 1.454% VDD 1.486% VSS
+top-spine5-baseline,2026-12-21,audio_array,global route,,,,3824,,134425,30e6122,fifth attempt at 11.88 um: release 1.1 RTL and flow; peak 648 nets in the central logic
+top-spine5-sets24,2026-12-21,audio_array,global route,,,,4,,134425,30e6122,trial netlist with 24-bit channel sets (not a design): none on M2 M4 M6; peak 377 nets
+top-spine5-order,2026-12-21,audio_array,global route,,,,4667,,134425,30e6122,channel-set registers fixed in channel order along the central logic; lookups as synthesized
+top-spine5-beside,2026-12-21,audio_array,global route,,,,16107,,134425,30e6122,channel-set registers fixed beside their tiles; lookups as synthesized
+top-spine5-columns-b12b23,2026-12-21,audio_array,global route,,,,172,,134425,17722e5,column lookups (results ORed at the top) with registers in four blocks between B12 and B23 every third row
+top-spine5-chain-east-2um,2026-12-21,audio_array,global route,,,,212,,134425,cffb2ff,chained column lookups; blocks east of B23 every second row 2 um apart
+top-spine5-chain-east-14um,2026-12-21,audio_array,final,0.146,,0.012,4,0,134425,cffb2ff,blocks 14 um apart: none on M2 M4 M6 (two M5 and M7 edges); detailed route clean; partial sign-off setup +146.3 ps hold +12.4 ps; densest cut B23 468 nets
