@@ -74,6 +74,6 @@ top-spine5-baseline,2026-12-21,audio_array,global route,,,,3824,,134425,30e6122,
 top-spine5-sets24,2026-12-21,audio_array,global route,,,,4,,134425,30e6122,trial netlist with 24-bit channel sets (not a design): none on M2 M4 M6; peak 377 nets
 top-spine5-order,2026-12-21,audio_array,global route,,,,4667,,134425,30e6122,channel-set registers fixed in channel order along the central logic; lookups as synthesized
 top-spine5-beside,2026-12-21,audio_array,global route,,,,16107,,134425,30e6122,channel-set registers fixed beside their tiles; lookups as synthesized
-top-spine5-columns-b12b23,2026-12-21,audio_array,global route,,,,172,,134425,17722e5,column lookups (results ORed at the top) with registers in four blocks between B12 and B23 every third row
+top-spine5-columns-b12b23,2026-12-21,audio_array,global route,,,,172,,134425,30e6122,trial RTL of column lookups with results ORed at the top (before the chain of 17722e5) with registers in four blocks between B12 and B23 every third row
 top-spine5-chain-east-2um,2026-12-21,audio_array,global route,,,,212,,134425,cffb2ff,chained column lookups; blocks east of B23 every second row 2 um apart
 top-spine5-chain-east-14um,2026-12-21,audio_array,final,0.146,,0.012,4,0,134425,cffb2ff,blocks 14 um apart: none on M2 M4 M6 (two M5 and M7 edges); detailed route clean; partial sign-off setup +146.3 ps hold +12.4 ps; densest cut B23 468 nets
