@@ -384,3 +384,20 @@ mutant 8 resets the March element of the BIST controller to 2 instead of 0;
 a run sets the element to 0 when it starts, so by reading the RTL (no proof
 was run) it changes nothing at the ports. No test was added for them, since
 the bench can no longer change, and they are listed here as open.
+
+Channel-set lookups
+-------------------
+
+With the column lookups of commit 17722e5 the top's draw changed. The run
+of ``signoff run signoff/audio_array.toml --only
+lock,design,bench,coverage,mutants`` on commit cffb2ff catches 27 of 30
+(3 proved equivalent, 2 set aside) and 20 of 20 in control logic, with lines
+and branches covered at 98.3% and 97.4%. Survivors 7 and 8 above remain,
+and the draw holds one new survivor, mutant 33: the live enable of column
+1's lane position 3 (tile 5, lane 0) inverted in the frame-start cycle. It
+changes the acceptance of channels 15, 39, ... 255 only for a sample that
+arrives in the cycle of a frame pulse, and no locked run sends one for
+these channels then. No test was added, since the bench is locked. ``make
+top-rtl-equivalence`` fails on a copy of the RTL with this mutant (not
+equivalent to the RTL of release 1.1), and the mutant stays listed here as
+open.
