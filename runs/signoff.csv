@@ -1,18 +1,18 @@
 name,figure,value
 audio_array,bench_mac_slots,800
-audio_array,cell_area_um2,1916.29
-audio_array,core_area_um2,9208.49
-audio_array,die_area_um2,136826
+audio_array,cell_area_um2,2168.94
+audio_array,core_area_um2,6821.11
+audio_array,die_area_um2,134425
 audio_array,excepted_endpoints,1294
 audio_array,exceptions,15
-audio_array,hold_slack_ns,0.016845
+audio_array,hold_slack_ns,0.016008
 audio_array,max_delays_ns,1.111
 audio_array,period_ns,1.111
 audio_array,power_mw,154.38
-audio_array,setup_slack_ns,0.145044
-audio_array,synth_cells,8070
+audio_array,setup_slack_ns,0.149879
+audio_array,synth_cells,8908
 audio_array,timed_endpoints,17343
-audio_array,wire_length_um,192756
+audio_array,wire_length_um,225092
 audio_tile,bench_mac_slots,800
 audio_tile,cell_area_um2,4427.92
 audio_tile,core_area_um2,14125.6
