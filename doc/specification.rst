@@ -701,9 +701,10 @@ release 1.1 (``make top-rtl-equivalence``). The freezes before it were commits c
 report, a review or a failing test.
 
 Both levels are laid out inside the outline below, the top with the
-specified 12 um spine at 11.88 um. The sign-off command's own figure of core area is
-14,125.6 um2 for the tile and 6,821.1 um2 for the top, which leaves out the
-tiles in the top's core box.
+specified 12 um spine at 11.88 um. Release 1.2 (commit ead0488) signs off
+both levels in it, in the release run of ``runs/release_1_2.rst``. The
+sign-off command's own figure of core area is 14,125.6 um2 for the tile and
+6,821.1 um2 for the top, which leaves out the tiles in the top's core box.
 
 .. list-table::
    :header-rows: 1

@@ -77,3 +77,9 @@ top-spine5-beside,2026-12-21,audio_array,global route,,,,16107,,134425,30e6122,c
 top-spine5-columns-b12b23,2026-12-21,audio_array,global route,,,,172,,134425,30e6122,trial RTL of column lookups with results ORed at the top (before the chain of 17722e5) with registers in four blocks between B12 and B23 every third row
 top-spine5-chain-east-2um,2026-12-21,audio_array,global route,,,,212,,134425,cffb2ff,chained column lookups; blocks east of B23 every second row 2 um apart
 top-spine5-chain-east-14um,2026-12-21,audio_array,final,0.146,,0.012,4,0,134425,cffb2ff,blocks 14 um apart: none on M2 M4 M6 (two M5 and M7 edges); detailed route clean; partial sign-off setup +146.3 ps hold +12.4 ps; densest cut B23 468 nets
+release-1-2-tile,2026-12-21,audio_tile,signoff,0.031,,0.014,,0,15200,ead0488,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 29 checks pass; 18.98 mW; IR 0.180% VDD 0.228% VSS; netlist DEF LEF and Liberty equal to release 1.1
+release-1-2-top,2026-12-21,audio_array,signoff,0.150,,0.016,4,0,134425,ead0488,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 30 checks pass; 154.29 mW; IR 0.976% VDD 0.950% VSS; 235281 cells in all levels; spine 11.88 um; global route 4 tracks on two M5 and two M7 edges and none on M2 M4 M6; detailed route clean
+release-1-2-flat-timing,2026-12-21,array,flat,0.031,,0.015,,,134425,ead0488,met: setup +31.2 ps (SS) hold +14.5 ps (FF); enables +450.5 ps setup and +231.0 ps hold; shift links +540.5 and +88.1 ps
+release-1-2-clock-arrivals,2026-12-21,array,final,,,,,,,ead0488,met: port registers within 3.3 ps of the mean at SS and 4.7 ps at FF; all 37399 clock pins within 52.9 ps (SS)
+release-1-2-targets,2026-12-21,array,final,,,,,,,ead0488,own targets met: spine 11.88 um; SLVT 12.49% and 7.84%; clock-gated 97.07%; idle 3.1%; half 52.1%; every other channel 55.9%; IR sum 1.445% VDD 1.473% VSS
+top-rtl-equivalence-1-2,2026-12-21,audio_array,rtl,,,,,,,ead0488,netlist of the frozen RTL equivalent to the RTL of release 1.1 (scan held off; control rule off)
