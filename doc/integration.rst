@@ -5,18 +5,143 @@ Audio processing array integration manual
 console, a hard block in ASAP7 at 900 MHz. Eight hardened ``audio_tile``
 instances of three lanes each sit in two rows of four around a spine of top
 logic: the channel scheduler, the AXI4-Stream sample router, the APB3
-register file, the memory BIST controller and the two read-back chains that
-return output samples and memory-window read data from the tiles. The top
-die is 635.04 x 215.46 um and the tile die 154.656 x 98.28 um. The block
-runs in three modes, ``func``, ``shift`` and ``bist``.
+register file, the memory BIST controller, the two read-back chains that
+return output samples and memory-window read data from the tiles, and four
+``channel_column`` modules that look up the channel sets. The top die is
+635.04 x 211.68 um (134,425.3 um2), the frozen outline, and the tile die
+154.656 x 98.28 um. The block runs in three modes, ``func``, ``shift`` and
+``bist``.
 
-This manual describes release 1.1, commit 429022f. The figures below come
+This manual describes release 1.2, commit ead0488. The figures below come
 from its release run: from a clean checkout of that commit,
 ``make signoff SIGNOFF_RUN_ARGS=--release`` built both levels from the
 committed files to GDS, ran the sign-off command's release run on each and
 then every check of the project's own. A figure from any other run names
-that run. Release 1.0 is superseded and can still be built from commit
-3206552.
+that run. Releases 1.1 (commit 429022f) and 1.0 (commit 3206552) are
+superseded and can still be built from their commits.
+
+Changes from release 1.1
+------------------------
+
+The function, the ports and the tile are those of release 1.1. The tile's
+RTL, constraints and flow settings are unchanged, apart from constants and
+a function that the shared package gained for the top's column modules, and
+its release run gives the pin positions and the timing, power and IR
+figures of release 1.1. The top's RTL moved the
+channel-set lookups into the column modules without changing the function.
+``make top-rtl-equivalence`` proved a netlist of that RTL (commit 234a9ec,
+unchanged since) equivalent to the RTL of release 1.1, with scan held off.
+That check is not part of ``make signoff`` and did not run in the release
+run. It was run on its own at commit ead0488 (``runs/release_1_2.rst``). The top's layout changed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.1
+   * - top die
+     - 635.04 x 211.68 um, 134,425.3 um2
+     - 635.04 x 215.46 um, 136,825.7 um2
+   * - spine between the tile rows
+     - 11.88 um (44 rows)
+     - 15.66 um (58 rows)
+   * - tile origins of the upper row (y)
+     - 111.78 um
+     - 115.56 um
+   * - signal pins (y of the pin centres)
+     - 100.43 to 111.28 um
+     - 100.43 to 115.02 um
+   * - supply bumps, rows of bump centres (y)
+     - 30.84, 80.84, 130.84 and 180.84 um
+     - 1.89 um further north
+   * - channel-set lookups
+     - four ``channel_column`` modules, one for each column of tiles
+     - inside the scheduler, the router and the register file
+   * - channel-set registers
+     - placed in four blocks east of the channels between tiles 2 and 3
+     - placed by the placer
+   * - hold margin of the top's timing ECO
+     - 15 ps
+     - 12 ps
+   * - top sign-off verdict of the release run
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF FAIL`` on the die-area goal
+
+Floorplan
+---------
+
+Tiles 0 to 3 form the lower row and tiles 4 to 7 the upper row, mirrored
+(``FS``), so that the pin edge of every tile faces the spine. The channels
+between the tiles of a row are 4.32 um wide and the spine between the rows
+11.88 um. Every cell of the top lies in the spine. Positions are from the
+final DEF of release 1.2.
+
+.. list-table:: Tile origins in um, release 1.2
+   :header-rows: 1
+
+   * - Tiles
+     - x
+     - y
+     - Orientation
+   * - 0 and 4
+     - 1.728
+     - 1.62 and 111.78
+     - ``N`` and ``FS``
+   * - 1 and 5
+     - 160.704
+     - 1.62 and 111.78
+     - ``N`` and ``FS``
+   * - 2 and 6
+     - 319.68
+     - 1.62 and 111.78
+     - ``N`` and ``FS``
+   * - 3 and 7
+     - 478.656
+     - 1.62 and 111.78
+     - ``N`` and ``FS``
+
+The spine runs from 99.90 to 111.78 um in y. The 776 channel-set registers
+(``CHANNEL_ENABLE``, acceptance and processing) are placed by the floorplan
+script (``flow/audio_array/channel_sets.tcl``) in four blocks east of the
+channel between tiles 2 and 3, along tiles 3 and 7, in every second row of
+the spine's middle 35 rows. Each block holds the registers of the 66 channel
+positions of one column of tiles (tile ``n`` and tile ``n + 4``) and lies
+beside the ``channel_column`` module that looks them up. Each module selects
+the router's channel by its slot and lane position and ORs its results (the
+router's acceptance bit, the register file's read word and the occupancy of
+the scheduler's slots) into those of the column east of it. The chain thus
+runs from column 3 west to column 0, whose results go to the router, the
+scheduler and the register file.
+
+.. list-table:: Channel-set blocks, release 1.2
+   :header-rows: 1
+
+   * - Column
+     - Tiles
+     - x (um)
+   * - 0
+     - 0 and 4
+     - 496.6 to 516.8
+   * - 1
+     - 1 and 5
+     - 530.8 to 551.0
+   * - 2
+     - 2 and 6
+     - 565.0 to 585.1
+   * - 3
+     - 3 and 7
+     - 599.1 to 619.3
+
+The rest of the central logic is placed by the placer and is drawn east by
+the blocks, along tiles 2 and 6. Leaving out the channel-set registers, the
+median x of the router's cells is 385 um, of the register file's 452 um, of
+the BIST controller's 461 um and of the scheduler's 496 um. The ports are at
+the west end, so the sample data registers lie 224 to 434 um east of the
+pins, the input channel's up to 456 um, and the APB bridge's registers 418
+to 491 um. Sign-off and flat timing include these wires (see Port budgets).
+The specification (section Track budget) counts the wires that cross the
+spine.
 
 Hand-off views
 --------------
@@ -51,7 +176,7 @@ that ``make scan-shift`` simulated. The sign-off command's own gate-level
 runs, the BIST runs among them, read a netlist that it writes from the same
 DEF. The release run neither counted nor compared the instances of these
 two netlists, so their match was not measured. The rule then counts scan
-flip-flops and BIST logic and fails if either is absent. In release 1.1 the
+flip-flops and BIST logic and fails if either is absent. In release 1.2 the
 tile netlist holds 4,380 SDFH flip-flops and 21 SRAM collar registers (three
 for each of the seven SRAMs), and the top netlist 2,441 SDFH flip-flops and
 102 cells of the BIST controller.
@@ -90,15 +215,14 @@ Pins
 
 The top has 210 signal pins, all at the two ends of the spine on M4 and M6
 (``flow/audio_array/pins.tcl``). The scan outputs are at the east end and
-every other pin, the sample output included, is at the west end beside the
-central logic. Pin centres lie between 100.43 and 115.02 um from the south
-edge of the die, so at least 0.5 um clear of the tile corners at 99.90 and
-115.56 um. Counts are from the final DEF of release 1.1. The pin placer
-chooses the layer of each pin, so the split between M4 and M6 differs from
-that of the release 1.1 candidate (commit 898c816), while sides, counts and
-the range of positions are the same.
+every other pin, the sample output included, is at the west end. Pin centres
+lie between 100.43 and 111.28 um from the south edge of the die, so at least
+0.5 um clear of the tile corners at 99.90 and 111.78 um. Counts are from the
+final DEF of release 1.2. The pin placer chooses the layer of each pin, so
+the split between M4 and M6 differs from that of release 1.1, while sides
+and counts are the same.
 
-.. list-table:: Top pins, release 1.1
+.. list-table:: Top pins, release 1.2
    :header-rows: 1
 
    * - Side
@@ -110,8 +234,8 @@ the range of positions are the same.
      - ``s_axis_tdata``, ``s_axis_tdest``, ``s_axis_tvalid``,
        ``s_axis_tlast``, ``s_axis_tready``
      - 43
-     - 22
-     - 21
+     - 23
+     - 20
    * - west
      - ``frame_sync``
      - 1
@@ -121,32 +245,32 @@ the range of positions are the same.
      - APB: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
        ``paddr``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``irq``
      - 84
-     - 52
-     - 32
+     - 47
+     - 37
    * - west
      - ``clk``, ``rst_n``
      - 2
-     - 2
-     - 0
+     - 1
+     - 1
    * - west
      - test: ``scan_in[16:0]``, ``scan_en``, ``scan_mode``, ``bist_mode``
      - 20
-     - 11
-     - 9
+     - 12
+     - 8
    * - west
      - ``m_axis_tdata``, ``m_axis_tdest``, ``m_axis_tvalid``,
        ``m_axis_tlast``, ``m_axis_tready``
      - 43
-     - 23
-     - 20
+     - 27
+     - 16
    * - east
      - ``scan_out[16:0]``
      - 17
-     - 10
-     - 7
+     - 12
+     - 5
 
-The west end holds 193 pins (111 on M4, 82 on M6) and the east end 17 (10 on
-M4, 7 on M6).
+The west end holds 193 pins (111 on M4, 82 on M6) and the east end 17 (12 on
+M4, 5 on M6).
 
 The tile has 209 signal pins, all on its north edge, 105 on M3 and 104 on
 M5 (``flow/audio_tile/pins.tcl``). The shift ports are packed at the two
@@ -156,10 +280,10 @@ one end as at the other, so the links between two tiles nest and cross the
 boundary within a few microns of it. The 72 shared pins are spread evenly
 between the two shift groups in bus order, on M3 and M5 in turn, and each
 lane's two own ports lie above its logic among them. Positions are pin
-centres measured from the tile's west edge in the final DEF of release 1.1,
-and every tile pin lies where it lay in the candidate.
+centres measured from the tile's west edge in the final DEF of release 1.2,
+and every group lies where it lay in release 1.1.
 
-.. list-table:: Tile pins on the north edge, release 1.1
+.. list-table:: Tile pins on the north edge, release 1.2
    :header-rows: 1
 
    * - Group
@@ -231,13 +355,14 @@ The top's core clock tree is adjusted after routing by a timing ECO
 tree clocks on average more than 15 ps before the mean of the top's
 registers at SS gets a ``BUFx4f`` after its driver, and any port register
 still more than 20 ps early gets a buffer ahead of its clock pin. In
-release 1.1 two leaf nets, of 12 and 11 registers, were buffered, and no
-port register needed a buffer of its own.
+release 1.2 no leaf net lay that far ahead of the mean, so none was
+buffered, and no port register needed a buffer of its own. In the ECO's own
+timing the port registers lay within -5.3 to +2.0 ps of the mean at SS.
 
 ``make clock-arrivals`` measured the core clock at every register and SRAM
 clock pin of both levels in flat timing:
 
-.. list-table:: Core clock arrival from the ``clk`` pin in ps, release 1.1
+.. list-table:: Core clock arrival from the ``clk`` pin in ps, release 1.2
    :header-rows: 1
 
    * - Corner
@@ -246,23 +371,23 @@ clock pin of both levels in flat timing:
      - Skew, all pins
      - Port registers from their mean
    * - SS
-     - 537.7 to 565.0, mean 553.1
-     - 526.5 to 582.4, mean 539.5
-     - 55.9
-     - 9.9 (169 registers)
+     - 565.7 to 586.8, mean 573.5
+     - 543.7 to 596.6, mean 554.4
+     - 52.9
+     - 3.3 (169 registers)
    * - FF
-     - 332.2 to 350.7, mean 341.9
-     - 313.3 to 349.5, mean 324.8
-     - 37.4
-     - 6.3
+     - 343.7 to 372.4, mean 359.4
+     - 319.3 to 360.7, mean 330.7
+     - 53.1
+     - 4.7
 
 The budgets assume that every port register lies within 30 ps of the mean.
-The one farthest from it is ``u_sample_router.input_data[6]`` at SS
-(9.9 ps) and ``u_sample_router.m_axis_tdata[26]`` at FF (6.3 ps).
+The one farthest from it is ``u_sample_router.input_data[0]`` at SS
+(3.3 ps) and ``u_sample_router.input_data[20]`` at FF (4.7 ps).
 
-The reference registers that the hand-off SDC of release 1.1 resolved
-against are clocked 543.2 ps (SS) and 332.2 ps (FF) after ``clk`` for
-``core_clk``, and 133.3 ps (SS) and 83.0 ps (FF) after ``pclk`` for
+The reference registers that the hand-off SDC of release 1.2 resolved
+against are clocked 554.4 ps (SS) and 344.5 ps (FF) after ``clk`` for
+``core_clk``, and 261.0 ps (SS) and 168.2 ps (FF) after ``pclk`` for
 ``apb_clk``. The tile alone is clocked 297.9 ps (SS) and 164.1 ps (FF) after
 its own ``clk`` pin. Each port budget counts from the mean arrival of the
 level's own registers, so the chip must launch and capture with the clock
@@ -270,9 +395,9 @@ as it arrives at the block's port registers, not at the ``clk`` pin.
 
 ``make flat-timing`` times both levels together through the tile pins in
 every mode, from the netlists and per-corner extraction of both sign-off
-runs. In release 1.1 it gave setup +31.2 ps (SS) and hold +14.5 ps (FF),
-at least +483.7 ps and +231.1 ps on the tiles' root clock enables, and at
-least +568.5 ps and +77.9 ps on the 12 shift links. The worst setup path
+runs. In release 1.2 it gave setup +31.2 ps (SS) and hold +14.5 ps (FF),
+at least +450.5 ps and +231.0 ps on the tiles' root clock enables, and at
+least +540.5 ps and +88.1 ps on the 12 shift links. The worst setup path
 lies inside the tiles, from lane 2's coefficient SRAM to its multiplier, and
 the worst hold path ends on a scan input of lane 0's register file in every
 tile.
@@ -280,16 +405,17 @@ tile.
 Flat timing counts the core ports' budgets from the mean clock arrival over
 the registers of both levels, which at FF lies ahead of the top's own mean.
 The top's timing ECO therefore repairs hold with the core ports' hold
-budgets starting 25 ps early (``constraints/audio_array/eco.sdc``), and then
-repairs setup. In release 1.1 it added 310 hold buffers, resized 69 cells
-and found no setup path to repair. The hand-off SDC and the margins under
-Port budgets use the mode's own budgets, which start at the mean.
+budgets starting 25 ps early (``constraints/audio_array/eco.sdc``) and a
+hold margin of 15 ps, and then repairs setup. In release 1.2 it added 336
+hold buffers, resized 41 cells and found no setup path to repair. The
+hand-off SDC and the margins under Port budgets use the mode's own budgets,
+which start at the mean.
 
 The tile's routing ECO puts a ``BUFx2`` on every routed path that its own
-timing reads under 15 ps of hold at FF. In release 1.1 these are 26
-buffers, 24 of them on paths from tile inputs, and the tile's timing views
-carry the slower setup and hold arcs of those inputs. The tile pins are
-reached only by the top.
+timing reads under 15 ps of hold at FF. In release 1.2 these are 26
+buffers, 24 of them on paths from tile inputs, as in release 1.1, and the
+tile's timing views carry the slower setup and hold arcs of those inputs.
+The tile pins are reached only by the top.
 
 Port budgets
 ------------
@@ -300,7 +426,7 @@ sign-off run (``build/signoff/audio_array/timing``), setup at SS and hold at
 FF, in ``func``. The ``bist`` margins are the same. Paths are those reported
 worst at their endpoint.
 
-.. list-table:: Top port budgets and margins in ps, sign-off run of release 1.1
+.. list-table:: Top port budgets and margins in ps, sign-off run of release 1.2
    :header-rows: 1
 
    * - Ports
@@ -312,44 +438,48 @@ worst at their endpoint.
        ``s_axis_tlast``, ``frame_sync``
      - input
      - 450
-     - +200.7
-     - +50.1
+     - +206.0
+     - +45.5
    * - ``s_axis_tready``
      - output
      - 450
-     - +281.1
-     - +168.1
+     - +216.6
+     - +202.1
    * - ``m_axis_tdata``, ``m_axis_tdest``, ``m_axis_tvalid``,
        ``m_axis_tlast``
      - output
      - 500
-     - +234.2
-     - +103.5
+     - +182.5
+     - +133.8
    * - ``m_axis_tready``
      - input
      - 500
-     - +145.0
-     - +64.3
+     - +149.9
+     - not reported
    * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
      - input
      - 5,000
-     - +4,710.8
-     - +33.4
+     - +4,251.3
+     - +171.6
    * - ``prdata``, ``pready``, ``pslverr``, ``irq``
      - output
      - 5,000
-     - +4,515.6
-     - +135.4
+     - +4,186.1
+     - +259.4
+
+The run reports no hold path from ``m_axis_tready`` as the worst at its
+endpoint, so its hold margin was not measured. At the 126 endpoints where
+its setup path is the worst, the worst hold slack from any start is
++32.3 ps, and flat timing meets hold on every port path (see Clocks).
 
 The hold delay of every port is 0, counted from the same mean arrival.
 ``s_axis_tlast`` is accepted and ignored. The scan ports, ``rst_n`` and
 ``presetn`` have no budget. They are bounded to one core period (1,111 ps)
 without clock latency and carry no hold check, and in ``shift`` every data
-port is bounded in the same way. Flat timing meets hold on every port path
-as well (see Clocks). The tile's own ports take 60% of the period (667 ps)
-outside the tile, which concerns only the top. Refresh these figures from
-the ``slack`` rows of ``sta.tsv`` in each mode and corner of a new sign-off
-run.
+port is bounded in the same way. The tile's own ports take 60% of the period
+(667 ps) outside the tile, which concerns only the top. Refresh these
+figures from the ``slack`` rows of ``sta.tsv`` in each mode and corner of a
+new sign-off run.
 
 Memory-window data and output samples return from the tiles over the
 read-back chains in four 8-bit beats, and the delay grows with the tile's
@@ -383,12 +513,12 @@ two-stage reset synchronizer in their own clock domain.
        drops an access in flight without acknowledging it
 
 The resets can be released in either order. Both clocks must run while a
-reset is released, because each release passes through its synchronizer.
-For 32 core cycles after the core reset ends, the APB side ends every
-access with ``pslverr``, so software must retry the first access or wait.
-In the gate-level runs of the top's sign-off of release 1.1, the first access
-after both resets was accepted after three refused attempts, and after one
-in the idle runs.
+reset is released, because each release passes through its synchronizer. For
+32 core cycles after the core reset ends, the APB side ends every access
+with ``pslverr``, so software must retry the first access or wait. In the
+gate-level runs of the top's sign-off of release 1.2, the first access after
+both resets was accepted after three refused attempts, and after one in the
+idle runs.
 
 Routing over the block
 ----------------------
@@ -396,17 +526,18 @@ Routing over the block
 The top routes signals on M2 to M7, and M8 and M9 carry its supply mesh.
 The tile keeps M6 free of its own signals over its SRAM row
 (``flow/audio_tile/band.tcl``), which leaves a band 44.16 um high along the
-SRAM edge of every tile. In the layout of release 1.1 these eight bands hold
-only the tiles' M6 supply straps, in pairs 0.672 um wide at a 5.4 um pitch.
-The top's own signal wires stay in the spine and over the tile pins at its
-edges.
+SRAM edge of every tile. In the layout of release 1.2 these eight bands hold
+only the tiles' M6 supply straps, in pairs 0.672 um wide at a 5.4 um pitch,
+and the top's vias from its M7 straps onto them. The top's own signal wires
+lie between 99.47 and 112.09 um in y, in the spine and over the tile pins at
+its edges.
 
 The top's LEF (``flow/audio_array/abstract.tcl``) obstructs M1 to M7 over
 the whole die except the M6 bands. In the bands it shows only the straps and
 any wire of the top's own, so a chip router can use the free M6 tracks
 between them and no other track below M8 over the block. The chip therefore
 needs no routing blockage of its own. M8 and M9 are obstructed over the
-extent of the top's mesh, M8 from 3.23 to 212.23 um in y and M9 from 3.02
+extent of the top's mesh, M8 from 1.34 to 210.34 um in y and M9 from 3.02
 to 632.02 um in x, which leaves narrow strips at the die edge outside the
 mesh open on these two layers.
 
@@ -454,7 +585,7 @@ command marks its power and IR figures as estimates, because the kit's SRAM
 views are typical only and the IR analysis draws a fixed 1.5 mW from each
 256x64 and 1.0 mW from each 256x32 macro (9 mW a tile).
 
-.. list-table:: Power and static IR drop at full load, release 1.1
+.. list-table:: Power and static IR drop at full load, release 1.2
    :header-rows: 1
 
    * - Workload
@@ -468,14 +599,14 @@ views are typical only and the IR analysis draws a fixed 1.5 mW from each
      - 0.228%
      - tile sign-off
    * - full workload, whole array
-     - 154.4 mW (estimate)
-     - 0.983%
-     - 0.960%
+     - 154.3 mW (estimate)
+     - 0.976%
+     - 0.950%
      - top sign-off
    * - 1.25 x full load, tile and top drop added
      - not applicable
-     - 1.454%
-     - 1.486%
+     - 1.445%
+     - 1.473%
      - ``make ir-sum``
 
 ``make targets`` measures standard-cell power at the typical corner over
@@ -491,10 +622,13 @@ beats the last output of frame 1 leaves after the next ``frame_sync``. In
 the release run it found all 256 outputs of the full load, one of them after
 the window. The release run does not include ``make power-reports``, so
 its script (``scripts/power_reports.py``) was run afterwards on the release
-build's power logs, the kit's SRAM views and the sign-off reports, with its
-output written outside the build. It runs no layout tool.
+build's power logs, the kit's SRAM views and the sign-off reports, with the
+arguments of ``make power-reports`` and its output written outside the
+build. It runs no layout tool. The SRAM and per-load IR columns come from
+that run, and the standard-cell columns from ``make targets`` of the release
+run, which it reads.
 
-.. list-table:: Power and static IR drop by load, release 1.1
+.. list-table:: Power and static IR drop by load, release 1.2
    :header-rows: 1
 
    * - Load
@@ -504,53 +638,53 @@ output written outside the build. It runs no layout tool.
      - IR drop VDD, 1.25 x
      - IR drop VSS, 1.25 x
    * - full 256-channel workload
-     - 86.889 mW
+     - 86.834 mW
      - 100%
      - 140.9 mW
      - as ``make ir-sum``
      - as ``make ir-sum``
    * - channels 0 to 127
-     - 45.294 mW
+     - 45.221 mW
      - 52.1%
      - 80.1 mW
-     - 1.099% (estimate)
-     - 1.123% (estimate)
+     - 1.092% (estimate)
+     - 1.114% (estimate)
    * - every other channel
-     - 48.574 mW
+     - 48.499 mW
      - 55.9%
      - 140.3 mW
-     - 1.214% (estimate)
-     - 1.241% (estimate)
+     - 1.206% (estimate)
+     - 1.230% (estimate)
    * - idle
-     - 2.823 mW
-     - 3.2%
+     - 2.734 mW
+     - 3.1%
      - 7.2 mW
-     - 0.672% (estimate)
-     - 0.687% (estimate)
+     - 0.668% (estimate)
+     - 0.680% (estimate)
 
 Every 128-channel pattern that fills all 11 slots runs the same passes as
 every other channel, which is therefore the worst half load. Both half loads
 must stay below 60% of full-load standard-cell power, and idle below 15%.
 The SRAM estimate for the busiest tile at full load is 17.6 mW, against the
 9 mW that the sign-off IR analysis draws. Scaled with that figure, the
-summed full-load drop would be 2.077% on VDD and 2.124% on VSS (estimate).
+summed full-load drop would be 2.065% on VDD and 2.106% on VSS (estimate).
 
 Scan
 ----
 
 Scan uses the kit's SDFH flip-flops, which drive only QN, so a chain can
-invert. The top has 17 chains. Chains 0 to 15 each hold 143 to 145 of the
+invert. The top has 17 chains. Chains 0 to 15 each hold 143 or 144 of the
 top's core flip-flops and one tile chain (chains 2t and 2t + 1 pass through
 chains 0 and 1 of tile t). A chain takes the top flip-flops west of its
 tile's scan input ahead of the tile and the others after it, so that every
 link is short. Chain 16 holds the 138 flip-flops of the APB domain. Each
 tile has two chains of 2,190 flip-flops, and neither inverts. The lengths
-below are traced in the final netlists of release 1.1, from each scan
+below are traced in the final netlists of release 1.2, from each scan
 input through the scan inputs of the flip-flops and the buffers and
 inverters between them, and ``make scan-shift`` shifted every chain at
 exactly that length.
 
-.. list-table:: Top scan chains, release 1.1
+.. list-table:: Top scan chains, release 1.2
    :header-rows: 1
 
    * - Chains
@@ -558,17 +692,12 @@ exactly that length.
      - Tile chain
      - Flip-flops
      - Output inverted
-   * - 0 to 3, 6 to 12
+   * - 0 to 14
      - 144
      - 2,190
      - 2,334
      - no
-   * - 4, 5
-     - 145
-     - 2,190
-     - 2,335
-     - yes
-   * - 13 to 15
+   * - 15
      - 143
      - 2,190
      - 2,333
@@ -625,14 +754,14 @@ The controller issues one March operation a cycle. The six elements take
 for the collars' flags and about 10 cycles to read out the flags, a run
 takes about 2,588 core cycles (2.9 us at 900 MHz). This figure is derived
 from the controller's RTL and has not been measured. In the gate-level BIST
-runs of the top's sign-off of release 1.1 the test reported done after 42
+runs of the top's sign-off of release 1.2 the test reported done after 42
 ``STATUS`` reads.
 
 Open items
 ----------
 
-The open items are those of the pending list of the sign-off
-configuration, and the points below that concern the chip.
+The sign-off configuration of release 1.2 lists no pending item, and both
+release runs passed with none open. The points below concern the chip.
 
 .. list-table::
    :header-rows: 1
@@ -640,16 +769,6 @@ configuration, and the points below that concern the chip.
    * - Item
      - Figure
      - Source
-   * - top die
-     - 136,826 um2 (635.04 x 215.46 um) against the frozen outline of
-       635.04 x 211.68 um and the sign-off goal of at most 134,510 um2
-     - pending list; top sign-off of release 1.1
-   * - spine height
-     - 15.66 um against at most 12 um; with the tile buses in beats the
-       boundaries fit, but 540 to 640 nets cross the central logic against
-       about 590 horizontal tracks at 11.88 um, where the global router ends
-       with 3,233 tracks of overflow
-     - pending list; top routing record of the fourth attempt
    * - per-corner parasitics
      - none; the kit gives one extraction rule set
      - see Parasitics
@@ -663,10 +782,13 @@ configuration, and the points below that concern the chip.
        measured
      - see Memory BIST
 
-Both sign-off runs of release 1.1 were release runs. The tile's verdict is
-``SIGNOFF PASS`` (29 checks passed). The top's is ``SIGNOFF FAIL`` with 29
-checks passed, on the die-area goal alone, because a release allows no open
-item and that goal is pending. Of the project's own checks, flat timing,
-clock arrivals, the IR sum, the scan shift, the four-state check and the
-hand-off pass, and ``make targets`` fails on the pending spine height
-alone.
+Both sign-off runs of release 1.2 were release runs. The tile's verdict is
+``SIGNOFF PASS`` with 29 checks passed, and the top's ``SIGNOFF PASS`` with
+30 checks passed, among them the check that the tile it holds is signed
+off. At both levels the checks ``frozen``, ``antenna``, ``rebuilt`` and
+``faults`` did not apply, because the configuration freezes nothing, the kit
+has no antenna rules, and no rebuilt view or fault is listed. At the tile
+the check ``levels`` did not apply either, since the tile holds no hardened
+block. Every step of ``make signoff`` passed, the bump check, flat timing,
+clock arrivals, the IR sum, ``make targets``, the scan shift, the
+four-state check and the hand-off among them.
