@@ -14,16 +14,16 @@ audio_array,synth_cells,8908
 audio_array,timed_endpoints,17343
 audio_array,wire_length_um,225092
 audio_tile,bench_mac_slots,800
-audio_tile,cell_area_um2,4427.92
+audio_tile,cell_area_um2,4429.81
 audio_tile,core_area_um2,14125.6
 audio_tile,die_area_um2,15199.6
 audio_tile,excepted_endpoints,18004
 audio_tile,exceptions,7
-audio_tile,hold_slack_ns,0.007215
+audio_tile,hold_slack_ns,0.013909
 audio_tile,max_delays_ns,11.111
 audio_tile,period_ns,1.111
 audio_tile,power_mw,18.9801
 audio_tile,setup_slack_ns,0.031454
 audio_tile,synth_cells,28302
 audio_tile,timed_endpoints,36691
-audio_tile,wire_length_um,205296
+audio_tile,wire_length_um,205317
