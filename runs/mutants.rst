@@ -401,3 +401,50 @@ these channels then. No test was added, since the bench is locked. ``make
 top-rtl-equivalence`` fails on a copy of the RTL with this mutant (not
 equivalent to the RTL of release 1.1), and the mutant stays listed here as
 open.
+
+Unit testbench of the column lookups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 33 is now caught by a unit testbench (``tb/channel_column_tb.sv``,
+run by ``make column-test``). It chains the four ``channel_column``
+instances from the east column to the west one, as the array does, and
+after each change of the inputs compares column 0's acceptance bit, read
+word and slot occupancy and the 24 lane masks with a model built on channel
+numbers. Each lookup (16 slots and 32 lane positions) is driven with the
+four values of the channel's live enable and acceptance bits, with
+``frame_start`` low and high, over cleared, set and random channel sets.
+The read words, the occupancy and the lane masks are then walked one channel
+at a time, and 20,000 random evaluations follow. Positions 256 to 263 of
+slot 10 are held at zero in the processing set, as the scheduler holds them.
+The run takes about a second.
+
+The rule takes the RTL folder from ``COLUMN_TEST_RTL``, so a changed copy
+outside the repository can be run with ``make column-test
+COLUMN_TEST_RTL=DIR COLUMN_TEST_LOG=build/unit/NAME.log``. Two copies were
+run this way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Line of the log
+   * - ``rtl/``
+     - pass
+     - ``channel_column_tb: PASS, 43553 evaluations, 174212 output checks``
+   * - mutant 33, live enable of column 1 position 3 inverted with
+       ``frame_start``
+     - fail
+     - ``channel_accepted for slot 0 position 15 (channel 15), frame_start
+       1``, expected 0, got 1
+   * - column 2 drops the read word of column 3
+     - fail
+     - ``enable_word bit 5 with enable_word_hit 00000100``, expected
+       ``ffffffff``, got ``1ff1ff1f``
+
+The same inversion was also planted at each of the 24 column positions, in
+the live enable and in the acceptance branch, and all 48 copies fail.
+
+The sign-off command's draw still counts mutant 33 as a survivor, because
+its mutants run only against the locked top-level bench. The unit testbench
+runs in CI after ``xcheck``.

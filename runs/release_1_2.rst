@@ -262,5 +262,8 @@ not part of ``make signoff`` and was not run on this build.
 at commit ead0488, whose RTL is that of the freeze, and proved the netlist
 of the RTL equivalent to the RTL of release 1.1, with scan held off and the
 check of glitches on clocks and resets left out. The survivors of the mutant draws (tile 96 and 109, top
-7, 8 and 33) still have neither a test nor a proof, since the bench is
-locked.
+7, 8 and 33) have no test in the locked bench. After the release run, a
+unit testbench of the column lookups (``make column-test``) was added that
+catches mutant 33, while the sign-off command's draw, which runs only the
+locked bench, still counts it as a survivor (``runs/mutants.rst``). The
+other four have neither a test nor a proof.

@@ -13,3 +13,14 @@ xcheck:
 	$(call four_state_simulation,xcheck_tb,$(XCHECK_WORK)/xcheck.log,$(XCHECK_FILES))
 	grep '^xcheck:' $(XCHECK_WORK)/xcheck.log
 	grep -q '^xcheck: .* outputs' $(XCHECK_WORK)/xcheck.log
+
+COLUMN_TEST_RTL ?= rtl
+COLUMN_TEST_LOG ?= build/unit/channel_column.log
+COLUMN_TEST_FILES = $(COLUMN_TEST_RTL)/audio_pkg.sv $(COLUMN_TEST_RTL)/channel_column.sv tb/channel_column_tb.sv
+
+.PHONY: column-test
+
+# the four column lookups, chained as in the array, against a model by channel number
+column-test:
+	$(call four_state_simulation,channel_column_tb,$(COLUMN_TEST_LOG),$(COLUMN_TEST_FILES))
+	grep '^channel_column_tb: PASS' $(COLUMN_TEST_LOG)
