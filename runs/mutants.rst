@@ -448,3 +448,32 @@ the live enable and in the acceptance branch, and all 48 copies fail.
 The sign-off command's draw still counts mutant 33 as a survivor, because
 its mutants run only against the locked top-level bench. The unit testbench
 runs in CI after ``xcheck``.
+
+Tile mutant 96 and the memory-enable check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile mutant 96 enables the microcode memory in every cycle. The bench's
+outputs do not change, but the project's own check of memory enables
+(``make target-memory-enables``, part of ``make targets``) holds every
+SRAM's enabled cycles to the accesses of the reference model. It was run on
+an archive of commit 3e44a58 outside the repository, with line 192 of
+``rtl/tile_sequencer.sv`` changed to ``assign memory_enable = fetch |
+1'b1;``, and failed (exit 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Excess enables of the microcode SRAMs
+   * - workload
+     - 44,583
+   * - half
+     - 42,303
+   * - idle
+     - 39,672
+
+The last line of its log was ``MISS memory_excess_enables 126558 enabled
+cycles without an access``. The same check passes on the RTL as it is
+(release run of ``runs/release_1_2.rst``). The sign-off command's draw still
+counts 96 as a survivor, because it runs only the locked bench. Tile
+mutant 109 and top mutants 7 and 8 have no test that catches them.
