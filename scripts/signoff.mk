@@ -4,7 +4,7 @@ SIGNOFF_TOP_OUT := build/signoff/audio_array
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_RUN_ARGS ?=
 
-.PHONY: signoff ir-sum
+.PHONY: signoff ir-sum layout-compare
 
 # Both levels from the committed files to GDS, the sign-off command on each, then every check of
 # the project's own. Each step runs whatever the one before gave, and the summary names the misses.
@@ -119,3 +119,8 @@ handoff:
 	  TILE_LIB_SLOW=$(filter %_slow.lib,$(HANDOFF_TILE_VIEWS)) TILE_LIB_FAST=$(filter %_fast.lib,$(HANDOFF_TILE_VIEWS)))
 	cd $(HANDOFF) && sha256sum audio_tile/* audio_array/* > SHA256SUMS
 	ls -l $(HANDOFF)/audio_tile $(HANDOFF)/audio_array
+
+# final DEF and GDS of both levels against the build folder of another commit, such as a release
+layout-compare:
+	@test -n "$(LAYOUT_REFERENCE)" || { echo "LAYOUT_REFERENCE must name the reference build folder"; exit 2; }
+	$(PYTHON) scripts/compare_layouts.py $(LAYOUT_REFERENCE) build
