@@ -784,7 +784,11 @@ class AudioArray:
         # the expected outputs do not hang on the exact cycle count.
         # a frame in resets runs its passes after a core reset. microcode
         # written during a frame must land after its last pass, and the new
-        # program runs from the next frame on.
+        # program runs from the next frame on. period is one length for
+        # every frame or a list of frame lengths.
+        lengths = list(period) if isinstance(period, (list, tuple)) else [period] * frames
+        if len(lengths) != frames:
+            raise ModelError('%d frame lengths for %d frames' % (len(lengths), frames))
         samples = samples or {}
         late = late or {}
         writes = writes or {}
@@ -796,9 +800,10 @@ class AudioArray:
         outputs = []
         dropped = 0
         overrun = False
+        following = 0
         for frame in range(frames + 1):
-            pulse = frame * period
-            following = pulse + period if frame < frames else None
+            pulse = following
+            following = pulse + lengths[frame] if frame < frames else None
             processing = acceptance
             acceptance = self.live
 
@@ -850,7 +855,7 @@ class AudioArray:
             accesses = [(offset, 0, address, data) for offset, address, data in writes.get(frame, [])]
             accesses += [(offset, 1, address, mask) for offset, address, mask in checks.get(frame, [])]
             for offset, read, address, value in sorted(accesses):
-                if following is not None and offset + margin > period:
+                if following is not None and pulse + offset + margin > following:
                     raise ModelError('register access too close to the next pulse')
                 if not read:
                     if address in (REG_MEM_SELECT, REG_MEM_DATA_HIGH, REG_MEM_DATA):
