@@ -167,16 +167,28 @@ def status_reads(array):
 
 
 def run_case(setup, frames, period, samples, late=None, writes=None, keep=None, checks=None,
-             carry=False, resets=()):
+             carry=False, resets=(), lengths=None, placed=None, margin=model.FRAME_SLACK):
     array = model.AudioArray(carry)
     for address, data in setup.writes:
         array.apb_write(address, data)
-    outputs = array.run(frames, period, samples, late, writes, checks, resets=resets)
+    cycles = model.pass_cycles(array.program_trace())
+
+    # placed samples go on given edges, before or after the frame's stream
+    inputs = dict(samples)
+    if placed:
+        for frame in {record[0] for record in placed}:
+            before = [(channel, data) for placed_frame, edge, channel, data in placed
+                      if placed_frame == frame and edge < SAMPLE_OFFSET]
+            after = [(channel, data) for placed_frame, edge, channel, data in placed
+                     if placed_frame == frame and edge >= SAMPLE_OFFSET]
+            inputs[frame] = before + list(samples.get(frame, [])) + after
+    outputs = array.run(frames, lengths or period, inputs, late, writes, checks, margin=margin,
+                        resets=resets)
     if keep is not None:
         outputs = [record for record in outputs if record[0] in keep]
     files = {
         'setup': setup.writes,
-        'timing': [(frames, period, SAMPLE_OFFSET, model.pass_cycles(array.program_trace()))],
+        'timing': [(frames, period, SAMPLE_OFFSET, cycles)],
         'samples': [(frame, channel, data)
                     for frame in sorted(samples) for channel, data in samples[frame]],
         'expected': outputs,
@@ -190,6 +202,10 @@ def run_case(setup, frames, period, samples, late=None, writes=None, keep=None, 
                            for frame in sorted(writes) for offset, address, data in writes[frame]]
     if checks:
         files['checks'] = array.check_results
+    if lengths:
+        files['lengths'] = [(length,) for length in lengths]
+    if placed:
+        files['edges'] = sorted(placed)
     return files, array
 
 
@@ -299,6 +315,68 @@ def build_shift(rng):
     return workload_run(rng, enable_mask(channels), program='shift', writes=writes)[0]
 
 
+# Frame boundaries, one channel after another. Relative to a channel's first
+# enabled frame, the channel is enabled in EDGE_ENABLED and has one sample on
+# each edge in EDGE_SAMPLES, where 'start' is the edge that registers the
+# frame's pulse and 'end' the edge before the next pulse. That puts a sample
+# on both edges of a change from disabled to enabled (frames -1 and 0), from
+# enabled to disabled (6 and 1) and of a kept enable (4 and 5). Each accepted
+# sample is the channel's last in its frame and shows in the next frame's
+# output. Each discarded one would show in frame 3's input word, of the same
+# parity, which no sample writes. Frame 2 holds two samples of the channel,
+# the second sent as the router counts the first one written.
+EDGE_ENABLED = (0, 2, 3, 4, 5, 6)
+EDGE_SAMPLES = ((-1, 'end'), (0, 'start'), (1, 'start'), (4, 'end'), (5, 'start'), (6, 'end'))
+EDGE_OVERWRITE = 2
+EDGE_STRIDE = 3
+EDGE_FRAME = 90
+EDGE_WRITE_FRAME = 150
+EDGE_WRITE_OFFSET = 2
+OVERWRITE_OFFSET = 50
+WRITE_BACK_CYCLES = 7
+EDGE_MARGIN = 40
+
+
+def edge_frames(rng, first):
+    # one stride more at each slot change, so that frame 2 of the channels of
+    # alternate slots has alternate parities
+    start = {channel: first + 1 + EDGE_STRIDE * (channel + model.channel_slot(channel))
+             for channel in range(model.CHANNELS)}
+    frames = max(start.values()) + max(EDGE_ENABLED) + 1
+    sets = [0] * (frames + 1)
+    for channel, base in start.items():
+        for offset in EDGE_ENABLED:
+            sets[base + offset] |= 1 << channel
+
+    # enable writes in the frame before each change
+    writes = {}
+    for frame in range(first, frames):
+        for register in range(8):
+            old = sets[frame] >> (32 * register) & 0xFFFFFFFF
+            new = sets[frame + 1] >> (32 * register) & 0xFFFFFFFF
+            if new != old:
+                writes.setdefault(frame, []).append(
+                    (EDGE_WRITE_OFFSET + len(writes.get(frame, [])),
+                     model.REG_CHANNEL_ENABLE + 4 * register, new))
+    lengths = [EDGE_WRITE_FRAME if len(writes.get(frame, [])) > 1 else EDGE_FRAME
+               for frame in range(first, frames)]
+
+    placed = []
+    for channel, base in start.items():
+        for offset, edge in EDGE_SAMPLES:
+            frame = base + offset
+            cycle = 0 if edge == 'start' else lengths[frame - first] - 1
+            placed.append((frame, cycle, channel, audio_sample(rng)))
+        for cycle in (OVERWRITE_OFFSET, OVERWRITE_OFFSET + WRITE_BACK_CYCLES):
+            placed.append((base + EDGE_OVERWRITE, cycle, channel, audio_sample(rng)))
+    edges = set()
+    for frame, cycle, _, _ in placed:
+        if (frame, cycle) in edges:
+            raise model.ModelError('two samples on cycle %d of frame %d' % (cycle, frame))
+        edges.add((frame, cycle))
+    return frames, lengths, writes, placed
+
+
 def build_enables(rng):
     # the last pass holds only the last channel, and channel 40 starts
     # disabled so that enabling it changes the sets
@@ -311,7 +389,21 @@ def build_enables(rng):
                             if channel // 32 == register and channel != last) >> (32 * register)
     writes = {1: [(100, model.REG_CHANNEL_ENABLE + 4, 0xFFFFFFFF),
                   (last_pass, model.REG_CHANNEL_ENABLE + 4 * register, remaining)]}
-    return workload_run(rng, enable_mask(channels), frames=3, writes=writes)[0]
+    setup = standard_setup(rng, 'workload', enable_mask(channels))
+    samples = frame_samples(rng, 3)
+
+    # frame boundaries from frame 4 on, after all channels are disabled in
+    # frame 2 and copy.s replaces the program after the passes of frame 3,
+    # which is made longer for it
+    live = (enable_mask(channels) | 0xFFFFFFFF << 32) & ~(1 << last)
+    writes[2] = [(2000 + 100 * index, model.REG_CHANNEL_ENABLE + 4 * index, 0)
+                 for index in range(8) if live >> (32 * index) & 0xFFFFFFFF]
+    writes[3] = program_change(program_words('workload'), program_words('copy'), 8450, 100)
+    frames, lengths, edge_writes, placed = edge_frames(rng, 4)
+    writes.update(edge_writes)
+    lengths = [FRAME_PERIOD] * 3 + [9600] + lengths
+    return run_case(setup, frames, FRAME_PERIOD, samples, writes=writes, lengths=lengths,
+                    placed=placed, margin=EDGE_MARGIN)[0]
 
 
 def build_config(rng):
@@ -405,6 +497,7 @@ def build(name):
 
 FILE_KINDS = ('setup', 'timing', 'samples', 'writes', 'checks', 'expected', 'status', 'figures',
               'late')
+FILE_KINDS += ('lengths', 'edges')
 
 
 def write_file(path, records):

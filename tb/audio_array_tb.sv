@@ -30,7 +30,9 @@ module audio_array_tb;
   localparam int EXPECTED_WORDS = 1 << 17;
   localparam int SMALL_WORDS = 1 << 12;
   localparam int EXPECTED_MAX = EXPECTED_WORDS / 4;
-  localparam int MAX_FRAMES = 32;
+  localparam int EDGE_WORDS = 1 << 14;
+  localparam int MAX_FRAMES = 1024;
+  localparam int MIN_FRAME_CYCLES = 64;
 
   // bench timing
   localparam int INITIAL_PRESET_PERIODS = 8;
@@ -121,6 +123,8 @@ module audio_array_tb;
   logic [31:0] status_file [SMALL_WORDS];
   logic [31:0] figures_file [SMALL_WORDS];
   logic [31:0] late_file [SMALL_WORDS];
+  logic [31:0] lengths_file [SMALL_WORDS];
+  logic [31:0] edges_file [EDGE_WORDS];
   int setup_count;
   int timing_count;
   int sample_count;
@@ -130,6 +134,8 @@ module audio_array_tb;
   int status_count;
   int figure_count;
   int late_count;
+  int length_count;
+  int edge_count;
 
   // frame schedule
   int frame_count;
@@ -192,6 +198,7 @@ module audio_array_tb;
   bit action_done;
   int samples_accepted;
   int late_accepted;
+  int edges_accepted;
 
   function automatic void note_failure(string message);
     failures++;
@@ -387,6 +394,18 @@ module audio_array_tb;
     present = (late_file[0] !== '1);
     late_count = record_count("late.hex", late_file[0], 3, SMALL_WORDS, present, test_name == "workload");
 
+    path = {case_folder, "/lengths.hex"};
+    lengths_file[0] = '1;
+    $readmemh(path, lengths_file);
+    present = (lengths_file[0] !== '1);
+    length_count = record_count("lengths.hex", lengths_file[0], 1, SMALL_WORDS, present, test_name == "enables");
+
+    path = {case_folder, "/edges.hex"};
+    edges_file[0] = '1;
+    $readmemh(path, edges_file);
+    present = (edges_file[0] !== '1);
+    edge_count = record_count("edges.hex", edges_file[0], 4, EDGE_WORDS, present, test_name == "enables");
+
     frame_count = 0;
     frame_period = FRAME_CYCLES;
     sample_offset = 0;
@@ -405,12 +424,48 @@ module audio_array_tb;
     if (test_name == "workload" && late_count == 0) begin
       note_failure("workload case has no late sample");
     end
+    if (length_count != 0 && length_count != frame_count) begin
+      note_failure($sformatf("lengths.hex gives %0d frame lengths for %0d frames", length_count, frame_count));
+      frame_count = 0;
+    end
+    for (int index = 0; index < length_count; index++) begin
+      if (lengths_file[1 + index] < MIN_FRAME_CYCLES) begin
+        note_failure($sformatf("lengths.hex gives frame %0d %0d cycles, fewer than the bench takes", index,
+                               lengths_file[1 + index]));
+        frame_count = 0;
+      end
+    end
+    for (int index = 0; index < edge_count; index++) begin
+      if (int'(edges_file[1 + 4 * index]) > frame_count
+          || (index > 0 && {edges_file[1 + 4 * index], edges_file[2 + 4 * index]}
+                           <= {edges_file[4 * index - 3], edges_file[4 * index - 2]})) begin
+        note_failure($sformatf("edges.hex record %0d (frame %0d, cycle %0d) is out of order or after the last frame",
+                               index, edges_file[1 + 4 * index], edges_file[2 + 4 * index]));
+      end
+    end
     $display("%s: %0d setup writes, %0d samples, %0d timed writes, %0d timed reads, %0d expected outputs, %0d status reads, %0d late samples",
              test_name, setup_count, sample_count, write_count, check_count, expected_file_count, status_count,
              late_count);
+    if (edge_count > 0 || length_count > 0) begin
+      $display("%s: %0d samples on given edges, %0d frame lengths, %0d cycles of frames", test_name, edge_count,
+               length_count, schedule_cycles());
+    end
     $display("%s: %0d frames of %0d cycles, samples from cycle %0d of each frame", test_name, frame_count,
              frame_period, sample_offset);
   endtask
+
+  function automatic longint unsigned frame_length(int frame);
+    return (frame < length_count) ? longint'(lengths_file[1 + frame]) : longint'(frame_period);
+  endfunction
+
+  function automatic longint unsigned schedule_cycles();
+    longint unsigned total;
+    total = 0;
+    for (int frame = 0; frame < frame_count; frame++) begin
+      total += frame_length(frame);
+    end
+    return total;
+  endfunction
 
   task automatic build_expected_list();
     int first_frame;
@@ -938,11 +993,41 @@ module audio_array_tb;
     end
   endtask
 
+  // a sample that must be taken on its own edge, never a later one
+  task automatic place_sample(input int index);
+    int frame;
+    longint unsigned edge_number;
+    frame = int'(edges_file[1 + 4 * index]);
+    edge_number = pulse_edge[frame] + longint'(edges_file[2 + 4 * index]);
+    drive_before_edge(edge_number, $sformatf("edges.hex record %0d", index));
+    s_axis_tvalid = 1'b1;
+    s_axis_tdest = edges_file[3 + 4 * index][7:0];
+    s_axis_tdata = edges_file[4 + 4 * index];
+    s_axis_tlast = 1'b0;
+    @(posedge clk);
+    if (s_axis_tready === 1'b1) begin
+      samples_accepted++;
+      edges_accepted++;
+    end else begin
+      note_failure($sformatf("s_axis_tready low on cycle %0d of frame %0d, where edges.hex record %0d places channel %0d",
+                             edges_file[2 + 4 * index], frame, index, edges_file[3 + 4 * index]));
+    end
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+  endtask
+
   task automatic send_samples();
     longint unsigned accepted_edge;
     longint unsigned first_edge;
     int last_index;
+    int edge_index;
+    edge_index = 0;
     for (int frame = 0; frame <= frame_count; frame++) begin
+      while (edge_index < edge_count && int'(edges_file[1 + 4 * edge_index]) == frame
+             && int'(edges_file[2 + 4 * edge_index]) < sample_offset) begin
+        place_sample(edge_index);
+        edge_index++;
+      end
       drive_before_edge(pulse_edge[frame] + longint'(sample_offset), $sformatf("samples of frame %0d", frame));
       last_index = -1;
       for (int index = 0; index < sample_count; index++) begin
@@ -969,6 +1054,10 @@ module audio_array_tb;
       if (test_name == "overrun" && frame >= 2 && first_edge != 0) begin
         $display("%s: first sample of frame %0d accepted %0d cycles after frame_sync", test_name, frame,
                  first_edge - pulse_edge[frame]);
+      end
+      while (edge_index < edge_count && int'(edges_file[1 + 4 * edge_index]) == frame) begin
+        place_sample(edge_index);
+        edge_index++;
       end
       for (int index = 0; index < late_count; index++) begin
         if (int'(late_file[1 + 3 * index]) == frame) begin
@@ -1627,8 +1716,9 @@ module audio_array_tb;
     longint unsigned first_edge;
 
     first_edge = cycle + 16;
-    for (int frame = 0; frame <= frame_count + 1; frame++) begin
-      pulse_edge[frame] = first_edge + longint'(frame) * longint'(frame_period);
+    pulse_edge[0] = first_edge;
+    for (int frame = 1; frame <= frame_count + 1; frame++) begin
+      pulse_edge[frame] = pulse_edge[frame - 1] + frame_length(frame - 1);
     end
     frames_started = 1'b1;
 
@@ -1667,6 +1757,12 @@ module audio_array_tb;
     end
     if (test_name == "workload" && late_accepted != late_count) begin
       note_failure($sformatf("%0d of %0d late samples accepted in the last cycle", late_accepted, late_count));
+    end
+    if (edge_count > 0) begin
+      $display("%s: %0d of %0d samples of edges.hex taken on their edges", test_name, edges_accepted, edge_count);
+      if (edges_accepted != edge_count) begin
+        note_failure($sformatf("%0d samples of edges.hex not taken on their edges", edge_count - edges_accepted));
+      end
     end
 
     check_end_status(overrun);
@@ -1743,6 +1839,7 @@ module audio_array_tb;
     action_done = 1'b0;
     samples_accepted = 0;
     late_accepted = 0;
+    edges_accepted = 0;
     previous_m_stalled = 1'b0;
     previous_s_stalled = 1'b0;
     apb_phase = APB_IDLE;
@@ -1796,7 +1893,7 @@ module audio_array_tb;
     // watchdog, with room for the read-back of broadcast words in config and the abandoned runs in bist
     watchdog_cycles = longint'((100000.0 + 400.0 * real'(setup_count) * ((test_name == "config") ? 16.0 : 1.0)
                                 + ((test_name == "bist") ? 200000.0 : 0.0))
-                               / period_ns) + longint'(frame_count) * longint'(frame_period) + 4 * longint'(frame_period);
+                               / period_ns) + schedule_cycles() + 4 * longint'(frame_period);
 
     // clocks
     fork
