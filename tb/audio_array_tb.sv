@@ -930,6 +930,24 @@ module audio_array_tb;
     end
   end
 
+  // Channel positions 256 to 263 (slot 10, lane positions 16 to 23) never run, because the scheduler loads
+  // its processing set from the 256 channel bits and the lookups take those bits unguarded. One that ran
+  // would follow channel 255 in the same frame as channel 0 to 7, so the channels of a frame must rise.
+  logic [7:0] frame_previous_channel;
+  bit         frame_output_open = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || !core_reset_released) begin
+      frame_output_open = 1'b0;
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      positions_256_to_263_never_processed: assert (!frame_output_open || m_axis_tdest > frame_previous_channel)
+      else note_failure($sformatf("channel %0d sent after channel %0d in one frame, as position 256 + %0d of slot 10 would be",
+                                  m_axis_tdest, frame_previous_channel, m_axis_tdest));
+      frame_previous_channel = m_axis_tdest;
+      frame_output_open = (m_axis_tlast !== 1'b1);
+    end
+  end
+
   // sink
   always @(negedge clk) begin
     if (backpressure_remaining > 0) begin
