@@ -15,11 +15,11 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-import audio_model as model  # noqa: E402
+import memory_accesses as accesses  # noqa: E402
 
 SCENARIOS = ("workload", "half", "idle")
 HARNESS = "tb/memory_enables_tb.sv"
-KINDS = ("microcode", "coefficient", "state")
+KINDS = accesses.KINDS
 ENABLES = re.compile(r"^ENABLES \S*\.u_tile_(\d+)\.(\S+)\.u_macro\.u_enable_counter (\d+) (\d+)$")
 SUMMARY = re.compile(r"^HARNESS case \S+ frames (\d+) setup (\d+) apb_errors (\d+) samples (\d+) outputs (\d+) "
                      r"problems (\d+) cycles (\d+)$")
@@ -38,73 +38,11 @@ def memory_key(path):
     return match.group(2), int(match.group(1))
 
 
-class CountingArray(model.AudioArray):
-    """The reference model, with each SRAM access counted."""
-
-    def __init__(self):
-        super().__init__()
-        self.accesses = collections.Counter()
-
-    def memory_write(self, data):
-        memory = self.mem_select >> 8 & 3
-        for tile in self.selected_tiles():
-            if memory == model.MEMORY_MICROCODE:
-                self.accesses[(tile, "microcode", None)] += 1
-            else:
-                for lane in self.selected_lanes():
-                    self.accesses[(tile, KINDS[memory], lane)] += 1
-        super().memory_write(data)
-
-    def run_pass(self, slot, parity, enables):
-        trace = self.program_trace()
-        datapath = [word for word in trace if not word.control]
-        coefficient = sum(1 for word in datapath if word.coef)
-        state = sum(1 for word in datapath if word.state)
-        for tile in range(model.TILES):
-            self.accesses[(tile, "microcode", None)] += len(trace)
-            for lane in range(model.LANES):
-                if enables >> (slot * model.ARRAY_LANES + tile * model.LANES + lane) & 1:
-                    self.accesses[(tile, "coefficient", lane)] += coefficient
-                    self.accesses[(tile, "state", lane)] += state
-        return super().run_pass(slot, parity, enables)
-
-    def accept_sample(self, acceptance, parity, channel, data):
-        if acceptance >> channel & 1:
-            lane = model.channel_lane(channel)
-            self.accesses[(lane // model.LANES, "state", lane % model.LANES)] += 1
-        super().accept_sample(acceptance, parity, channel, data)
-
-
-def read_records(path, width):
-    try:
-        with open(path) as handle:
-            words = [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
-    except (OSError, ValueError) as error:
-        raise Unjudged(f"{path}: {error}")
-    if not words or len(words) != 1 + words[0] * width:
-        raise Unjudged(f"{path}: record count does not match its length")
-    return [tuple(words[1 + width * index:1 + width * (index + 1)]) for index in range(words[0])]
-
-
-def by_frame(records):
-    frames = collections.defaultdict(list)
-    for frame, channel, data in records:
-        frames[frame].append((channel, data))
-    return frames
-
-
 def expected_accesses(folder):
-    array = CountingArray()
-    for address, data in read_records(os.path.join(folder, "setup.hex"), 2):
-        array.apb_write(address, data)
-    (frames, period, _, _), = read_records(os.path.join(folder, "timing.hex"), 4)
-    samples = by_frame(read_records(os.path.join(folder, "samples.hex"), 3))
-    late = by_frame(read_records(os.path.join(folder, "late.hex"), 3))
     try:
-        outputs = array.run(frames, period, samples, late)
-    except model.ModelError as error:
-        raise Unjudged(f"reference model: {error}")
-    return array.accesses, len(outputs), len(array.program_trace())
+        return accesses.case_accesses(folder)
+    except accesses.CaseError as error:
+        raise Unjudged(str(error))
 
 
 def build(work, threads):
@@ -153,8 +91,7 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
-    srams = [(tile, "microcode", None) for tile in range(model.TILES)]
-    srams += [(tile, kind, lane) for tile in range(model.TILES) for kind in KINDS[1:] for lane in range(model.LANES)]
+    srams = accesses.srams()
     excess_total = 0
     try:
         binary = build(arguments.work, arguments.threads)
