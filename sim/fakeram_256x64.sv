@@ -59,6 +59,138 @@ module fakeram_256x64 (
     end
   end
 
+  // enabled cycles, held to the reference model's accesses when a run asks
+  bit              enables_judged;
+  realtime         enables_from;
+  longint unsigned enables_counted;
+  longint          enables_expected;
+  string           enables_key;
+  string           enables_path;
+
+  function automatic int text_position(string text, string fragment);
+    for (int index = 0; index + fragment.len() <= text.len(); index++) begin
+      if (text.substr(index, index + fragment.len() - 1) == fragment) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // tile, kind and lane from the instance path, escapes removed as for the fault
+  function automatic string sram_key(string name);
+    int    position;
+    int    tile;
+    string kind;
+    string lane;
+    position = text_position(name, "u_tile_");
+    if (position < 0 || $sscanf(name.substr(position + 7, name.len() - 1), "%d", tile) != 1) begin
+      return "";
+    end
+    lane = "-";
+    if (text_position(name, "u_microcode_memory") >= 0) begin
+      kind = "microcode";
+    end else begin
+      if (text_position(name, "u_coefficient_memory") >= 0) begin
+        kind = "coefficient";
+      end else if (text_position(name, "u_state_memory") >= 0) begin
+        kind = "state";
+      end else begin
+        return "";
+      end
+      position = text_position(name, "lane_slot[");
+      if (position < 0 || position + 11 >= name.len() || name[position + 11] != "]") begin
+        return "";
+      end
+      lane = name.substr(position + 10, position + 10);
+    end
+    return $sformatf("%0d %s %s", tile, kind, lane);
+  endfunction
+
+  initial begin : enable_counts
+    string  path;
+    string  name;
+    string  line;
+    string  kind;
+    string  lane;
+    int     handle;
+    int     tile;
+    int     from_ns;
+    longint count;
+    int     entries;
+    bit     from_given;
+    bit     malformed;
+    enables_judged = 1'b0;
+    enables_counted = 0;
+    enables_expected = 0;
+    if ($value$plusargs("sram_enables=%s", enables_path)) begin
+      path = $sformatf("%m");
+      name = "";
+      for (int index = 0; index < path.len(); index++) begin
+        if (path[index] != 8'h5c && path[index] != 8'h20) begin
+          name = {name, path.substr(index, index)};
+        end
+      end
+      enables_key = sram_key(name);
+      entries = 0;
+      from_given = 1'b0;
+      malformed = 1'b0;
+      handle = $fopen(enables_path, "r");
+      if (enables_key == "") begin
+        $error("SRAM enables: no tile, memory and lane in the instance path %s", name);
+      end else if (handle == 0) begin
+        $error("SRAM enables: cannot read %s", enables_path);
+      end else begin
+        while ($fgets(line, handle) > 0) begin
+          while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r")) begin
+            line = line.substr(0, line.len() - 2);
+          end
+          if (line.len() == 0 || text_position(line, "//") == 0) begin
+            continue;
+          end
+          // a line counts only if it reads back exactly as parsed
+          if ($sscanf(line, "from_ns %d", from_ns) == 1 && line == $sformatf("from_ns %0d", from_ns)
+              && !from_given) begin
+            from_given = 1'b1;
+          end else if ($sscanf(line, "%d %s %s %d", tile, kind, lane, count) == 4
+                       && line == $sformatf("%0d %s %s %0d", tile, kind, lane, count) && count >= 0
+                       && ((kind == "microcode" && lane == "-")
+                           || ((kind == "coefficient" || kind == "state") && lane.len() == 1
+                               && lane[0] >= "0" && lane[0] <= "9"))) begin
+            if ($sformatf("%0d %s %s", tile, kind, lane) == enables_key) begin
+              entries++;
+              enables_expected = count;
+            end
+          end else begin
+            $error("SRAM enables: malformed line in %s: '%s'", enables_path, line);
+            malformed = 1'b1;
+          end
+        end
+        $fclose(handle);
+        if (!from_given) begin
+          $error("SRAM enables: %s has no from_ns line", enables_path);
+        end else if (entries != 1) begin
+          $error("SRAM enables: %s has %0d entries for tile %s", enables_path, entries, enables_key);
+        end else if (!malformed) begin
+          enables_from = from_ns * 1ns;
+          enables_judged = 1'b1;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (enables_judged && ce_in === 1'b1 && $realtime >= enables_from) begin
+      enables_counted <= enables_counted + 1;
+    end
+  end
+
+  final begin
+    if (enables_judged && enables_counted != longint'(enables_expected)) begin
+      $error("SRAM enables: tile %s enabled in %0d cycles from %0d ns, the reference model accesses it in %0d (%s)",
+             enables_key, enables_counted, longint'(enables_from / 1ns), enables_expected, enables_path);
+    end
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
