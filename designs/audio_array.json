@@ -60,9 +60,9 @@
       "tests/cases"
     ],
     "plusargs": {
-      "workload": "+test=workload",
-      "half": "+test=half",
-      "idle": "+test=idle",
+      "workload": "+test=workload +sram_enables=tests/cases/workload/sram_enables.txt",
+      "half": "+test=half +sram_enables=tests/cases/half/sram_enables.txt",
+      "idle": "+test=idle +sram_enables=tests/cases/idle/sram_enables.txt",
       "config": "+test=config",
       "core_reset": "+test=core_reset",
       "apb_reset": "+test=apb_reset",

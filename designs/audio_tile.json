@@ -47,9 +47,9 @@
     ],
     "instance": "dut.u_tile_0",
     "plusargs": {
-      "workload": "+test=workload",
-      "half": "+test=half",
-      "idle": "+test=idle",
+      "workload": "+test=workload +sram_enables=tests/cases/workload/sram_enables.txt",
+      "half": "+test=half +sram_enables=tests/cases/half/sram_enables.txt",
+      "idle": "+test=idle +sram_enables=tests/cases/idle/sram_enables.txt",
       "config": "+test=config",
       "core_reset": "+test=core_reset",
       "apb_reset": "+test=apb_reset",
