@@ -53,12 +53,12 @@
       "config": "+test=config",
       "core_reset": "+test=core_reset",
       "apb_reset": "+test=apb_reset",
-      "overrun": "+test=overrun",
-      "backpressure": "+test=backpressure",
+      "overrun": "+test=overrun +sram_enables=tests/cases/overrun/sram_enables.txt",
+      "backpressure": "+test=backpressure +sram_enables=tests/cases/backpressure/sram_enables.txt",
       "shift": "+test=shift",
       "bist": "+test=bist",
       "bist_fault": "+test=bist_fault +sram_fault=u_tile_5.*lane_slot[2].u_lane.u_state_memory +sram_fault_bit=7",
-      "enables": "+test=enables"
+      "enables": "+test=enables +sram_enables=tests/cases/enables/sram_enables.txt"
     }
   },
   "spec": "doc/specification.rst",

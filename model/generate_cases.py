@@ -421,7 +421,7 @@ def write_file(path, records):
 # from_ns are not judged: rst_n is low from time 0 until after the first APB
 # access (past 80 ns), and 50 ns leaves the core reset over 40 core edges to act
 # on a netlist that starts from an unknown state.
-ENABLE_COUNT_RUNS = ('workload', 'half', 'idle')
+ENABLE_COUNT_RUNS = ('workload', 'half', 'idle', 'overrun', 'backpressure', 'enables')
 ENABLES_FROM_NS = 50
 
 
