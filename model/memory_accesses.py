@@ -82,12 +82,22 @@ def case_accesses(folder):
     array = CountingArray()
     for address, data in read_records(os.path.join(folder, 'setup.hex'), 2):
         array.apb_write(address, data)
-    (frames, period, _, _), = read_records(os.path.join(folder, 'timing.hex'), 4)
+    (frames, period, sample_offset, _), = read_records(os.path.join(folder, 'timing.hex'), 4)
     samples = by_frame(read_records(os.path.join(folder, 'samples.hex'), 3))
     late = by_frame(read_records(os.path.join(folder, 'late.hex'), 3))
     writes = by_frame(read_records(os.path.join(folder, 'writes.hex'), 4, required=False))
+    lengths = [length for length, in read_records(os.path.join(folder, 'lengths.hex'), 1, required=False)]
+
+    # samples on given edges go before or after the frame's stream, as the bench sends them
+    placed = by_frame(read_records(os.path.join(folder, 'edges.hex'), 4, required=False))
+    for frame, records in placed.items():
+        before = [(channel, data) for cycle, channel, data in sorted(records) if cycle < sample_offset]
+        after = [(channel, data) for cycle, channel, data in sorted(records) if cycle >= sample_offset]
+        samples[frame] = before + list(samples.get(frame, [])) + after
+
+    # the margins to the pulses were held when the case was generated
     try:
-        outputs = array.run(frames, period, samples, late, writes)
+        outputs = array.run(frames, lengths or period, samples, late, writes, margin=0)
     except model.ModelError as error:
         raise CaseError('reference model: %s' % error)
     return array.accesses, len(outputs), len(array.program_trace())

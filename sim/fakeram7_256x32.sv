@@ -61,6 +61,7 @@ module fakeram7_256x32 (
 
   // enabled cycles, held to the reference model's accesses when a run asks
   bit              enables_judged;
+  bit              enables_counting;
   realtime         enables_from;
   longint unsigned enables_counted;
   longint          enables_expected;
@@ -120,6 +121,7 @@ module fakeram7_256x32 (
     bit     from_given;
     bit     malformed;
     enables_judged = 1'b0;
+    enables_counting = 1'b0;
     enables_counted = 0;
     enables_expected = 0;
     if ($value$plusargs("sram_enables=%s", enables_path)) begin
@@ -178,8 +180,15 @@ module fakeram7_256x32 (
     end
   end
 
+  // counting starts once the core reset has acted
+  initial begin
+    wait (enables_judged);
+    #(enables_from);
+    enables_counting = 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (enables_judged && ce_in === 1'b1 && $realtime >= enables_from) begin
+    if (enables_counting && ce_in === 1'b1) begin
       enables_counted <= enables_counted + 1;
     end
   end
