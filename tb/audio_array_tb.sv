@@ -1477,6 +1477,129 @@ module audio_array_tb;
     repeat (MODE_SETTLE_CYCLES) @(negedge clk);
   endtask
 
+  // bist run steps
+  localparam int MARCH_OPERATIONS = 2560;
+  localparam int BIST_POLL_LIMIT = 5000;
+  localparam int BIST_RESET_CYCLES = 20;
+  localparam int BIST_RESET_PERIODS = 3;
+  localparam int IGNORED_START_POLL = 8;
+
+  longint unsigned bist_reference_cycles;
+  int              bist_reference_spacing;
+
+  // rst_n, presetn or both low together, with bist_mode held at 1
+  task automatic pulse_bist_resets(input bit core, input bit apb);
+    @(negedge clk);
+    if (core) rst_n = 1'b0;
+    if (apb) presetn_low_periods = BIST_RESET_PERIODS;
+    repeat (BIST_RESET_CYCLES) @(negedge clk);
+    if (core) rst_n = 1'b1;
+  endtask
+
+  // the access is repeated until the port takes it, from the first pclk cycle on which it can start
+  task automatic first_access_after_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                          output logic [31:0] rdata, input string label);
+    int refused;
+    apb_retry(write, address, wdata, rdata, refused);
+    if (refused == 0) begin
+      note_failure($sformatf("first access %s was not refused, so it did not start while the core was in reset", label));
+    end
+  endtask
+
+  task automatic check_bist_map(input logic [FAIL_MAP_BITS-1:0] expected_map, input string label);
+    logic [95:0] map;
+    logic [31:0] data;
+    map = '0;
+    for (int index = 0; index < (FAIL_MAP_BITS + 31) / 32; index++) begin
+      apb_read(REGISTER_BIST_FAIL + 12'(4 * index), data);
+      map[32 * index +: 32] = data;
+    end
+    if (map !== 96'(expected_map)) begin
+      note_failure($sformatf("BIST fail map 0x%018h %s, expected 0x%018h", map, label, 96'(expected_map)));
+    end else begin
+      $display("%s: BIST fail map 0x%018h %s as expected", test_name, map, label);
+    end
+  endtask
+
+  task automatic check_bist_status(input logic [31:0] data, input bit done, input bit fail, input string label);
+    if (data[STATUS_BIST_RUNNING] !== 1'b0 || data[STATUS_BIST_DONE] !== done || data[STATUS_BIST_FAIL] !== fail) begin
+      note_failure($sformatf("STATUS 0x%08h %s, expected running 0, done %0d and fail %0d", data, label, done, fail));
+    end
+  endtask
+
+  // Every read until done must show the run going, with no fail in the first, also where the run before failed. The
+  // map fills in the last cycles of a run, so a fault may show as fail just before done.
+  task automatic poll_bist(input bit expect_fault, input logic [FAIL_MAP_BITS-1:0] expected_map,
+                           input bit second_start, input string label);
+    longint unsigned start_cycle;
+    longint unsigned last_pclk;
+    longint unsigned run_cycles;
+    longint unsigned tolerance;
+    logic [31:0] data;
+    int polls;
+    int running_polls;
+    int spacing;
+
+    start_cycle = cycle;
+    last_pclk = pclk_cycle;
+    polls = 0;
+    running_polls = 0;
+    spacing = 0;
+    forever begin
+      apb_read(REGISTER_STATUS, data);
+      polls++;
+      spacing = int'(pclk_cycle - last_pclk);
+      last_pclk = pclk_cycle;
+      if (data[STATUS_BIST_RUNNING] !== 1'b1 || data[STATUS_BIST_DONE] !== 1'b0) begin
+        break;
+      end
+      running_polls++;
+      if (data[STATUS_BIST_FAIL] !== 1'b0 && (polls == 1 || !expect_fault)) begin
+        note_failure($sformatf("STATUS 0x%08h in read %0d of the run %s shows a fail", data, polls, label));
+      end
+      if (polls == BIST_POLL_LIMIT) begin
+        break;
+      end
+      if (second_start && polls == IGNORED_START_POLL) begin
+        apb_write(REGISTER_BIST_CONTROL, 32'd1);
+        last_pclk = pclk_cycle;
+      end
+    end
+    run_cycles = cycle - start_cycle;
+    $display("%s: BIST done after %0d STATUS reads, STATUS 0x%08h", test_name, polls, data);
+
+    if (running_polls == 0) begin
+      note_failure($sformatf("STATUS never showed BIST running %s, the first read gave 0x%08h", label, data));
+    end
+    check_bist_status(data, 1'b1, expect_fault, {"after the run ", label});
+    check_bist_map(expected_map, {"after the run ", label});
+    if (data[STATUS_BIST_DONE] !== 1'b1) begin
+      note_failure($sformatf("BIST never reported done %s", label));
+      return;
+    end
+
+    // The time runs from the end of the start write to the end of the first read that shows done, so it is late
+    // by up to one poll interval. The start takes effect up to an acknowledge crossing before its write ends,
+    // which the settle and read-out cycles cover, so the March alone bounds it from below.
+    $display("%s: BIST run time %0d core cycles (start write to done flag, polled every %0d pclk periods), %s",
+             test_name, run_cycles, spacing, label);
+    if (run_cycles < MARCH_OPERATIONS) begin
+      note_failure($sformatf("BIST run %s took %0d core cycles, fewer than its %0d March operations", label,
+                             run_cycles, MARCH_OPERATIONS));
+    end
+    if (bist_reference_cycles == 0) begin
+      bist_reference_cycles = run_cycles;
+      bist_reference_spacing = spacing;
+    end else begin
+      tolerance = longint'(real'((spacing > bist_reference_spacing ? spacing : bist_reference_spacing) + 1)
+                           * real'(APB_PERIOD_PS) / (period_ns * 1000.0)) + 1;
+      if (run_cycles + tolerance < bist_reference_cycles || run_cycles > bist_reference_cycles + tolerance) begin
+        note_failure($sformatf("BIST run %s took %0d core cycles, the first run took %0d, more than %0d apart", label,
+                               run_cycles, bist_reference_cycles, tolerance));
+      end
+    end
+  endtask
+
   task automatic run_bist();
     string fault_path;
     int position;
@@ -1485,10 +1608,7 @@ module audio_array_tb;
     int macro;
     bit expect_fault;
     logic [FAIL_MAP_BITS-1:0] expected_map;
-    logic [95:0] map;
     logic [31:0] data;
-    bit running_seen;
-    int polls;
 
     expected_map = '0;
     expect_fault = 1'b0;
@@ -1517,6 +1637,13 @@ module audio_array_tb;
     if (test_name == "bist_fault" && !expect_fault) begin
       note_failure("bist_fault needs +sram_fault and +sram_fault_bit");
     end
+    bist_reference_cycles = 0;
+    bist_reference_spacing = 0;
+
+    // start as the first access after both resets
+    pulse_bist_resets(1'b1, 1'b1);
+    first_access_after_reset(1'b1, REGISTER_BIST_CONTROL, 32'd1, data, "after both resets");
+    poll_bist(expect_fault, expected_map, 1'b0, "started first after both resets");
 
     // memory window closed
     apb_expect_error(1'b0, REGISTER_MEM_DATA, 32'd0, "memory read in bist_mode");
@@ -1524,37 +1651,35 @@ module audio_array_tb;
     apb_expect_error(1'b1, REGISTER_MEM_DATA, 32'h0F0F_0F0F, "memory write in bist_mode");
     apb_write(REGISTER_MEM_SELECT, 32'h0002_5A5A);
     apb_check(REGISTER_MEM_SELECT, 32'hFFFF_FFFF, 32'h0002_5A5A, "MEM_SELECT in bist_mode");
+    check_status_file();
 
-    // march
-    apb_write(REGISTER_BIST_CONTROL, 32'd1);
-    running_seen = 1'b0;
-    polls = 0;
-    forever begin
-      apb_read(REGISTER_STATUS, data);
-      polls++;
-      if (data[STATUS_BIST_RUNNING] === 1'b1) running_seen = 1'b1;
-      if (data[STATUS_BIST_DONE] === 1'b1 || polls == 5000) break;
-    end
-    $display("%s: BIST done after %0d STATUS reads, STATUS 0x%08h", test_name, polls, data);
-    if (data[STATUS_BIST_DONE] !== 1'b1) begin
-      note_failure("BIST never reported done");
-    end
-    if (!running_seen) begin
-      note_failure("STATUS never showed BIST running");
-    end
-    if (data[STATUS_BIST_RUNNING] !== 1'b0 || data[STATUS_BIST_FAIL] !== expect_fault) begin
-      note_failure($sformatf("STATUS after BIST 0x%08h, expected running 0 and fail %0d", data, expect_fault));
-    end
+    // the APB reset alone keeps the result
+    pulse_bist_resets(1'b0, 1'b1);
+    apb_read(REGISTER_STATUS, data);
+    check_bist_status(data, 1'b1, expect_fault, "in the first read after the APB reset");
+    check_bist_map(expected_map, "after the APB reset");
 
-    map = '0;
-    for (int index = 0; index < (FAIL_MAP_BITS + 31) / 32; index++) begin
-      apb_read(REGISTER_BIST_FAIL + 12'(4 * index), data);
-      map[32 * index +: 32] = data;
-    end
-    if (map !== 96'(expected_map)) begin
-      note_failure($sformatf("BIST fail map 0x%018h, expected 0x%018h", map, 96'(expected_map)));
+    // the core reset clears it
+    pulse_bist_resets(1'b1, 1'b0);
+    first_access_after_reset(1'b0, REGISTER_STATUS, 32'd0, data, "after the core reset");
+    check_bist_status(data, 1'b0, 1'b0, "in the first read after the core reset");
+    check_bist_map('0, "after the core reset");
+
+    // start as the first access after the core reset
+    pulse_bist_resets(1'b1, 1'b0);
+    first_access_after_reset(1'b1, REGISTER_BIST_CONTROL, 32'd1, data, "after the core reset");
+    poll_bist(expect_fault, expected_map, 1'b0, "started first after the core reset");
+
+    if (expect_fault) begin
+      // a new start over the failed run, and a start while it runs that is ignored
+      apb_write(REGISTER_BIST_CONTROL, 32'd1);
+      poll_bist(expect_fault, expected_map, 1'b1, "started again over a finished run");
     end else begin
-      $display("%s: BIST fail map 0x%018h as expected", test_name, map);
+      // both resets clear it
+      pulse_bist_resets(1'b1, 1'b1);
+      first_access_after_reset(1'b0, REGISTER_STATUS, 32'd0, data, "after both resets");
+      check_bist_status(data, 1'b0, 1'b0, "in the first read after both resets");
+      check_bist_map('0, "after both resets");
     end
   endtask
 
@@ -1828,7 +1953,6 @@ module audio_array_tb;
       run_frames();
     end else if (!frame_run && case_failures == 0) begin
       run_bist();
-      check_status_file();
       if (test_name == "bist") begin
         check_abandoned_bist(ABANDON_AFTER_CYCLES);
         check_abandoned_bist(ABANDON_AFTER_CYCLES + 1);
