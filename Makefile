@@ -14,6 +14,7 @@ include scripts/targets.mk
 include scripts/flat_timing.mk
 include scripts/signoff.mk
 include scripts/power_reports.mk
+include scripts/mutant_proofs.mk
 
 # reference model and vectors
 model-check:
