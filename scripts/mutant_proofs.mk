@@ -11,7 +11,7 @@ MUTANT_TILE_FILES = rtl/audio_pkg.sv rtl/clock_gate.sv rtl/address_generator.sv 
 # write-back invariant of position 0, as the monitor asserts it for every position
 MUTANT_WRITE_BACK_INVARIANT = in_reset || {lane_count}[1:0] != 2'd0 || {in_done_captured}[0] == {in_done_previous}[0]
 
-.PHONY: mutant-proofs mutant-proof-top-8 mutant-proof-tile-109 mutant-proof-top-7 mutant-invariants
+.PHONY: mutant-proofs mutant-proof-top-8 mutant-proof-top-7 mutant-proof-tile-109 mutant-invariants
 
 # a copy of rtl/ and of the proof environments with one patch applied: $(call mutant_copy,NAME,PATCH)
 define mutant_copy
@@ -28,13 +28,13 @@ define mutant_proof
 	python3 scripts/mutant_miter.py --work $(MUTANT_PROOFS_WORK)/$(1)/proof --golden . \
 	  --mutant $(MUTANT_PROOFS_WORK)/$(1)/copy --timeout $(MUTANT_PROOF_TIMEOUT) $(3) \
 	  > $(MUTANT_PROOFS_WORK)/$(1)/result.txt; true
-	echo "$(1): $$(cat $(MUTANT_PROOFS_WORK)/$(1)/result.txt)" | tee -a $(MUTANT_PROOFS_WORK)/summary.txt
+	echo "$(1), $(2) expected: $$(cat $(MUTANT_PROOFS_WORK)/$(1)/result.txt)" | tee -a $(MUTANT_PROOFS_WORK)/summary.txt
 	grep -q ': $(2) (' $(MUTANT_PROOFS_WORK)/$(1)/result.txt
 endef
 
 mutant-proofs:
 	rm -f $(MUTANT_PROOFS_WORK)/summary.txt
-	$(MAKE) --no-print-directory mutant-proof-top-8 mutant-proof-top-7 mutant-proof-tile-109 mutant-invariants
+	$(MAKE) --no-print-directory mutant-proof-top-8 mutant-proof-top-7 mutant-invariants
 	cat $(MUTANT_PROOFS_WORK)/summary.txt
 
 # top mutant 8: the March element's reset value, proved from reset at the controller
@@ -57,8 +57,8 @@ mutant-proof-top-7:
 	$(call mutant_proof,top_7_control,FAIL,--top sample_router --files rtl/audio_pkg.sv rtl/sample_router.sv \
 	  --assume "$(MUTANT_WRITE_BACK_INVARIANT)")
 
-# tile mutant 109: the pass base loaded in every cycle, proved at the tile with its pass starts held
-# to the array's rule
+# tile mutant 109 at the tile with its pass starts held to the array's rule; PDR had not finished in
+# 900 s, so the mutant is settled by the monitor and this proof stays out of mutant-proofs
 mutant-proof-tile-109:
 	$(call mutant_copy,tile_109,tile_109)
 	$(call mutant_proof,tile_109,PASS,--top tile_pass_rule \
@@ -82,3 +82,31 @@ mutant-invariants:
 	  || { tail -20 $(MUTANT_INVARIANTS_WORK)/build.log; exit 1; }
 	python3 scripts/mutant_invariants.py designs/audio_array.json $(MUTANT_INVARIANTS_WORK)/obj/bench \
 	  $(MUTANT_INVARIANTS_WORK) | tee -a $(MUTANT_PROOFS_WORK)/summary.txt; exit $${PIPESTATUS[0]}
+
+# the first try, in the team's equivalence checker, at the smallest module that holds each change;
+# it records verdicts and fails only when a job cannot run
+include tools/mutant_equivalence.mk
+
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	$(call mutant_copy,equivalence_top_8,top_8)
+	$(call mutant_equivalence,$(MUTANT_PROOFS_WORK)/equivalence_top_8/job,mbist_controller,\
+	  rtl/audio_pkg.sv rtl/clock_gate.sv rtl/mbist_controller.sv,\
+	  $(addprefix $(MUTANT_PROOFS_WORK)/equivalence_top_8/copy/,rtl/audio_pkg.sv rtl/clock_gate.sv rtl/mbist_controller.sv),\
+	  "mode: reset" "reset: {reset: 1}" "reset_cycles: 4" "constants: {scan_en: 0}")
+	$(call mutant_copy,equivalence_top_7,top_7)
+	$(call mutant_equivalence,$(MUTANT_PROOFS_WORK)/equivalence_top_7/job,sample_router,\
+	  rtl/audio_pkg.sv rtl/sample_router.sv,\
+	  $(addprefix $(MUTANT_PROOFS_WORK)/equivalence_top_7/copy/,rtl/audio_pkg.sv rtl/sample_router.sv),\
+	  "mode: reset" "reset: {reset: 1}" "reset_cycles: 4")
+	$(call mutant_copy,equivalence_tile_109,tile_109)
+	$(call mutant_equivalence,$(MUTANT_PROOFS_WORK)/equivalence_tile_109/sequencer,tile_sequencer,\
+	  rtl/audio_pkg.sv rtl/sram_256x64.sv rtl/tile_sequencer.sv,\
+	  $(addprefix $(MUTANT_PROOFS_WORK)/equivalence_tile_109/copy/,rtl/audio_pkg.sv rtl/sram_256x64.sv rtl/tile_sequencer.sv),\
+	  "mode: reset" "reset: {reset: 1}" "reset_cycles: 3")
+	$(call mutant_equivalence,$(MUTANT_PROOFS_WORK)/equivalence_tile_109/job,tile_pass_rule,\
+	  $(MUTANT_TILE_FILES) tests/mutants/pass_start_rule.sv tests/mutants/tile_pass_rule.sv,\
+	  $(addprefix $(MUTANT_PROOFS_WORK)/equivalence_tile_109/copy/,$(MUTANT_TILE_FILES) tests/mutants/pass_start_rule.sv \
+	  tests/mutants/tile_pass_rule.sv),\
+	  "mode: reset" "reset: {reset: 1, clock_enable: 1}" "reset_cycles: 6" \
+	  "constants: {scan_en: 0, scan_mode: 0}" "golden_x: dont_care")

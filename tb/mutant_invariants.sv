@@ -11,6 +11,7 @@ module pass_start_monitor (
 );
 
   logic allowed;
+  logic reset_seen = 1'b0;
   longint unsigned taken = 0;
 
   pass_start_rule u_rule (
@@ -22,8 +23,10 @@ module pass_start_monitor (
     .allowed      (allowed)
   );
 
+  // judged from the first reset on, since the proofs start from any power-up state
   always @(posedge clk) begin
-    if (pass_start === 1'b1 && (clock_enable === 1'b1 || scan_en === 1'b1)) begin
+    reset_seen <= reset_seen || reset === 1'b1;
+    if (reset_seen && pass_start === 1'b1 && (clock_enable === 1'b1 || scan_en === 1'b1)) begin
       taken++;
       if (allowed !== 1'b1) begin
         $error("mutant_invariants: %m takes a pass start at %0t in bist mode or in reset (bist_mode %b)",
@@ -49,10 +52,12 @@ module write_back_monitor
   input logic [TILES*LANES-1:0]          in_done_previous
 );
 
+  logic reset_seen = 1'b0;
   longint unsigned written = 0;
 
   always @(posedge clk) begin
-    if (reset === 1'b0) begin
+    reset_seen <= reset_seen || reset === 1'b1;
+    if (reset_seen && reset === 1'b0) begin
       for (int p = 0; p < TILES * LANES; p++) begin
         if ((in_done_captured[p] ^ in_done_previous[p]) === 1'b1) begin
           written++;
@@ -67,6 +72,67 @@ module write_back_monitor
 
   final begin
     $display("mutant_invariants: %m write-backs %0d", written);
+  end
+
+endmodule
+
+// while a pass runs, the pass base and input address are those of the slot and parity that the
+// sequencer held a cycle earlier
+module pass_base_monitor
+  import audio_pkg::*;
+(
+  input logic                 clk,
+  input logic                 reset,
+  input logic                 pass_active,
+  input logic [SLOT_BITS-1:0] pass_slot,
+  input logic                 pass_parity,
+  input logic [7:0]           pass_base,
+  input logic [7:0]           pass_input_address
+);
+
+  logic [SLOT_BITS-1:0] slot_last;
+  logic                 parity_last;
+  logic                 reset_seen = 1'b0;
+  longint unsigned      checked = 0;
+
+  always @(posedge clk) begin
+    if (reset_seen && reset === 1'b0 && pass_active === 1'b1) begin
+      checked++;
+      if (pass_base !== slot_base(slot_last)
+          || pass_input_address !== slot_base(slot_last) + 8'(WORDS - 2) + 8'(parity_last)) begin
+        $error("mutant_invariants: %m at %0t holds base %0d and input address %0d for slot %0d parity %b",
+               $time, pass_base, pass_input_address, slot_last, parity_last);
+      end
+    end
+    slot_last <= pass_slot;
+    parity_last <= pass_parity;
+    reset_seen <= reset_seen || reset === 1'b1;
+  end
+
+  final begin
+    $display("mutant_invariants: %m pass cycles %0d", checked);
+  end
+
+endmodule
+
+// a lane makes no pass access in the cycle that begins a pass
+module pass_access_monitor (
+  input logic clk,
+  input logic reset,
+  input logic pass_start,
+  input logic pass_active,
+  input logic pass_coefficient_access,
+  input logic pass_state_access
+);
+
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || reset === 1'b1;
+    if (reset_seen && reset === 1'b0 && pass_start === 1'b1 && pass_active === 1'b0
+        && (pass_coefficient_access !== 1'b0 || pass_state_access !== 1'b0)) begin
+      $error("mutant_invariants: %m accesses a memory at %0t in the cycle that begins a pass", $time);
+    end
   end
 
 endmodule
@@ -86,4 +152,23 @@ bind sample_router write_back_monitor u_write_back_monitor (
   .lane_count       (lane_count),
   .in_done_captured (in_done_captured),
   .in_done_previous (in_done_previous)
+);
+
+bind tile_sequencer pass_base_monitor u_pass_base_monitor (
+  .clk                (clk),
+  .reset              (reset),
+  .pass_active        (pass_active),
+  .pass_slot          (pass_slot),
+  .pass_parity        (pass_parity),
+  .pass_base          (pass_base),
+  .pass_input_address (pass_input_address)
+);
+
+bind lane pass_access_monitor u_pass_access_monitor (
+  .clk                     (clk),
+  .reset                   (reset),
+  .pass_start              (pass_start),
+  .pass_active             (pass_active),
+  .pass_coefficient_access (pass_coefficient_access),
+  .pass_state_access       (pass_state_access)
 );
