@@ -477,3 +477,125 @@ cycles without an access``. The same check passes on the RTL as it is
 (release run of ``runs/release_1_2.rst``). The sign-off command's draw still
 counts 96 as a survivor, because it runs only the locked bench. Tile
 mutant 109 and top mutants 7 and 8 have no test that catches them.
+
+Proofs of the survivors that no port shows
+------------------------------------------
+
+Top mutants 7 and 8 and tile mutant 109 change state that no port of the
+array shows in the bench's runs, so no test can catch them. Each is settled
+either by a sequential equivalence proof of the mutated RTL against the frozen
+RTL from reset, or by testbench assertions of the invariant that hides it.
+``make mutant-proofs`` applies each patch of ``tests/mutants/`` to a copy of
+``rtl/`` under ``build/mutant_proofs/``, runs its proof or the assertions,
+prints one line for each and fails unless every mutant is settled. It takes
+2 minutes 18 seconds.
+
+A proof reads both designs with Yosys, turns their clock gates into clock
+enables and their SRAM macros into ports, and holds the state of both in a
+harness. Cycle 0 loads one free power-up state into both, the reset is held
+for the next cycles, and from then on every output must agree. A macro's
+enable is compared in every cycle, its address and write enable when it is
+enabled, and its write data when it writes; its read data is a free input
+shared by both designs. ``scan_en`` is held at 0. SBY proves the assertion
+with ABC's signal correspondence followed by PDR. Each proof has a control,
+a second patch that makes the same change observable, and the control must
+fail, so that a proof cannot pass on an empty set of runs.
+
+The team's equivalence checker was tried first at the smallest module that
+holds each change (``make mutant-equivalence``). It found no relation between
+the registers for mutant 8, a difference at the sequencer's ports for
+mutant 109 and no answer at the tile with the pass starts constrained, and it
+takes no invariant over a design's state, which mutant 7 needs. Its verdicts
+are listed under Mutant equivalence in Tool-specific files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - What settles it
+     - Result
+     - Run
+   * - top 8
+     - the March element resets to 2; a run sets it to 0 when it starts
+     - proof at ``mbist_controller`` from reset, without constraints
+     - proved in 5 s; the control (the run start leaves the element alone)
+       differs 6 cycles after power-up
+     - ``build/mutant_proofs/top_8``
+   * - top 7
+     - the router clears its second parity record of lane position 0 where a
+       send meets a write-back with one sample in flight
+     - proof at ``sample_router`` under the write-back invariant of
+       position 0, and the assertion of that invariant for all 24 positions in
+       the twelve runs
+     - proved in 45 s; 5,593 write-backs, each with a sample in flight; the
+       control (the record cleared where a send finds one sample in flight)
+       differs 19 cycles after power-up
+     - ``build/mutant_proofs/top_7``, ``build/mutant_proofs/invariants``
+   * - tile 109
+     - the sequencer loads the pass base and input address from the held slot
+       and parity in every cycle
+     - assertions in the twelve runs: while a pass runs, both equal the values
+       of the slot and parity held a cycle earlier, and no lane makes a pass
+       access in the cycle that begins a pass
+     - no failure in 1,269,696 pass cycles of the eight tiles
+     - ``build/mutant_proofs/invariants``
+
+The write-back invariant says that the router registers a write-back of a
+lane position only while it counts a sample in flight to it
+(``lane_count`` is not 0 where ``in_done_captured`` and
+``in_done_previous`` differ, out of reset). Without it the count wraps when a
+tile reports a write-back with none in flight, and the router alone is not
+equivalent (the proof fails 17 cycles after power-up). For mutant 109 the
+two assertions together give the mutant's values wherever a lane reads them.
+The same harness also checks the rule under which the tile proof was tried: a
+tile takes a pass start only where its next cycle begins the pass, never in
+``bist_mode`` and never while its registered reset is high (1,736 pass
+starts).
+
+The assertions are in ``tb/mutant_invariants.sv``, which is bound into the
+router, the tiles, their sequencers and their lanes, and built with the
+top-level bench and the RTL in Verilator. ``scripts/mutant_invariants.py``
+runs the twelve runs with the sign-off command's arguments, four at a time,
+and a run passes when its last ``BENCH`` line is ``BENCH PASS``, no error is
+printed and every monitor has printed its count. The build takes about 60 s
+and the runs 20 s. The sign-off bench is unchanged. Each assertion was run on
+a copy of the RTL in which its invariant is broken (``make mutant-invariants
+MUTANT_INVARIANTS_RTL=DIR MUTANT_INVARIANTS_WORK=DIR``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Runs failed
+     - First line
+   * - tile 3 takes ``bist_mode`` as a pass start
+     - 2 of 12
+     - ``u_tile_3.u_pass_start_monitor takes a pass start at 3.000 ns in
+       bist mode or in reset (bist_mode 1)``
+   * - each lane toggles ``sample_in_done`` at a pass start
+     - 9 of 12
+     - ``u_write_back_monitor ... registers a write-back at 49138.000 ns for
+       position 0 with no sample in flight``
+   * - the sequencer loads the pass base only for parity 0
+     - 8 of 12
+     - ``u_tile_0.u_sequencer.u_pass_base_monitor at 59555.000 ns holds base
+       230 and input address 251 for slot 0 parity 1``
+   * - a lane reads its coefficient memory where a pass begins
+     - 9 of 12
+     - ``u_tile_0.lane_slot[0].u_lane.u_pass_access_monitor accesses a
+       memory at 49129.000 ns in the cycle that begins a pass``
+
+The proof of mutant 109 at the tile, with the pass starts held to the rule
+above (``tests/mutants/tile_pass_rule.sv``), was not decided: PDR reached
+frame 6 of the 678-word miter and stopped at the 900 s limit, as the equivalence checker had
+after 503 s. It stays as ``make mutant-proof-tile-109`` and is not part of
+``make mutant-proofs``, so mutant 109 is settled by the assertions alone.
+
+Not checked: the invariants of mutants 7 and 109 hold in the bench's runs,
+which start from one random state each (seed 1), and are not proved for every
+input. The rule on pass starts does not hold for every input either: a
+``bist_mode`` that rises within two cycles of a scheduled pass start delivers
+the start in bist mode, which the interface excludes by calling the input
+static. All proofs hold ``scan_en`` at 0. The sign-off command's draw still
+counts the three mutants as survivors, because it runs only the locked bench.

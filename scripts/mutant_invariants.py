@@ -2,9 +2,6 @@
 """Runs the top-level bench's runs on a build that carries tb/mutant_invariants.sv.
 
 Usage: mutant_invariants.py DESIGN_JSON BENCH WORK
-
-A run passes when its last BENCH line is BENCH PASS, no line reports BENCH FAIL or an error, and every
-monitor has printed its count (eight tiles and the router).
 """
 
 import json
@@ -17,6 +14,8 @@ from pathlib import Path
 MONITORS = 17
 
 
+# a run passes when its last BENCH line is BENCH PASS, nothing reports an error and every monitor
+# has printed its count
 def run(name, plusargs, bench, work):
     log = work / f"{name}.log"
     command = [str(bench.resolve()), "+verilator+seed+1", *plusargs.split(), "+period_ns=1.111"]

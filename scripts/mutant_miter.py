@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Sequential equivalence of a mutated RTL copy with the frozen RTL, from reset, with Yosys and SBY.
-
-Each design is flattened, its clock gates are turned into clock enables, its SRAM macros and its
-flip-flops into ports. The harness below holds the state of both designs, starting them from one
-power-up state, holds the reset for the first cycles, and then asserts that every output agrees.
-A macro's pins are compared only where they act: the enable always, the write enable and address
-when the macro is enabled, the write data when it writes. A macro's read data is a free input
-shared by both designs. The result is PASS only when SBY proves the assertion.
-"""
+"""Proves a mutated copy of the RTL equal to the frozen RTL from reset, with Yosys and SBY."""
 
 import argparse
 import json
@@ -131,6 +123,7 @@ def harness(args, ports):
         text = re.sub(r"\{([^}]+)\}", lambda m: escaped("golden_state." + m[1]), invariant)
         lines.append(f"  always @* if (cycle != 8'd0) assume ({text});")
 
+    # a macro's pins count only where they act, and its read data is one free input for both
     checks = []
     macros = {}
     for port in outputs:
