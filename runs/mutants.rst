@@ -504,8 +504,9 @@ fail, so that a proof cannot pass on an empty set of runs.
 The team's equivalence checker was tried first at the smallest module that
 holds each change (``make mutant-equivalence``). It found no relation between
 the registers for mutant 8, a difference at the sequencer's ports for
-mutant 109 and no answer at the tile with the pass starts constrained, and it
-takes no invariant over a design's state, which mutant 7 needs. Its verdicts
+mutant 109 and no answer at the tile with the pass starts constrained. At the
+router it found mutant 7 through write-backs that no sample preceded, and it
+takes no invariant over a design's state that would exclude them. Its verdicts
 are listed under Mutant equivalence in Tool-specific files.
 
 .. list-table::
