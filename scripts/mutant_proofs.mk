@@ -87,18 +87,24 @@ mutant-invariants:
 # it records verdicts and fails only when a job cannot run
 include tools/mutant_equivalence.mk
 
-.PHONY: mutant-equivalence
-mutant-equivalence:
+.PHONY: mutant-equivalence mutant-equivalence-top-8 mutant-equivalence-top-7 mutant-equivalence-tile-109
+mutant-equivalence: mutant-equivalence-top-8 mutant-equivalence-top-7 mutant-equivalence-tile-109
+
+mutant-equivalence-top-8:
 	$(call mutant_copy,equivalence_top_8,top_8)
 	$(call mutant_equivalence,$(MUTANT_PROOFS_WORK)/equivalence_top_8/job,mbist_controller,\
 	  rtl/audio_pkg.sv rtl/clock_gate.sv rtl/mbist_controller.sv,\
 	  $(addprefix $(MUTANT_PROOFS_WORK)/equivalence_top_8/copy/,rtl/audio_pkg.sv rtl/clock_gate.sv rtl/mbist_controller.sv),\
 	  "mode: reset" "reset: {reset: 1}" "reset_cycles: 4" "constants: {scan_en: 0}")
+
+mutant-equivalence-top-7:
 	$(call mutant_copy,equivalence_top_7,top_7)
 	$(call mutant_equivalence,$(MUTANT_PROOFS_WORK)/equivalence_top_7/job,sample_router,\
 	  rtl/audio_pkg.sv rtl/sample_router.sv,\
 	  $(addprefix $(MUTANT_PROOFS_WORK)/equivalence_top_7/copy/,rtl/audio_pkg.sv rtl/sample_router.sv),\
 	  "mode: reset" "reset: {reset: 1}" "reset_cycles: 4")
+
+mutant-equivalence-tile-109:
 	$(call mutant_copy,equivalence_tile_109,tile_109)
 	$(call mutant_equivalence,$(MUTANT_PROOFS_WORK)/equivalence_tile_109/sequencer,tile_sequencer,\
 	  rtl/audio_pkg.sv rtl/sram_256x64.sv rtl/tile_sequencer.sv,\
@@ -108,5 +114,5 @@ mutant-equivalence:
 	  $(MUTANT_TILE_FILES) tests/mutants/pass_start_rule.sv tests/mutants/tile_pass_rule.sv,\
 	  $(addprefix $(MUTANT_PROOFS_WORK)/equivalence_tile_109/copy/,$(MUTANT_TILE_FILES) tests/mutants/pass_start_rule.sv \
 	  tests/mutants/tile_pass_rule.sv),\
-	  "mode: reset" "reset: {reset: 1, clock_enable: 1}" "reset_cycles: 6" \
-	  "constants: {scan_en: 0, scan_mode: 0}" "golden_x: dont_care")
+	  "mode: reset" "reset: {reset: 1$(comma) clock_enable: 1}" "reset_cycles: 6" \
+	  "constants: {scan_en: 0$(comma) scan_mode: 0}" "golden_x: dont_care")
