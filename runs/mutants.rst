@@ -488,7 +488,7 @@ RTL from reset, or by testbench assertions of the invariant that hides it.
 ``make mutant-proofs`` applies each patch of ``tests/mutants/`` to a copy of
 ``rtl/`` under ``build/mutant_proofs/``, runs its proof or the assertions,
 prints one line for each and fails unless every mutant is settled. It takes
-2 minutes 18 seconds.
+2.3 to 2.8 minutes (two runs).
 
 A proof reads both designs with Yosys, turns their clock gates into clock
 enables and their SRAM macros into ports, and holds the state of both in a
