@@ -504,3 +504,73 @@ saw it fail on a copy with a planted fault.
      - minor
      - A unit ``channel_lookups``.
      - ``make power-reports``
+
+Rows R7 are findings of the test work of release 1.3. Each changed a test;
+none changed the RTL or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - No run sent a sample on the edge that registers a ``frame_sync``
+       pulse or on the edge before it, so an inverted live enable of one
+       column position (channels 15, 39, ... 255) passed every run.
+     - moderate
+     - Samples on both edges of 768 boundaries, for every channel across
+       enable changes, and two samples a channel in one frame at every lane
+       position and in both parities.
+     - ``enables``
+   * - R7-2
+     - The column lookups and the array take channel positions 256 to 263
+       unguarded. Only the scheduler's loading of the processing set from
+       the 256 channel bits keeps them idle, and no check held that.
+     - minor
+     - An assertion that the channels of a frame's outputs rise, which a
+       pass of one of these positions would break.
+     - every run (``positions_256_to_263_never_processed``)
+   * - R7-3
+     - The bench could not see SRAM enables, so an SRAM enabled in every
+       cycle passed every run and was caught only by the memory-enable
+       target.
+     - moderate
+     - The SRAM models count their enabled cycles on request and compare
+       them with the reference model's accesses.
+     - ``workload``, ``half``, ``idle``, ``overrun``, ``backpressure``,
+       ``enables``
+   * - R7-4
+     - The shift run's microcode SRAMs are enabled in 16 cycles fewer than
+       the reference model counts after the program change (1,225 against
+       1,241).
+     - minor
+     - None. The shift run is left out of the enable check, and the cause
+       is open.
+     - none
+   * - R7-5
+     - BIST was only started after other traffic, and its run time was
+       derived, never measured.
+     - minor
+     - BIST starts as the first accepted access after both resets and after
+       the core reset alone, with the status sequence and the fail map
+       checked across each reset and a new start, and the run time printed.
+     - ``bist``, ``bist_fault``
+   * - R7-6
+     - Three survivors of the mutant draws change nothing that a port shows
+       in any run of the bench.
+     - minor
+     - Proofs from reset against the frozen RTL, or assertions of the
+       invariant that hides the change, each seen to fail on a broken copy.
+     - ``make mutant-proofs``
+   * - R7-7
+     - A ``bist_mode`` that rises within two cycles of a scheduled pass start
+       delivers the start in BIST mode. The interface excludes it only by
+       calling ``bist_mode`` static.
+     - minor
+     - None in the design. The invariant harness checks that no pass start
+       arrives in BIST mode in the twelve runs.
+     - ``make mutant-proofs`` (pass-start monitor)

@@ -752,10 +752,13 @@ clock, and its timing is signed off in the ``bist`` mode.
 The controller issues one March operation a cycle. The six elements take
 2,560 operations on the 256 words. With the start cycle, 16 settle cycles
 for the collars' flags and about 10 cycles to read out the flags, a run
-takes about 2,588 core cycles (2.9 us at 900 MHz). This figure is derived
-from the controller's RTL and has not been measured. In the gate-level BIST
-runs of the top's sign-off of release 1.2 the test reported done after 42
-``STATUS`` reads.
+takes about 2,588 core cycles (2.9 us at 900 MHz). The bench's bist and
+bist_fault runs of release 1.3 measure it over five runs, two of them
+started as the first access after a reset. Polling ``STATUS`` every 7
+``pclk`` periods, the first read that shows done ends 2,644 core cycles
+after the start write, and the read before it, 2,581 cycles after, does not
+show it yet. The extra cycles over the March are those of the APB crossing
+and the polling.
 
 Open items
 ----------
@@ -777,10 +780,6 @@ release runs passed with none open. The points below concern the chip.
        the tiles' SRAM rows, which are left to the chip, and M8 and M9 over
        the mesh; the chip needs no blockage of its own
      - see Routing over the block
-   * - BIST run time
-     - about 2,588 core cycles (2.9 us), derived from the RTL and not
-       measured
-     - see Memory BIST
 
 Both sign-off runs of release 1.2 were release runs. The tile's verdict is
 ``SIGNOFF PASS`` with 29 checks passed, and the top's ``SIGNOFF PASS`` with

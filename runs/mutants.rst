@@ -478,6 +478,157 @@ cycles without an access``. The same check passes on the RTL as it is
 counts 96 as a survivor, because it runs only the locked bench. Tile
 mutant 109 and top mutants 7 and 8 have no test that catches them.
 
+
+Release 1.3 bench
+-----------------
+
+The bench and its cases are no longer fixed files, so each survivor of
+release 1.2 got a check written from the interface, or a proof where no port
+can show it (next section). Four checks were added, all in existing runs:
+
+- Samples at a frame boundary (enables run). After the workload frames of
+  the run, a five-word program that copies each input word to the output
+  replaces the workload program, and 803 frames of 90 or 150 cycles follow.
+  Every channel gets a sample on the edge that registers a pulse and one on
+  the edge before it, across a change from disabled to enabled, one from
+  enabled to disabled and a kept enable: 1,536 samples on 768 boundaries.
+  ``edges.hex`` names the frame and cycle of each, and the run fails if
+  ``s_axis_tready`` is low on that edge or a sample is left over. In one
+  frame every channel also gets two samples 7 cycles apart, and the output
+  must carry the second. That covers all 24 lane positions in both parities,
+  with two samples of different parities in flight to one lane position and
+  a send that meets a write-back.
+- The processing-set invariant (every run). The assertion
+  ``positions_256_to_263_never_processed`` requires the channels of a frame's
+  outputs to rise. A pass of slot 10 at lane positions 16 to 23 would send
+  channels 0 to 7 after channel 255 in the same frame.
+- SRAM enables (workload, half, idle, overrun, backpressure and enables
+  runs). With ``+sram_enables=FILE`` each SRAM model counts its enabled
+  cycles from 50 ns on and fails the run with ``$error`` unless the count
+  equals the reference model's accesses of that SRAM in ``sram_enables.txt``
+  of the case. A missing, malformed or incomplete file also fails the run.
+- BIST from the reset state (bist and bist_fault runs). The start is the
+  first access that the APB port accepts after both resets and after the
+  core reset alone. Every ``STATUS`` read of a run must show it running and
+  then done with the expected fail, and the fail map of all 56 SRAMs is
+  checked after every run and every reset. The APB reset alone must keep the
+  result, and the core reset must clear it. Each run prints its time from
+  the start write to the read that first shows done.
+
+Each check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Line printed
+   * - frame boundaries
+     - mutant 33 in a copy of the RTL
+     - ``output 807 (frame 51): expected channel 15 data 0x3c5493ca``, seen
+       ``0x3f2b9a2c`` (channels 15, 39, ... 255)
+   * - frame boundaries
+     - a case with a sample on the cycle after a pulse, where the input is
+       busy
+     - ``s_axis_tready low on cycle 1 of frame 5, where edges.hex record 2
+       places channel 0``
+   * - processing-set invariant
+     - ``processing`` ORed with bit 258 in a copy of the RTL
+     - ``channel 2 sent after channel 255 in one frame, as position 256 + 2
+       of slot 10 would be``
+   * - SRAM enables
+     - tile mutant 96 in a copy of the RTL
+     - ``tile 0 microcode - enabled in 22978 cycles from 50 ns, the reference
+       model accesses it in 17988``
+   * - SRAM enables
+     - one extra coefficient enable after reset
+     - ``tile 0 coefficient 0 enabled in 14191 cycles``, against 14190
+   * - SRAM enables
+     - a missing file, a malformed line, no ``from_ns`` line, no entry
+     - ``cannot read``, ``malformed line``, ``has no from_ns line``, ``has 0
+       entries for tile 6 state 0``
+   * - BIST from reset
+     - ten copies of the RTL with a wrong status, fail map, start or March
+       (start lost after reset, done or map not reset, done or map kept at a
+       new start, APB reset clearing the result, last element dropped, a
+       second start obeyed, a slower run from reset, mutant 8 with a start
+       that no longer clears the element)
+     - for example ``STATUS 0x00000004 in the first read after the core
+       reset, expected running 0, done 0 and fail 0``
+
+The new checks run on the RTL and in the sign-off command's gate-level runs
+of both levels' synthesized and final netlists (the runs of
+``runs/release_1_3.rst``). The draws below are the sign-off command's
+coverage and mutants of commit 637c370 (runs ``d1_top`` and ``d1_tile``,
+``--only lock,design,bench,coverage,mutants``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+     - Lines / branches covered
+   * - top, release 1.2
+     - 27 of 30 (3 proved equivalent, 2 set aside)
+     - 20 of 20 (1 proved equivalent)
+     - 98.3% / 97.4%
+   * - top, release 1.3
+     - 28 of 30 (3 proved equivalent, 2 set aside)
+     - 20 of 20 (1 proved equivalent)
+     - 98.3% / 97.4%
+   * - tile, release 1.2
+     - 30 of 30
+     - 18 of 20 (3 proved equivalent, 1 set aside)
+     - 98.4% / 97.2%
+   * - tile, release 1.3
+     - 30 of 30
+     - 19 of 20 (3 proved equivalent, 1 set aside)
+     - 98.4% / 97.2%
+
+The draw is that of release 1.2, because the RTL is unchanged. Every
+survivor of both releases, and what catches or settles it now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Release 1.3
+   * - top 33
+     - column 1, lane position 3, live enable inverted in the frame-start
+       cycle
+     - caught by the enables run (frame boundaries)
+   * - tile 96
+     - microcode SRAM enabled in every cycle
+     - caught by the idle run (SRAM enables), and by the workload and half
+       runs
+   * - top 7
+     - the router's second parity record of lane position 0 cleared where a
+       send meets a write-back with one sample in flight
+     - survives the draw; proved equivalent under the write-back invariant,
+       which is asserted in the twelve runs (next section)
+   * - top 8
+     - the March element resets to 2
+     - survives the draw; proved equivalent from reset (next section)
+   * - tile 109
+     - the pass base loaded in every cycle
+     - survives the draw; settled by assertions in the twelve runs, and its
+       proof is undecided (next section)
+
+The enables run reaches the send that meets a write-back at lane position 0
+(258 times over the 24 positions, counted in a copy of the RTL with print
+statements), and mutant 7 still passes it, because the corrupted record is
+written again before it is read.
+
+The SRAM enable check leaves out four runs. In the shift run every
+microcode SRAM is enabled in 16 cycles fewer than the reference model counts
+(1,225 against 1,241) after the program change, and the cause was not found.
+The config and apb_reset runs add the bench's own memory-window reads, which
+the count does not model, and the count does not cover the core resets in
+the middle of the core_reset run. The check compares totals, so an extra
+enable and a missing one in the same SRAM would cancel out.
+
 Proofs of the survivors that no port shows
 ------------------------------------------
 
@@ -599,4 +750,6 @@ input. The rule on pass starts does not hold for every input either: a
 ``bist_mode`` that rises within two cycles of a scheduled pass start delivers
 the start in bist mode, which the interface excludes by calling the input
 static. All proofs hold ``scan_en`` at 0. The sign-off command's draw still
-counts the three mutants as survivors, because it runs only the locked bench.
+counts the three mutants as survivors, since its own proof, made at the
+module with the instances around it cut out, finds a difference or no answer
+for each, and no run of the bench can fail on them.
