@@ -639,7 +639,9 @@ RTL from reset, or by testbench assertions of the invariant that hides it.
 ``make mutant-proofs`` applies each patch of ``tests/mutants/`` to a copy of
 ``rtl/`` under ``build/mutant_proofs/``, runs its proof or the assertions,
 prints one line for each and fails unless every mutant is settled. It takes
-2.3 to 2.8 minutes (two runs).
+2.3 to 2.8 minutes (two runs on the bench of release 1.2), and longer
+with the enables run of release 1.3. The figures below are those of the run
+on commit 72199b2, with the bench of release 1.3.
 
 A proof reads both designs with Yosys, turns their clock gates into clock
 enables and their SRAM macros into ports, and holds the state of both in a
@@ -680,7 +682,7 @@ are listed under Mutant equivalence in Tool-specific files.
      - proof at ``sample_router`` under the write-back invariant of
        position 0, and the assertion of that invariant for all 24 positions in
        the twelve runs
-     - proved in 45 s; 5,593 write-backs, each with a sample in flight; the
+     - proved; 7,129 write-backs, each with a sample in flight; the
        control (the record cleared where a send finds one sample in flight)
        differs 19 cycles after power-up
      - ``build/mutant_proofs/top_7``, ``build/mutant_proofs/invariants``
@@ -690,7 +692,7 @@ are listed under Mutant equivalence in Tool-specific files.
      - assertions in the twelve runs: while a pass runs, both equal the values
        of the slot and parity held a cycle earlier, and no lane makes a pass
        access in the cycle that begins a pass
-     - no failure in 1,269,696 pass cycles of the eight tiles
+     - no failure in 1,372,224 pass cycles of the eight tiles
      - ``build/mutant_proofs/invariants``
 
 The write-back invariant says that the router registers a write-back of a
@@ -702,7 +704,7 @@ equivalent (the proof fails 17 cycles after power-up). For mutant 109 the
 two assertions together give the mutant's values wherever a lane reads them.
 The same harness also checks the rule under which the tile proof was tried: a
 tile takes a pass start only where its next cycle begins the pass, never in
-``bist_mode`` and never while its registered reset is high (1,736 pass
+``bist_mode`` and never while its registered reset is high (8,144 pass
 starts).
 
 The assertions are in ``tb/mutant_invariants.sv``, which is bound into the
