@@ -178,13 +178,12 @@ module fakeram_256x64 (
         end
       end
     end
-  end
 
-  // counting starts once the core reset has acted
-  initial begin
-    wait (enables_judged);
-    #(enables_from);
-    enables_counting = 1'b1;
+    // a delay here rather than a wait in a block of its own, which slowed every run
+    if (enables_judged) begin
+      #(enables_from);
+      enables_counting = 1'b1;
+    end
   end
 
   always @(posedge clk) begin
