@@ -189,16 +189,14 @@ Checks of the change
 
 * ``make top-rtl-equivalence`` proves a netlist of the RTL at commit
   234a9ec equivalent to the RTL of release 1.1 (mode replace, ``scan_en``
-  held at 0, the rule on clock and reset control off)::
+  held at 0, the rule on clock and reset control off), with a checked
+  certificate.
 
-     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-
-  It fails on two copies with a planted fault: the frame-start selection
-  swapped in every column, and the live enable of one lane position
-  inverted in the frame-start cycle (mutant 33 below)::
-
-     [eqcheck] Found difference for PO: s_axis_tready (index 0)
-     [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+  It fails on two copies with a planted fault, with a difference at
+  ``s_axis_tready``: the frame-start selection swapped in every column,
+  and the live enable of one lane position inverted in the frame-start
+  cycle (mutant 33 below). The log lines are under Equivalence include in
+  Tool-specific files.
 
 * The 16 locked top-level runs pass, and so does the tile's bench.
 * The mutation run at the top catches enough mutants to pass, but the
