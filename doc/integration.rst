@@ -12,13 +12,17 @@ return output samples and memory-window read data from the tiles, and four
 154.656 x 98.28 um. The block runs in three modes, ``func``, ``shift`` and
 ``bist``.
 
-This manual describes release 1.2, commit ead0488. The figures below come
-from its release run: from a clean checkout of that commit,
+This manual describes release 1.3, commit 01cd2ff. Release 1.3 keeps the
+RTL, constraints, flow and layouts of release 1.2 (commit ead0488) and
+changes only the testbench, its cases and the SRAM simulation models. Its
+final DEF files equal release 1.2's byte for byte. The figures below come
+from the release run of release 1.2: from a clean checkout of that commit,
 ``make signoff SIGNOFF_RUN_ARGS=--release`` built both levels from the
 committed files to GDS, ran the sign-off command's release run on each and
-then every check of the project's own. A figure from any other run names
-that run. Releases 1.1 (commit 429022f) and 1.0 (commit 3206552) are
-superseded and can still be built from their commits.
+then every check of the project's own. The release run of release 1.3 gave
+the same figures. A figure from any other run names that run. Releases 1.1
+(commit 429022f) and 1.0 (commit 3206552) are superseded and can still be
+built from their commits.
 
 Changes from release 1.1
 ------------------------
@@ -763,8 +767,8 @@ and the polling.
 Open items
 ----------
 
-The sign-off configuration of release 1.2 lists no pending item, and both
-release runs passed with none open. The points below concern the chip.
+The sign-off configurations of releases 1.2 and 1.3 list no pending item,
+and the release runs of both passed with none open. The points below concern the chip.
 
 .. list-table::
    :header-rows: 1

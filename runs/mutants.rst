@@ -560,7 +560,8 @@ The new checks run on the RTL and in the sign-off command's gate-level runs
 of both levels' synthesized and final netlists (the runs of
 ``runs/release_1_3.rst``). The draws below are the sign-off command's
 coverage and mutants of commit 637c370 (runs ``d1_top`` and ``d1_tile``,
-``--only lock,design,bench,coverage,mutants``).
+``--only lock,design,bench,coverage,mutants``). Both release runs of
+``runs/release_1_3.rst`` drew the same verdicts.
 
 .. list-table::
    :header-rows: 1
@@ -629,6 +630,45 @@ the count does not model, and the count does not cover the core resets in
 the middle of the core_reset run. The check compares totals, so an extra
 enable and a missing one in the same SRAM would cancel out.
 
+Run time
+~~~~~~~~
+
+Only the enables, bist and bist_fault runs simulate longer. The enables run
+goes from 83 to 166 us of simulated time, and the two BIST runs from 30 to
+41 us together. The other checks cost little per cycle. The figures below
+come from paired runs of both benches at the top, started together with
+three threads each beside the release run of ``runs/release_1_3.rst``, so
+that both saw the same load (``--only lock,design,bench,gatesim``; bench of
+release 1.2 at commit ead0488, bench of release 1.3 at commit 01cd2ff, on
+release 1.2's netlists). They are CPU seconds summed over the runs, and
+unchanged runs such as config vary by up to 20% between the two, which is
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Release 1.2 bench
+     - Release 1.3 bench
+   * - twelve runs on the RTL
+     - 29.9 s
+     - 36.5 s
+   * - enables run on the RTL
+     - 2.6 s
+     - 4.3 s
+   * - gate level, 96 runs (twelve runs from four starts on two netlists)
+     - 405.0 s
+     - 447.2 s
+   * - enables run at gate level (eight runs)
+     - 33.1 s
+     - 57.3 s
+   * - bist and bist_fault at gate level (sixteen runs)
+     - 9.9 s
+     - 14.0 s
+
+The release run of release 1.3 reports 32.8 s for the twelve runs at the
+tile level, where the sign-off command notes any total over 40 s.
+
 Proofs of the survivors that no port shows
 ------------------------------------------
 
@@ -640,8 +680,9 @@ RTL from reset, or by testbench assertions of the invariant that hides it.
 ``rtl/`` under ``build/mutant_proofs/``, runs its proof or the assertions,
 prints one line for each and fails unless every mutant is settled. It takes
 2.3 to 2.8 minutes (two runs on the bench of release 1.2), and longer
-with the enables run of release 1.3. The figures below are those of the run
-on commit 72199b2, with the bench of release 1.3.
+with the enables run of release 1.3. The figures below are those of the runs
+on commit 72199b2 and on commit 1e3d3e0, whose code is that of release 1.3
+(2.6 minutes), which gave the same counts.
 
 A proof reads both designs with Yosys, turns their clock gates into clock
 enables and their SRAM macros into ports, and holds the state of both in a

@@ -83,3 +83,14 @@ release-1-2-flat-timing,2026-12-21,array,flat,0.031,,0.015,,,134425,ead0488,met:
 release-1-2-clock-arrivals,2026-12-21,array,final,,,,,,,ead0488,met: port registers within 3.3 ps of the mean at SS and 4.7 ps at FF; all 37399 clock pins within 52.9 ps (SS)
 release-1-2-targets,2026-12-21,array,final,,,,,,,ead0488,own targets met: spine 11.88 um; SLVT 12.49% and 7.84%; clock-gated 97.07%; idle 3.1%; half 52.1%; every other channel 55.9%; IR sum 1.445% VDD 1.473% VSS
 top-rtl-equivalence-1-2,2026-12-21,audio_array,rtl,,,,,,,ead0488,netlist of the frozen RTL equivalent to the RTL of release 1.1 (scan held off; control rule off)
+bench-1-3-draw-top,2026-12-21,audio_array,function,,,,,,,637c370,signoff --only lock design bench coverage mutants: mutants 28 of 30 and 20 of 20 (33 caught by enables); lines 98.3% branches 97.4%; survivors 7 and 8
+bench-1-3-draw-tile,2026-12-21,audio_tile,function,,,,,,,637c370,signoff --only lock design bench coverage mutants: mutants 30 of 30 and 19 of 20 (96 caught by idle); lines 98.4% branches 97.2%; survivor 109
+mutant-proofs-1,2026-12-21,array,proof,,,,,,,72199b2,make mutant-proofs: top 8 proved from reset; top 7 proved under the write-back invariant asserted in the 12 runs (7129 write-backs); tile 109 settled by assertions (1372224 pass cycles); tile 109 proof undecided at 900 s
+release-1-3-first-tile,2026-12-21,audio_tile,signoff,0.031,,0.014,,0,15200,637c370,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 29 checks pass; bench runs 45 s in all (over 40 s; slowed by a wait in the SRAM models)
+release-1-3-first-top,2026-12-21,audio_array,signoff,0.150,,0.016,,0,134425,637c370,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 30 checks pass; 154.29 mW; bench runs 43 s in all; every own check passes; DEF equal to release 1.2 and GDS equal with dates masked
+bench-time-models,2026-12-21,array,function,,,,,,,01cd2ff,release 1.2 bench --only lock design bench -j 4: 28.2 s with its own SRAM models; 42.4 s with those of 637c370; 23.4 s with those of 01cd2ff
+mutant-proofs-2,2026-12-21,array,proof,,,,,,,1e3d3e0,make mutant-proofs on the code of release 1.3: pass in 2.6 min; the same counts as at 72199b2
+release-1-3-tile,2026-12-21,audio_tile,signoff,0.031,,0.014,,0,15200,01cd2ff,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 29 checks pass; 18.98 mW; mutants 30 of 30 and 19 of 20; bench runs 32.8 s in all; final DEF equal to release 1.2 and GDS equal with dates masked
+release-1-3-top,2026-12-21,audio_array,signoff,0.150,,0.016,,0,134425,01cd2ff,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 30 checks pass; 154.29 mW; IR 0.976% VDD 0.950% VSS; mutants 28 of 30 and 20 of 20; bench runs 30.2 s in all; final DEF equal to release 1.2 and GDS equal with dates masked
+release-1-3-own-checks,2026-12-21,array,final,0.031,,0.015,,,134425,01cd2ff,flat timing met (+31.2 ps setup SS; +14.5 ps hold FF); clock arrivals met; IR sum 1.445% VDD 1.473% VSS; targets met with release 1.2's figures; scan shift; four-state check; hand-off
+release-1-2-rebuild,2026-12-21,array,final,,,,,,,ead0488,clean checkout built to final DEF and GDS of both levels (make tile-abstract top-final) as the reference of make layout-compare
