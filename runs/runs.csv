@@ -94,3 +94,4 @@ release-1-3-tile,2026-12-21,audio_tile,signoff,0.031,,0.014,,0,15200,01cd2ff,mak
 release-1-3-top,2026-12-21,audio_array,signoff,0.150,,0.016,,0,134425,01cd2ff,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 30 checks pass; 154.29 mW; IR 0.976% VDD 0.950% VSS; mutants 28 of 30 and 20 of 20; bench runs 30.2 s in all; final DEF equal to release 1.2 and GDS equal with dates masked
 release-1-3-own-checks,2026-12-21,array,final,0.031,,0.015,,,134425,01cd2ff,flat timing met (+31.2 ps setup SS; +14.5 ps hold FF); clock arrivals met; IR sum 1.445% VDD 1.473% VSS; targets met with release 1.2's figures; scan shift; four-state check; hand-off
 release-1-2-rebuild,2026-12-21,array,final,,,,,,,ead0488,clean checkout built to final DEF and GDS of both levels (make tile-abstract top-final) as the reference of make layout-compare
+ci-1-3,2026-12-21,array,ci,,,,,,,96e17ce,.ci/run on a clean clone with an empty HOME: 13 of 13 pass in about 18 min (bench coverage and mutants 192 s tile and 454 s top)
