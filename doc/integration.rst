@@ -491,8 +491,10 @@ distance from the west end (specification, section Read-back chains). A
 memory-window read takes 16 to 19 core cycles from the request to the data
 and a write 12 to 15, with ``pready`` low meanwhile. The delay lies inside
 the APB handshake and needs no budget. An output request takes 11 to 14
-core cycles from one issue to the next, so the 24 outputs of a pass drain
-in at most 336 cycles, well within the 834 cycles between pass starts.
+core cycles from one issue to the next, by the tile's position, and one
+cycle more for each disabled channel position between them, so the 24
+outputs of a pass drain in at most 336 cycles, well within the 834 cycles
+between pass starts.
 
 Resets
 ------

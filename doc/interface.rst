@@ -128,7 +128,8 @@ ends, and while the router's two-entry input buffer is full.
 The first ``frame_sync`` after reset starts frame 0 (parity 0). A sample
 accepted on the clock edge that registers a ``frame_sync`` pulse belongs to
 the new frame, and one accepted a cycle earlier to the old frame. The input
-accepts about one sample every two cycles.
+accepts about one sample every two cycles, and at most one every four cycles
+to one lane position (one channel, or channels ``8 x LANES`` apart).
 
 AXI4-Stream sample output
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,14 +146,20 @@ Register map
 
 Registers are 32 bits wide at word addresses on ``paddr``. A write to a
 read-only register is ignored, and an access to an unmapped address, or with
-``paddr[1:0]`` not zero, ends with ``pslverr``. Every register except
-``MEM_SELECT`` resets with the core. ``MEM_SELECT`` stays accessible in
+``paddr[1:0]`` not zero, ends with ``pslverr``. Except for an access in
+flight when ``rst_n`` falls (see Resets), an access that ends with
+``pslverr`` has no other effect. Bits that the table does not list read 0
+and ignore writes. Every register except ``MEM_SELECT`` resets with the
+core. ``MEM_SELECT`` has no reset: it is unknown after power-up and keeps
+its value through both resets. It stays accessible in
 ``bist_mode``; only ``MEM_DATA`` and ``MEM_DATA_HIGH`` end with ``pslverr``
 there. A ``MEM_DATA_HIGH`` write loads the staging register of every tile,
 whatever the tile fields, because each tile has one. ``BIST_CONTROL`` reads
-as 0, and a start while a run is in progress is ignored.
-``prdata`` changes only in the cycle in which ``pready`` ends an access, and
-holds its value between accesses.
+as 0, and a start while a run is in progress is ignored. A ``STATUS``
+overrun clear in the cycle of a new overrun leaves the flag set, and a
+``DROPPED_PASSES`` clear in the cycle of new drops leaves them counted.
+``prdata`` changes only in the cycle in which ``pready`` ends an access,
+holds its value between accesses, and ``presetn`` clears it.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +177,9 @@ holds its value between accesses.
      - RO, W1C
      - 0 overrun (sticky, write 1 to clear), 1 frame in progress (a pass
        runs or a pass of the frame has not started), 2 BIST done, 3 BIST fail
-       (any macro), 4 BIST running
+       (any macro), 4 BIST running. BIST done, BIST fail and the
+       ``BIST_FAIL`` map hold until the next start or a core reset, and a
+       run abandoned when ``bist_mode`` falls leaves done at 0
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
@@ -187,7 +196,12 @@ holds its value between accesses.
      - ``MEM_SELECT``
      - RW
      - 7:0 word address, 9:8 memory (0 microcode, 1 coefficient, 2 state),
-       11:10 lane, 14:12 tile, 16 all lanes, 17 all tiles
+       11:10 lane, 14:12 tile, 16 all lanes, 17 all tiles. Memory code 3,
+       or a lane of ``LANES`` or more in a coefficient or state access,
+       selects no memory: a read returns 0, a ``MEM_DATA`` write is
+       ignored, neither ends with ``pslverr``, and ``MEM_DATA`` still
+       increments the address. A state write with bit 16 set writes every
+       lane, whatever the lane field
    * - 0x044
      - ``MEM_DATA``
      - RW
@@ -320,16 +334,19 @@ Resets
    * - Event
      - Outcome
    * - ``rst_n`` falls
-     - ``s_axis_tready`` and ``m_axis_tvalid`` fall as soon as the core's
-       reset synchronizer asserts (two ``clk`` edges); passes, queues,
-       enables and registers return to reset; SRAM contents are kept; an APB
-       access in flight ends with ``pslverr`` and may have taken effect
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third
+       ``clk`` edge after ``rst_n`` falls; passes, queues, enables and
+       registers return to reset; SRAM contents are kept; an APB access in
+       flight ends with ``pslverr`` and may have taken effect, also after
+       the reset ends, when its register keeps the written value
    * - ``rst_n`` rises
      - the core stays in reset for 17 cycles after its synchronizer
        releases, and tiles one cycle more; APB accesses end with
        ``pslverr`` until the core-in-reset level, held 32 core cycles after
-       the core reset ends, has crossed into ``pclk``; the first
-       ``frame_sync`` after that starts frame 0
+       the core reset ends, has crossed into ``pclk``; counting the first
+       ``clk`` edge after ``rst_n`` rises as edge 1, ``s_axis_tready`` rises
+       after edge 21, and the first ``frame_sync`` registered at edge 20 or
+       later starts frame 0
    * - ``presetn`` falls
      - the APB side returns to idle and drops its request; the core keeps
        running, completes or drops an access whose request fell without

@@ -105,6 +105,56 @@ for the conditions above. From the overrunning ``frame_sync`` until the pass
 in progress ends, the router accepts no sample (``s_axis_tready`` is low),
 because new samples carry the parity that pass is still reading.
 
+A pass ends, for this rule, at the ``clk`` edge at which the scheduler has
+seen the ``pass_done`` toggle of every tile. A ``frame_sync`` registered at
+that edge or later finds the pass ended, and one registered an edge earlier
+overruns. With ``m_axis_tready`` high and the outputs of earlier passes
+sent, the pass's first output transfers on ``m_axis`` at the
+(15 + t % 4 + p)th edge after the pass end, where p is the pass's first
+enabled channel position (``c % (8 x LANES)``) and t = p / ``LANES``
+its tile. ``m_axis_tvalid`` rises one edge earlier. With three lanes the
+figures are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile of p
+     - Lane 0
+     - Lane 1
+     - Lane 2
+   * - 0
+     - 15
+     - 16
+     - 17
+   * - 1
+     - 19
+     - 20
+     - 21
+   * - 2
+     - 23
+     - 24
+     - 25
+   * - 3
+     - 27
+     - 28
+     - 29
+   * - 4
+     - 27
+     - 28
+     - 29
+   * - 5
+     - 31
+     - 32
+     - 33
+   * - 6
+     - 35
+     - 36
+     - 37
+   * - 7
+     - 39
+     - 40
+     - 41
+
 Cycle budget
 ~~~~~~~~~~~~
 
@@ -311,7 +361,10 @@ The output capture must come at least one cycle before ``END`` reaches R.
 The pass ends ``END_DRAIN_CYCLES`` (10) cycles after ``END``'s decode cycle
 D. At that edge each enabled lane pushes its output register into its
 output queue and the tile toggles ``pass_done``. The output register is
-cleared to zero at ``pass_start``.
+cleared to zero at ``pass_start``. The register file, the shift registers,
+the product, both partial sums with their flags and the fold result keep
+their values from one pass to the next, and a core reset clears them to
+zero.
 
 Multiplier arithmetic
 ~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +391,7 @@ sticky special flag ``x``.
 
 A product enters as ``m = {1'b0, 1'b1, fraction[22:0], 15'b0}`` and its own
 exponent; a zero product enters as ``m = 0``, ``e = 0``. An infinite or NaN
-product sets ``x``.
+product sets ``x``. A restart replaces the flag of its phase as well.
 
 The accumulator has two partial-sum registers, one for each phase. The
 product of a word at R enters in cycle t = R + 4 and belongs to phase
@@ -414,11 +467,11 @@ Address generators
 
 Each lane has a coefficient and a state ``address_generator`` with an offset,
 a stride and a modulo length (8 bits each). The address is ``slot base +
-offset``. A post-incrementing access sets the offset to ``offset + stride``,
-less ``length`` when that is at least ``length``. ``SETC`` and ``SETS`` load
-all three in cycle R, and an access in R + 1 uses the new values. The
-program keeps ``stride < length <= WORDS``. Offsets are not reset at pass
-start.
+offset``, modulo 256. A post-incrementing access sets the offset to
+``offset + stride``, less ``length`` when that is at least ``length``.
+``SETC`` and ``SETS`` load all three in cycle R, and an access in R + 1 uses
+the new values. The program keeps ``stride < length <= WORDS``. Offsets are
+not reset at pass start.
 
 Shift links
 ~~~~~~~~~~~
@@ -530,7 +583,8 @@ reset, which lasts longer than the seven cycles they need to settle.
 
 An output request takes 11 to 14 cycles from one issue to the next, by the
 tile's position (11 for every tile with 32-bit buses and a fixed delay),
-so the 24 outputs of a pass drain in at most 336 cycles, well within the
+and one cycle more for each disabled channel position between them, so the
+24 outputs of a pass drain in at most 336 cycles, well within the
 834 cycles between pass starts. The barrier waits only for the outputs of
 the pass started two before, so a program of fewer than about 345 cycles
 with all 24 positions of a slot enabled is limited by the drain (270 cycles
