@@ -310,13 +310,18 @@ module apb_register_file
 
   // register writes
   logic write_strobe;
+  logic bist_start_write;
 
   assign write_strobe = state == EXECUTE && command_write && mapped;
+  assign bist_start_write = write_strobe && hit_bist && command_wdata[0] && bist_mode;
 
   always_ff @(posedge access_clock) begin
     if (reset) begin
       channel_enable <= '0;
       irq_enable <= 1'b0;
+    end else if (bist_start_write) begin
+      // a BIST start disables every channel
+      channel_enable <= '0;
     end else if (write_strobe) begin
       if (hit_irq) begin
         irq_enable <= command_wdata[0];
@@ -352,7 +357,7 @@ module apb_register_file
     end else begin
       clear_overrun <= write_strobe && hit_status && command_wdata[0];
       clear_dropped <= write_strobe && hit_dropped;
-      bist_start <= write_strobe && hit_bist && command_wdata[0] && bist_mode;
+      bist_start <= bist_start_write;
     end
   end
 

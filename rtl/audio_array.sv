@@ -168,6 +168,7 @@ module audio_array
   logic                     overrun;
   logic [15:0]              dropped_passes;
   logic                     frame_in_progress;
+  logic                     bist_start;
   logic                     output_waiting;
   logic [TILE_BITS-1:0]     output_tile;
   logic [READBACK_BITS-1:0] output_chain_data;
@@ -177,6 +178,7 @@ module audio_array
     .reset             (scheduler_reset),
     .bist_mode         (bist_mode_registered),
     .scan_en           (scan_en),
+    .clear_sets        (bist_start),
     .frame_sync        (frame_sync),
     .channel_enable    (channel_enable),
     .frame_start       (frame_start),
@@ -312,7 +314,6 @@ module audio_array
   assign slot_occupied = column_occupied[0];
 
   // registers and memory window
-  logic                             bist_start;
   logic                             bist_running;
   logic                             bist_done;
   logic [TILES*MACROS_PER_TILE-1:0] bist_fail_map;

@@ -5,6 +5,7 @@ module channel_scheduler
   input  logic                        reset,
   input  logic                        bist_mode,
   input  logic                        scan_en,
+  input  logic                        clear_sets,
 
   input  logic                        frame_sync,
   input  logic [CHANNELS-1:0]         channel_enable,
@@ -52,18 +53,18 @@ module channel_scheduler
     frame_start <= frame_sync;
   end
 
-  // enable sets, clocked only at a frame start or in reset
+  // enable sets, clocked only at a frame start, a BIST start or in reset
   logic                set_clock;
 
   clock_gate u_set_clock_gate (
     .clk         (clk),
-    .enable      (frame_start | reset),
+    .enable      (frame_start | clear_sets | reset),
     .test_enable (scan_en),
     .gated_clock (set_clock)
   );
 
   always_ff @(posedge set_clock) begin
-    if (reset) begin
+    if (reset || clear_sets) begin
       acceptance <= '0;
       processing <= '0;
     end else begin
@@ -192,6 +193,10 @@ module channel_scheduler
         remaining <= remaining & ~next_onehot;
         first_pass <= 1'b0;
         frame_has_pass <= 1'b1;
+      end else if (bist_mode && remaining != '0) begin
+        // passes waiting in bist mode are dropped, uncounted
+        remaining <= '0;
+        mark_last <= frame_has_pass;
       end
     end
   end

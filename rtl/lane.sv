@@ -493,8 +493,9 @@ module lane (
 
   assign pass_state_access = (state_read_r | state_write_r) & lane_running;
   assign config_state_grant = config_state_request & ~pass_state_access;
-  assign sample_grant = sample_pending & ~pass_state_access & ~config_state_request;
-  assign state_enable = pass_state_access | config_state_request | sample_pending;
+  // samples wait out bist mode, in which the BIST owns the memory
+  assign sample_grant = sample_pending & ~bist_mode & ~pass_state_access & ~config_state_request;
+  assign state_enable = pass_state_access | config_state_request | (sample_pending & ~bist_mode);
 
   always_comb begin
     if (pass_state_access) begin

@@ -56,11 +56,18 @@ module tile_sequencer
   logic        outer_branch;
   logic        control_word;
   logic        end_word;
+  logic        stop;
+  logic        fetch_end;
   logic        outer_loop_word;
   logic        inner_loop_word;
 
+  // a pass that starts or is fetching in bist mode ends at once, as at its end word,
+  // since the microcode memory belongs to the BIST; its pass_done still toggles
+  assign stop = bist_mode & (pass_start | fetch_active);
+  assign fetch_end = end_word | stop;
+
   // no fetch in the cycle that decodes the end word, whose successor would be discarded
-  assign fetch = pass_begin | (fetch_active & ~end_word);
+  assign fetch = pass_begin | (fetch_active & ~fetch_end);
   assign inner_branch = program_counter == inner_last && inner_count != 12'd0;
   assign outer_branch = !inner_branch && program_counter == outer_last && outer_count != 12'd0;
 
@@ -87,8 +94,8 @@ module tile_sequencer
       program_counter <= '0;
       word_pending <= 1'b0;
     end else begin
-      word_pending <= fetch & ~end_word;
-      if (end_word) begin
+      word_pending <= fetch & ~fetch_end;
+      if (fetch_end) begin
         fetch_active <= 1'b0;
         program_counter <= '0;
       end else if (fetch) begin
@@ -104,7 +111,7 @@ module tile_sequencer
 
   // loop counters, cleared at the end so a new pass starts with none
   always_ff @(posedge clk) begin
-    if (reset || end_word) begin
+    if (reset || fetch_end) begin
       outer_count <= '0;
       inner_count <= '0;
       outer_first <= '0;
@@ -159,7 +166,7 @@ module tile_sequencer
       pass_active <= 1'b0;
       pass_done <= 1'b0;
     end else begin
-      if (end_word) begin
+      if (fetch_end) begin
         drain_count <= DRAIN_LOAD;
       end else if (drain_count != '0) begin
         drain_count <= drain_count - DRAIN_BITS'(1);
