@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := all
-.PHONY: all model-check vectors vectors-check bench bench-tile early ci clean
+.PHONY: all model-check vectors vectors-check sram-derates bench bench-tile early ci clean
 
 all: tile-place top-place
 
@@ -26,6 +26,10 @@ vectors:
 # the committed vectors must be what the generator writes
 vectors-check: vectors
 	git diff --exit-code --stat -- tests/cases
+
+# SRAM corner factors from the kit's flip-flop libraries, against the tile's derates
+sram-derates:
+	$(PYTHON) scripts/sram_derates.py
 
 # testbench, coverage and mutants through the sign-off command
 bench:

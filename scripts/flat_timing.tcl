@@ -173,13 +173,8 @@ if {[catch {
   }
   set_propagated_clock [all_clocks]
 
-  # on-chip variation, and 10% on the SRAMs, whose views are typical only
-  set_timing_derate -early -cell_delay 0.95
-  set_timing_derate -early -net_delay 0.95
-  set_timing_derate -late -cell_delay 1.05
-  set_timing_derate -late -net_delay 1.05
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+  # on-chip variation, and the SRAMs' corner factors: the tile's own derates file
+  source constraints/audio_tile/derates.sdc
 
   # The port loads of the SDC reach the timer only when the parasitics of their nets are read
   # after them, so the level's own file is read once more.

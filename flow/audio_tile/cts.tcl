@@ -35,6 +35,26 @@ while {[llength $nets]} {
         }
     }
 }
+# The SRAMs launch the tile's slowest paths (reads into the multipliers), and their clock
+# pins sit a buffer behind a leaf. Each SRAM buffer is fed sram_levels_up buffer levels above
+# the leaf net, so the SRAMs are clocked ahead of the registers they launch into (useful skew);
+# the paths into the SRAMs, with far more margin, give up as much.
+set sram_levels_up 3
+proc feeding_net {net levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set index 0
 foreach pin $::sram_clock_pins {
@@ -48,6 +68,8 @@ foreach pin $::sram_clock_pins {
             set best_distance $distance
         }
     }
+    set leaf_net $best
+    set best [feeding_net $best $sram_levels_up]
     set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
@@ -56,7 +78,7 @@ foreach pin $::sram_clock_pins {
     $pin connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    utl::info FLW 910 [format "[[$pin getInst] getName] clocked from [$best getName], %.1f um from its leaf" \
+    utl::info FLW 910 [format "[[$pin getInst] getName] clocked from [$best getName], above leaf net [$leaf_net getName] %.1f um away" \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     incr index
 }
