@@ -750,10 +750,16 @@ the controller reads each tile's seven flags one at a time over the tile's
    ``7 t + m`` belongs to tile ``t`` and macro ``m`` (0 to 2 coefficient
    memory of lane ``m``, 3 to 5 state memory of lane ``m - 3``, 6 the
    microcode memory).
+#. Drive ``bist_mode`` to 0, load the microcode, coefficient and state
+   memories through the memory window, and write ``CHANNEL_ENABLE``. The
+   start write of step 2 cleared ``CHANNEL_ENABLE``, so no frame runs a
+   pass between the run and this step.
 
-While ``bist_mode`` is 1 the sequencers stay idle, ``s_axis_tready`` is low
-and memory-window accesses end with ``pslverr``. BIST runs at the core
-clock, and its timing is signed off in the ``bist`` mode.
+``frame_sync`` may keep running at its nominal period throughout, and no
+reset is needed. While ``bist_mode`` is 1 the sequencers stay idle, the
+passes of a frame end at once or are dropped, ``s_axis_tready`` is low and
+memory-window accesses end with ``pslverr``. BIST runs at the core clock,
+and its timing is signed off in the ``bist`` mode.
 
 The controller issues one March operation a cycle. The six elements take
 2,560 operations on the 256 words. With the start cycle, 16 settle cycles

@@ -355,7 +355,10 @@ Resets
      - the first access is accepted in the next ``pclk`` cycle and waits, with
        ``pready`` low, until the core has finished any dropped access
    * - ``bist_mode`` rises or falls
-     - static test control; a BIST run in progress is abandoned when it
-       falls, and SRAM contents are lost
+     - a BIST run in progress is abandoned when it falls, and SRAM contents
+       are lost; at any point of a frame, a pass that starts or fetches
+       while it is 1 ends at once and the frame's waiting passes are
+       dropped uncounted, so the frame ends; a BIST start clears
+       ``CHANNEL_ENABLE`` and both channel sets (specification, Test)
    * - ``scan_mode``, ``scan_en``
      - static test controls; every clock gate is open while ``scan_en`` is 1

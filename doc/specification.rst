@@ -664,9 +664,27 @@ own read data and keeps a sticky fail flag. After the last operation and
 ``2 x LANES`` with no operation, one a cycle, and takes each tile's fail
 wire into the map two cycles after each address (the tile's address
 register, then its fail register), and only then reports done. The map reads back over APB. BIST destroys SRAM
-contents. While ``bist_mode`` is 1 the sequencers stay idle (a tile ignores
-``pass_start``), functional read data is zero,
-``s_axis_tready`` is low and memory-window accesses end with ``pslverr``.
+contents. While ``bist_mode`` is 1 the sequencers stay idle, functional read
+data is zero, ``s_axis_tready`` is low and memory-window accesses end with
+``pslverr``.
+
+``bist_mode`` may rise and fall at any point of a frame. A pass that a tile
+sees start while its copy of ``bist_mode`` is 1 ends at once, and so does a
+pass that is still fetching microcode when the tile's copy rises. Each such
+pass ends as it would at its ``END`` word, with the drain and the
+``pass_done`` toggle, so the scheduler always sees the pass end. While
+``bist_mode`` is 1 the scheduler starts no pass and drops the passes that
+wait in the frame, without counting them in ``DROPPED_PASSES``. A frame in
+which ``bist_mode`` rose therefore ends, and what its passes send is free.
+Samples that reached a lane wait in its input buffer until ``bist_mode``
+falls. The frames that follow run normally.
+
+A ``BIST_CONTROL.start`` write in ``bist_mode`` clears ``CHANNEL_ENABLE``,
+and the start clears the scheduler's acceptance and processing sets, so no
+frame starts a pass on the memories that the run overwrites. After a run,
+software loads the memories through the window and writes
+``CHANNEL_ENABLE`` again, and the next ``frame_sync`` after that write
+starts a frame with passes.
 
 Floorplan
 ---------
