@@ -29,6 +29,7 @@ LAYOUT = {
     'statefree': (18, {}),
     'shift': (8, {}),
     'config': (4, {'history': range(0, 4)}),
+    'copy': (0, {}),
 }
 
 # exponent ranges (powers of two) of the data in each program
@@ -39,6 +40,7 @@ SCALES = {
     'statefree': {'coefficient': (-6, -2)},
     'shift': {'coefficient': (-3, 0)},
     'config': {'coefficient': (-3, 1), 'history': (-3, 0)},
+    'copy': {},
 }
 
 
@@ -456,7 +458,7 @@ def build_config(rng):
     return files
 
 
-def build_bist(rng, failing=None):
+def bist_status(failing=None):
     mask = model.STATUS_BIST_DONE | model.STATUS_BIST_FAIL | model.STATUS_BIST_RUNNING
     value = model.STATUS_BIST_DONE
     fail_map = 0
@@ -468,11 +470,74 @@ def build_bist(rng, failing=None):
         width = min(32, model.BIST_MAP_BITS - 32 * index)
         status.append((model.REG_BIST_FAIL + 4 * index, (1 << width) - 1,
                        (fail_map >> (32 * index)) & 0xFFFFFFFF))
-    return {'expected': [], 'status': status}
+    return status
+
+
+# The bist run ends with frames around a BIST run. Frames 1 and 2 run
+# config.s, the BIST run falls between frame 2's last output and frame 4,
+# and the bench loads the same setup again from frame 4 on, with the
+# channel enables written after frame_sync 6. Frames 8 and 9 run the
+# reloaded program on the samples of frames 7 and 8.
+BIST_RELOAD_FRAME = 7
+
+
+def build_bist(rng):
+    setup = standard_setup(rng, 'config', ALL_CHANNELS)
+    before, _ = run_case(setup, 2, FRAME_PERIOD, frame_samples(rng, 2))
+    after, _ = run_case(setup, 2, FRAME_PERIOD, frame_samples(rng, 2))
+    files = dict(before)
+    files['timing'] = [(BIST_RELOAD_FRAME + 2, FRAME_PERIOD, SAMPLE_OFFSET, before['timing'][0][3])]
+    files['samples'] = before['samples'] + [(BIST_RELOAD_FRAME + frame, channel, data)
+                                            for frame, channel, data in after['samples']]
+    files['expected'] = before['expected'] + [(BIST_RELOAD_FRAME + frame, channel, data, last)
+                                              for frame, channel, data, last in after['expected']]
+    files['status'] = bist_status()
+    return files
 
 
 def build_bist_fault(rng):
-    return build_bist(rng, failing=model.bist_bit(5, model.MEMORY_STATE, 2))
+    return {'expected': [], 'status': bist_status(model.bist_bit(5, model.MEMORY_STATE, 2))}
+
+
+# bist_mode raised at every offset from 0 to 63 cycles after the frame_sync
+# of an even frame and held 200 to 389 cycles, with copy.s on every channel.
+# Each such frame is followed by a frame long enough for eleven passes that
+# the router drains at its output rate, whose outputs are checked. The
+# outputs of an even frame are free, and only its first three passes can
+# start before bist_mode rises, so the odd frames send samples for those
+# passes alone and the expected outputs of even frames stop there too.
+OFFSET_COUNT = 64
+OFFSET_FRAME = 1200
+DRAIN_FRAME = 3450
+FREE_CHANNELS = 3 * model.ARRAY_LANES
+
+
+def nonzero_samples(rng, frames):
+    # a pass cut short sends outputs that differ from its samples
+    samples = frame_samples(rng, frames)
+    for records in samples.values():
+        for index, (channel, data) in enumerate(records):
+            while data & 0x7FFFFFFF == 0:
+                data = audio_sample(rng)
+            records[index] = (channel, data)
+    return samples
+
+
+def build_bist_offsets(rng):
+    frames = 2 * OFFSET_COUNT + 1
+    lengths = [OFFSET_FRAME, DRAIN_FRAME] * OFFSET_COUNT + [OFFSET_FRAME]
+    events = [(2 + 2 * offset, offset, 200 + 3 * offset) for offset in range(OFFSET_COUNT)]
+    samples = nonzero_samples(rng, frames)
+    for frame in range(1, frames, 2):
+        samples[frame] = [record for record in samples[frame] if record[0] < FREE_CHANNELS]
+    setup = standard_setup(rng, 'copy', ALL_CHANNELS)
+    files, array = run_case(setup, frames, FRAME_PERIOD, samples, lengths=lengths)
+    if array.overrun or array.dropped:
+        raise model.ModelError('bist_offsets case overruns')
+    files['expected'] = [record for record in files['expected']
+                         if record[0] % 2 == 1 or record[0] < 2 or record[1] < FREE_CHANNELS]
+    files['events'] = events
+    return files
 
 
 RUNS = {
@@ -488,6 +553,8 @@ RUNS = {
     'bist': build_bist,
     'bist_fault': build_bist_fault,
     'enables': build_enables,
+    # a second case of the bist run, in a folder of its own
+    'bist_offsets': build_bist_offsets,
 }
 
 
@@ -498,7 +565,7 @@ def build(name):
 
 FILE_KINDS = ('setup', 'timing', 'samples', 'writes', 'checks', 'expected', 'status', 'figures',
               'late')
-FILE_KINDS += ('lengths', 'edges')
+FILE_KINDS += ('lengths', 'edges', 'events')
 
 
 def write_file(path, records):
