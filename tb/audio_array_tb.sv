@@ -27,7 +27,7 @@ module audio_array_tb;
   // vector file limits
   localparam int SETUP_WORDS = 1 << 18;
   localparam int SAMPLE_WORDS = 1 << 17;
-  localparam int EXPECTED_WORDS = 1 << 17;
+  localparam int EXPECTED_WORDS = 1 << 18;
   localparam int SMALL_WORDS = 1 << 12;
   localparam int EXPECTED_MAX = EXPECTED_WORDS / 4;
   localparam int EDGE_WORDS = 1 << 14;
@@ -61,6 +61,14 @@ module audio_array_tb;
   localparam int MESSAGE_LIMIT = 40;
   localparam int PASS_SPACING_SLACK = 6;
   localparam int DRAIN_BOUND_CYCLES = 300;
+  localparam int BIST_FRAME = 3;
+  localparam longint unsigned BIST_LEAD_CYCLES = 320;
+  localparam int BIST_START_DELAY = 20;
+  localparam longint unsigned STATUS_QUIET_CYCLES = 100;
+  localparam longint unsigned WINDOW_WRITE_DELAY = 5000;
+  localparam int WINDOW_WRITE_PCLK_LIMIT = 50;
+  localparam int RELOAD_FRAME = 7;
+  localparam longint unsigned FRAME_END_LIMIT = 400;
 
   // design ports
   logic        clk;
@@ -97,11 +105,14 @@ module audio_array_tb;
 
   // run selection
   string test_name;
+  string case_name;
+  string cases_root;
   string case_folder;
   real   period_ns;
   bit    pattern_spread;
   int    stall_percent;
   bit    frame_run;
+  bit    frame_case;
   bit    verbose;
   int unsigned failures;
   int unsigned messages;
@@ -125,6 +136,7 @@ module audio_array_tb;
   logic [31:0] late_file [SMALL_WORDS];
   logic [31:0] lengths_file [SMALL_WORDS];
   logic [31:0] edges_file [EDGE_WORDS];
+  logic [31:0] events_file [SMALL_WORDS];
   int setup_count;
   int timing_count;
   int sample_count;
@@ -136,6 +148,7 @@ module audio_array_tb;
   int late_count;
   int length_count;
   int edge_count;
+  int event_count;
 
   // frame schedule
   int frame_count;
@@ -144,6 +157,7 @@ module audio_array_tb;
   int pass_cycles;
   longint unsigned pulse_edge [MAX_FRAMES + 2];
   bit frames_started;
+  bit event_frame [MAX_FRAMES + 2];
 
   // scoreboard list
   int          expected_count;
@@ -152,6 +166,8 @@ module audio_array_tb;
   logic [31:0] expected_data [EXPECTED_MAX];
   bit          expected_data_known [EXPECTED_MAX];
   logic        expected_last [EXPECTED_MAX];
+  bit          expected_free [EXPECTED_MAX];
+  int          frame_first_index [MAX_FRAMES + 2];
   int          expected_index;
   int          output_mismatches;
   int          output_extras;
@@ -165,6 +181,14 @@ module audio_array_tb;
   longint unsigned spacing_max;
   longint unsigned skip_outputs_before_edge;
   longint unsigned last_output_edge;
+
+  // outputs of frames in which bist_mode rose
+  int          free_outputs;
+  int          free_differing;
+  int          free_first_channel;
+  int          free_last_channel;
+  longint unsigned first_output_min;
+  longint unsigned first_output_max;
 
   // clock domain bookkeeping
   longint unsigned cycle;
@@ -226,10 +250,14 @@ module audio_array_tb;
     end
   end
 
-  task automatic finish_run();
+  function automatic void report_outputs();
     $display("%s: %0d of %0d outputs compared, %0d mismatched, %0d extra, %0d skipped, %0d samples accepted",
-             test_name, expected_index, expected_count, output_mismatches, output_extras, outputs_skipped,
+             case_name, expected_index, expected_count, output_mismatches, output_extras, outputs_skipped,
              samples_accepted);
+  endfunction
+
+  task automatic finish_run();
+    report_outputs();
     if (spacing_count > 0) begin
       $display("%s: %0d pass spacings of %0d to %0d cycles, passes of %0d cycles", test_name, spacing_count,
                spacing_min, spacing_max, pass_cycles);
@@ -337,7 +365,7 @@ module audio_array_tb;
     bit present;
     bit needs_frames;
 
-    needs_frames = frame_run;
+    needs_frames = frame_case;
 
     path = {case_folder, "/setup.hex"};
     setup_file[0] = '1;
@@ -406,6 +434,12 @@ module audio_array_tb;
     present = (edges_file[0] !== '1);
     edge_count = record_count("edges.hex", edges_file[0], 4, EDGE_WORDS, present, test_name == "enables");
 
+    path = {case_folder, "/events.hex"};
+    events_file[0] = '1;
+    $readmemh(path, events_file);
+    present = (events_file[0] !== '1);
+    event_count = record_count("events.hex", events_file[0], 3, SMALL_WORDS, present, case_name == "bist_offsets");
+
     frame_count = 0;
     frame_period = FRAME_CYCLES;
     sample_offset = 0;
@@ -416,7 +450,7 @@ module audio_array_tb;
       sample_offset = int'(timing_file[3]);
       pass_cycles = int'(timing_file[4]);
     end
-    if (frame_run && (frame_count < 1 || frame_count > MAX_FRAMES || frame_period < 100)) begin
+    if (frame_case && (frame_count < 1 || frame_count > MAX_FRAMES || frame_period < 100)) begin
       note_failure($sformatf("timing.hex gives %0d frames of %0d cycles, which the bench cannot run",
                              frame_count, frame_period));
       frame_count = 0;
@@ -443,14 +477,29 @@ module audio_array_tb;
                                index, edges_file[1 + 4 * index], edges_file[2 + 4 * index]));
       end
     end
+    for (int frame = 0; frame < MAX_FRAMES + 2; frame++) begin
+      event_frame[frame] = 1'b0;
+    end
+    for (int index = 0; index < event_count; index++) begin
+      if (events_file[1 + 3 * index] < 1 || int'(events_file[1 + 3 * index]) >= frame_count
+          || (index > 0 && events_file[1 + 3 * index] <= events_file[3 * index - 2])
+          || longint'(events_file[2 + 3 * index]) + longint'(events_file[3 + 3 * index])
+             >= frame_length(int'(events_file[1 + 3 * index]))) begin
+        note_failure($sformatf("events.hex record %0d (frame %0d) is out of order or does not fit its frame", index,
+                               events_file[1 + 3 * index]));
+        event_count = 0;
+      end else begin
+        event_frame[events_file[1 + 3 * index]] = 1'b1;
+      end
+    end
     $display("%s: %0d setup writes, %0d samples, %0d timed writes, %0d timed reads, %0d expected outputs, %0d status reads, %0d late samples",
-             test_name, setup_count, sample_count, write_count, check_count, expected_file_count, status_count,
+             case_name, setup_count, sample_count, write_count, check_count, expected_file_count, status_count,
              late_count);
     if (edge_count > 0 || length_count > 0) begin
-      $display("%s: %0d samples on given edges, %0d frame lengths, %0d cycles of frames", test_name, edge_count,
+      $display("%s: %0d samples on given edges, %0d frame lengths, %0d cycles of frames", case_name, edge_count,
                length_count, schedule_cycles());
     end
-    $display("%s: %0d frames of %0d cycles, samples from cycle %0d of each frame", test_name, frame_count,
+    $display("%s: %0d frames of %0d cycles, samples from cycle %0d of each frame", case_name, frame_count,
              frame_period, sample_offset);
   endtask
 
@@ -471,6 +520,9 @@ module audio_array_tb;
     int first_frame;
     expected_count = 0;
     first_frame = (test_name == "core_reset") ? 3 : 0;
+    for (int frame = 0; frame < MAX_FRAMES + 2; frame++) begin
+      frame_first_index[frame] = -1;
+    end
     if (!pattern_spread) begin
       for (int index = 0; index < expected_file_count && index < EXPECTED_MAX; index++) begin
         expected_frame[index] = int'(expected_file[1 + 4 * index]);
@@ -478,6 +530,7 @@ module audio_array_tb;
         expected_data[index] = expected_file[3 + 4 * index];
         expected_last[index] = expected_file[4 + 4 * index][0];
         expected_data_known[index] = 1'b1;
+        expected_free[index] = 1'b0;
         if (expected_frame[index] < first_frame || expected_frame[index] > frame_count) begin
           note_failure($sformatf("expected.hex record %0d is for frame %0d, outside frames %0d to %0d",
                                  index, expected_frame[index], first_frame, frame_count));
@@ -496,6 +549,7 @@ module audio_array_tb;
           expected_data[expected_count] = 'x;
           expected_data_known[expected_count] = 1'b0;
           expected_last[expected_count] = (channel == 254);
+          expected_free[expected_count] = 1'b0;
           for (int index = 0; index < expected_file_count; index++) begin
             if (int'(expected_file[1 + 4 * index]) == frame && int'(expected_file[2 + 4 * index]) == channel) begin
               expected_data[expected_count] = expected_file[3 + 4 * index];
@@ -508,6 +562,12 @@ module audio_array_tb;
     end
     if (expected_count > 0 && !expected_last[expected_count - 1]) begin
       note_failure("expected.hex does not end on an output with tlast");
+    end
+    for (int index = expected_count - 1; index >= 0; index--) begin
+      if (expected_frame[index] >= 0 && expected_frame[index] <= MAX_FRAMES) begin
+        frame_first_index[expected_frame[index]] = index;
+        expected_free[index] = event_frame[expected_frame[index]];
+      end
     end
   endtask
 
@@ -856,9 +916,38 @@ module audio_array_tb;
     return frame;
   endfunction
 
+  function automatic bit in_event_frame(longint unsigned edge_number);
+    int frame;
+    if (event_count == 0 || !frames_started) begin
+      return 1'b0;
+    end
+    frame = frame_of_edge(edge_number);
+    return frame >= 0 && event_frame[frame];
+  endfunction
+
+  // A free output is held against the model's value for its channel, so that the log shows which offsets cut a
+  // pass short. None of this is a check.
+  function automatic void note_free_output(int frame, logic [7:0] channel, logic [31:0] data);
+    int index;
+    free_outputs++;
+    if (free_first_channel < 0) begin
+      free_first_channel = int'(channel);
+    end
+    free_last_channel = int'(channel);
+    index = frame_first_index[frame];
+    while (index >= 0 && index < expected_count && expected_frame[index] == frame
+           && expected_channel[index] != channel) begin
+      index++;
+    end
+    if (index < 0 || index >= expected_count || expected_frame[index] != frame || expected_data[index] !== data) begin
+      free_differing++;
+    end
+  endfunction
+
   function automatic void check_output(longint unsigned edge_number, logic [7:0] channel, logic [31:0] data,
                                        logic last);
     int index;
+    int frame;
     last_output_edge = edge_number;
     if (!frames_started) begin
       note_failure($sformatf("output before the first frame: channel %0d data 0x%08h", channel, data));
@@ -872,6 +961,14 @@ module audio_array_tb;
                                channel, data));
       end
       return;
+    end
+    if (in_event_frame(edge_number)) begin
+      note_free_output(frame_of_edge(edge_number), channel, data);
+      return;
+    end
+    frame = frame_of_edge(edge_number);
+    while (expected_index < expected_count && expected_free[expected_index] && expected_frame[expected_index] < frame) begin
+      expected_index++;
     end
     if (expected_index >= expected_count) begin
       output_extras++;
@@ -894,6 +991,14 @@ module audio_array_tb;
     end
     if (edge_number <= pulse_edge[expected_frame[index]]) begin
       note_failure($sformatf("output %0d of frame %0d seen before its frame_sync", index, expected_frame[index]));
+    end
+    if (index == frame_first_index[expected_frame[index]] && edge_number > pulse_edge[expected_frame[index]]) begin
+      if (edge_number - pulse_edge[expected_frame[index]] < first_output_min) begin
+        first_output_min = edge_number - pulse_edge[expected_frame[index]];
+      end
+      if (edge_number - pulse_edge[expected_frame[index]] > first_output_max) begin
+        first_output_max = edge_number - pulse_edge[expected_frame[index]];
+      end
     end
     pass_spacing(edge_number, expected_frame[index], int'(channel) / CHANNELS_PER_PASS,
                  int'(channel) % CHANNELS_PER_PASS == 0);
@@ -939,7 +1044,7 @@ module audio_array_tb;
   always @(posedge clk) begin
     if (rst_n !== 1'b1 || !core_reset_released) begin
       frame_output_open = 1'b0;
-    end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && !in_event_frame(cycle + 1)) begin
       positions_256_to_263_never_processed: assert (!frame_output_open || m_axis_tdest > frame_previous_channel)
       else note_failure($sformatf("channel %0d sent after channel %0d in one frame, as position 256 + %0d of slot 10 would be",
                                   m_axis_tdest, frame_previous_channel, m_axis_tdest));
@@ -1790,6 +1895,233 @@ module audio_array_tb;
     end
   endtask
 
+  // setup writes again, with the channel enables held back until enable_edge
+  task automatic reload_setup(longint unsigned enable_edge);
+    logic [11:0] address;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        wait_for_edge(enable_edge);
+      end
+      for (int index = 0; index < setup_count; index++) begin
+        address = setup_file[1 + 2 * index][11:0];
+        if ((address >= REGISTER_CHANNEL_ENABLE && address <= REGISTER_CHANNEL_ENABLE + 12'h01C) == (round == 1)) begin
+          apb_write(address, setup_file[2 + 2 * index]);
+        end
+      end
+    end
+  endtask
+
+  // A write that hangs here would hold the APB master until its own limit, so it is given a much shorter one and
+  // ends the run.
+  task automatic bounded_write(input logic [11:0] address, input logic [31:0] data, input string what);
+    bit done;
+    longint unsigned start_pclk;
+    done = 1'b0;
+    start_pclk = pclk_cycle;
+    fork
+      begin
+        apb_write(address, data);
+        done = 1'b1;
+      end
+    join_none
+    while (!done && pclk_cycle < start_pclk + WINDOW_WRITE_PCLK_LIMIT) begin
+      @(posedge pclk);
+    end
+    if (!done) begin
+      note_failure($sformatf("%s: write of 0x%08h to 0x%03h still without pready after %0d pclk cycles", what, data,
+                             address, WINDOW_WRITE_PCLK_LIMIT));
+      finish_run();
+    end else begin
+      $display("%s: %s took %0d pclk cycles", test_name, what, pclk_cycle - start_pclk);
+    end
+  endtask
+
+  // BIST run between frames
+  task automatic bist_frames_action();
+    longint unsigned start_edge;
+    longint unsigned done_edge;
+    longint unsigned quiet_edge;
+    int unsigned key;
+    logic [63:0] word;
+
+    wait_for_edge(pulse_edge[BIST_FRAME] - BIST_LEAD_CYCLES);
+    if (expected_index < expected_count && expected_frame[expected_index] < BIST_FRAME) begin
+      note_failure($sformatf("frame %0d has outputs left at cycle %0d, where bist_mode is to rise after them",
+                             expected_frame[expected_index], cycle));
+    end
+    bist_mode = 1'b1;
+    repeat (BIST_START_DELAY) @(negedge clk);
+    apb_write(REGISTER_BIST_CONTROL, 32'd1);
+    start_edge = cycle;
+    $display("%s: BIST started at cycle %0d, %0d cycles before frame_sync %0d", test_name, start_edge,
+             pulse_edge[BIST_FRAME] - start_edge, BIST_FRAME);
+    poll_bist(1'b0, '0, 1'b0, "with frames running");
+    bist_mode = 1'b0;
+    done_edge = cycle;
+    repeat (MODE_SETTLE_CYCLES) @(negedge clk);
+    if (done_edge >= pulse_edge[BIST_FRAME + 1]) begin
+      note_failure($sformatf("BIST run ended at cycle %0d, after frame_sync %0d", done_edge, BIST_FRAME + 1));
+    end
+
+    // the start cleared the enables, so the frame started during the run has no pass
+    for (int index = 0; index < 8; index++) begin
+      apb_check(REGISTER_CHANNEL_ENABLE + 12'(4 * index), 32'hFFFF_FFFF, 32'd0,
+                $sformatf("CHANNEL_ENABLE[%0d] after a BIST start", index));
+      channel_enable_shadow[index] = 32'd0;
+    end
+    apb_check(REGISTER_STATUS, 32'h1F, 32'd1 << STATUS_BIST_DONE,
+              $sformatf("STATUS after the BIST run, frame_sync %0d in it", BIST_FRAME));
+
+    // next frame_sync
+    wait_for_edge(pulse_edge[BIST_FRAME + 1] + STATUS_QUIET_CYCLES);
+    apb_check(REGISTER_STATUS, 32'h1F, 32'd1 << STATUS_BIST_DONE,
+              $sformatf("STATUS %0d cycles after frame_sync %0d", STATUS_QUIET_CYCLES, BIST_FRAME + 1));
+    quiet_edge = cycle;
+    if (last_output_edge > start_edge) begin
+      note_failure($sformatf("output at cycle %0d, after the BIST start at cycle %0d and before the reload",
+                             last_output_edge, start_edge));
+    end
+
+    // microcode word 0 of tile 0, which must not wait for a pass
+    key = word_key(0, 32'(MEMORY_MICROCODE), 0, 0);
+    if (!written_words.exists(key)) begin
+      note_failure("setup.hex writes no microcode word 0 of tile 0");
+      action_done = 1'b1;
+      return;
+    end
+    word = written_words[key];
+    wait_for_edge(quiet_edge + WINDOW_WRITE_DELAY);
+    apb_write(REGISTER_MEM_SELECT, window_select(0, MEMORY_MICROCODE, 0, 0));
+    apb_write(REGISTER_MEM_DATA_HIGH, word[63:32]);
+    bounded_write(REGISTER_MEM_DATA, word[31:0], "microcode write after the BIST run");
+    apb_write(REGISTER_MEM_SELECT, window_select(0, MEMORY_MICROCODE, 0, 0));
+    apb_check(REGISTER_MEM_DATA, 32'hFFFF_FFFF, word[31:0], "microcode word 0 after the BIST run");
+
+    // program, coefficients and state again, enables from the frame before the samples
+    reload_setup(pulse_edge[RELOAD_FRAME - 1] + 1);
+    $display("%s: setup loaded again by cycle %0d, frame_sync %0d at cycle %0d", test_name, cycle, RELOAD_FRAME,
+             pulse_edge[RELOAD_FRAME]);
+    if (cycle + 1 >= pulse_edge[RELOAD_FRAME]) begin
+      note_failure($sformatf("setup loaded again only at cycle %0d, not before frame_sync %0d", cycle,
+                             RELOAD_FRAME));
+    end
+    action_done = 1'b1;
+  endtask
+
+  // bist_mode at offsets from frame_sync
+  task automatic bist_offsets_action();
+    int frame;
+    int offset;
+    int hold;
+    int cut;
+    int before_passes;
+    int whole;
+    int polls;
+    int unchecked;
+    longint unsigned rise_edge;
+    longint unsigned fall_edge;
+    logic [31:0] status;
+    logic [31:0] dropped;
+    logic [31:0] dropped_before;
+    string outcome;
+
+    cut = 0;
+    before_passes = 0;
+    whole = 0;
+    unchecked = 0;
+    apb_read(REGISTER_DROPPED_PASSES, dropped_before);
+    for (int index = 0; index < event_count; index++) begin
+      frame = int'(events_file[1 + 3 * index]);
+      offset = int'(events_file[2 + 3 * index]);
+      hold = int'(events_file[3 + 3 * index]);
+      rise_edge = pulse_edge[frame] + longint'(offset);
+      fall_edge = rise_edge + longint'(hold);
+      free_outputs = 0;
+      free_differing = 0;
+      free_first_channel = -1;
+      free_last_channel = -1;
+
+      // The passes of the frame start at their usual cycles only if the router has taken every output before.
+      drive_before_edge(rise_edge, $sformatf("bist_mode rise in frame %0d", frame));
+      if (expected_index < expected_count && expected_frame[expected_index] < frame) begin
+        note_failure($sformatf("frame %0d has outputs left at frame_sync %0d, so its passes start late",
+                               expected_frame[expected_index], frame));
+      end
+      bist_mode = 1'b1;
+      drive_before_edge(fall_edge, $sformatf("bist_mode fall in frame %0d", frame));
+      bist_mode = 1'b0;
+
+      // frame end
+      polls = 0;
+      forever begin
+        apb_read(REGISTER_STATUS, status);
+        polls++;
+        if (status[STATUS_OVERRUN] !== 1'b0) begin
+          note_failure($sformatf("STATUS 0x%08h after bist_mode rose %0d cycles after frame_sync %0d shows an overrun",
+                                 status, offset, frame));
+        end
+        if (status[STATUS_FRAME_IN_PROGRESS] === 1'b0) begin
+          break;
+        end
+        if (cycle > fall_edge + FRAME_END_LIMIT) begin
+          note_failure($sformatf("frame %0d still in progress %0d cycles after bist_mode fell (rose %0d cycles after frame_sync, held %0d), STATUS 0x%08h after %0d reads",
+                                 frame, cycle - fall_edge, offset, hold, status, polls));
+          finish_run();
+        end
+      end
+      apb_read(REGISTER_DROPPED_PASSES, dropped);
+      if (dropped[15:0] !== dropped_before[15:0]) begin
+        note_failure($sformatf("DROPPED_PASSES %0d after bist_mode in frame %0d, %0d before", dropped[15:0], frame,
+                               dropped_before[15:0]));
+      end
+
+      // free outputs of the frame
+      wait_for_edge(pulse_edge[frame + 1]);
+      unchecked += free_outputs;
+      if (free_outputs == 0) begin
+        before_passes++;
+        outcome = "no pass";
+      end else if (free_differing > 0) begin
+        cut++;
+        outcome = "pass cut";
+      end else begin
+        whole++;
+        outcome = "whole passes";
+      end
+      $display("%s: bist_mode %2d to %3d cycles after frame_sync %0d: %2d outputs (channels %0d to %0d), %2d unlike the full pass, %s",
+               case_name, offset, offset + hold, frame, free_outputs, free_first_channel, free_last_channel,
+               free_differing, outcome);
+    end
+    $display("%s: %0d of %0d offsets cut a pass in flight, %0d came before the first pass, %0d found whole passes, %0d outputs of these frames unchecked",
+             case_name, cut, event_count, before_passes, whole, unchecked);
+    $display("%s: first output of a checked frame %0d to %0d cycles after its frame_sync", case_name,
+             first_output_min, first_output_max);
+    action_done = 1'b1;
+  endtask
+
+  // The simulator compiles the main sequence with every task it calls as one function, and its compile time
+  // grows faster than its length. These steps therefore run in processes of their own.
+  event bist_frames_start;
+  event bist_offsets_start;
+  event next_case_start;
+  bit   next_case_ready = 1'b0;
+
+  initial begin
+    @(next_case_start);
+    next_bist_case();
+    next_case_ready = 1'b1;
+  end
+
+  initial begin
+    @(bist_frames_start);
+    bist_frames_action();
+  end
+
+  initial begin
+    @(bist_offsets_start);
+    bist_offsets_action();
+  end
+
   // end of a frame run
   task automatic drain_outputs();
     longint unsigned idle_since;
@@ -1883,6 +2215,10 @@ module audio_array_tb;
       fork
         apb_reset_action();
       join_none
+    end else if (case_name == "bist") begin
+      ->bist_frames_start;
+    end else if (case_name == "bist_offsets") begin
+      ->bist_offsets_start;
     end else begin
       action_done = 1'b1;
     end
@@ -1915,6 +2251,33 @@ module audio_array_tb;
         $display("FIGURE mac_slots %0d", figures_file[1]);
       end
     end
+  endtask
+
+  // The bist run has a second case of frames. The core reset empties the channel sets, so that its first frame
+  // has no pass.
+  task automatic next_bist_case();
+    logic [31:0] data;
+    int refused;
+
+    report_outputs();
+    pulse_bist_resets(1'b1, 1'b0);
+    shadow_core_reset();
+    apb_retry(1'b0, REGISTER_ARRAY_INFO, 32'd0, data, refused);
+    case_name = "bist_offsets";
+    case_folder = {cases_root, "/", case_name};
+    load_case();
+    build_expected_list();
+    expected_index = 0;
+    samples_done = 1'b0;
+    writes_done = 1'b0;
+    action_done = 1'b0;
+    pass_frame = -1;
+    pass_slot = -1;
+    pass_from_first_lane = 1'b0;
+    first_output_min = '1;
+    first_output_max = 0;
+    watchdog_cycles = cycle + longint'((100000.0 + 400.0 * real'(setup_count)) / period_ns) + schedule_cycles()
+                      + 4 * longint'(frame_period);
   endtask
 
   // main sequence
@@ -1975,6 +2338,13 @@ module audio_array_tb;
     spacing_max = 0;
     skip_outputs_before_edge = 0;
     last_output_edge = 0;
+    free_outputs = 0;
+    free_differing = 0;
+    free_first_channel = -1;
+    free_last_channel = -1;
+    first_output_min = '1;
+    first_output_max = 0;
+    event_count = 0;
     backpressure_remaining = 0;
     backpressure_used = 1'b0;
     samples_done = 1'b0;
@@ -2008,10 +2378,11 @@ module audio_array_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.111;
     end
-    if (!$value$plusargs("cases=%s", case_folder)) begin
-      case_folder = "tests/cases";
+    if (!$value$plusargs("cases=%s", cases_root)) begin
+      cases_root = "tests/cases";
     end
-    case_folder = {case_folder, "/", test_name};
+    case_name = test_name;
+    case_folder = {cases_root, "/", test_name};
     pattern_spread = $value$plusargs("pattern=%s", pattern) && pattern == "spread";
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("stall=%d", stall_percent)) begin
@@ -2026,6 +2397,7 @@ module audio_array_tb;
         note_failure($sformatf("unknown run +test=%s", test_name));
       end
     endcase
+    frame_case = frame_run || test_name == "bist";
     bist_mode = !frame_run && (test_name == "bist" || test_name == "bist_fault");
     $display("%s: core clock %.3f ns, case folder %s", test_name, period_ns, case_folder);
 
@@ -2060,17 +2432,27 @@ module audio_array_tb;
     initial_resets();
     both_released_pclk = pclk_cycle;
 
-    if (frame_run && case_failures == 0) begin
-      apply_setup();
-      if (test_name == "config") begin
-        check_configuration();
+    if (case_failures == 0) begin
+      if (!frame_run) begin
+        run_bist();
+        if (test_name == "bist") begin
+          check_abandoned_bist(ABANDON_AFTER_CYCLES);
+          check_abandoned_bist(ABANDON_AFTER_CYCLES + 1);
+          bist_mode = 1'b0;
+          repeat (MODE_SETTLE_CYCLES) @(negedge clk);
+        end
       end
-      run_frames();
-    end else if (!frame_run && case_failures == 0) begin
-      run_bist();
-      if (test_name == "bist") begin
-        check_abandoned_bist(ABANDON_AFTER_CYCLES);
-        check_abandoned_bist(ABANDON_AFTER_CYCLES + 1);
+      while (frame_case) begin
+        apply_setup();
+        if (test_name == "config") begin
+          check_configuration();
+        end
+        run_frames();
+        if (case_name != "bist") begin
+          break;
+        end
+        ->next_case_start;
+        wait (next_case_ready);
       end
     end
     finish_run();
