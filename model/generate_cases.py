@@ -553,7 +553,7 @@ RUNS = {
     'bist': build_bist,
     'bist_fault': build_bist_fault,
     'enables': build_enables,
-    # a second case of the bist run, in a folder of its own
+    # a second case of the core_reset run, in a folder of its own
     'bist_offsets': build_bist_offsets,
 }
 

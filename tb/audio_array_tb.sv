@@ -519,7 +519,7 @@ module audio_array_tb;
   task automatic build_expected_list();
     int first_frame;
     expected_count = 0;
-    first_frame = (test_name == "core_reset") ? 3 : 0;
+    first_frame = (case_name == "core_reset") ? 3 : 0;
     for (int frame = 0; frame < MAX_FRAMES + 2; frame++) begin
       frame_first_index[frame] = -1;
     end
@@ -2105,10 +2105,32 @@ module audio_array_tb;
   event bist_offsets_start;
   event next_case_start;
   bit   next_case_ready = 1'b0;
+  event bist_steps_start;
+  bit   bist_steps_done = 1'b0;
+  event configuration_start;
+  bit   configuration_done = 1'b0;
+
+  initial begin
+    @(bist_steps_start);
+    run_bist();
+    if (test_name == "bist") begin
+      check_abandoned_bist(ABANDON_AFTER_CYCLES);
+      check_abandoned_bist(ABANDON_AFTER_CYCLES + 1);
+      bist_mode = 1'b0;
+      repeat (MODE_SETTLE_CYCLES) @(negedge clk);
+    end
+    bist_steps_done = 1'b1;
+  end
+
+  initial begin
+    @(configuration_start);
+    check_configuration();
+    configuration_done = 1'b1;
+  end
 
   initial begin
     @(next_case_start);
-    next_bist_case();
+    next_offsets_case();
     next_case_ready = 1'b1;
   end
 
@@ -2198,7 +2220,7 @@ module audio_array_tb;
     frames_started = 1'b1;
 
     // the core reset in frame 1 loses frames 1 and 2, so their outputs are counted but not compared
-    if (test_name == "core_reset") begin
+    if (case_name == "core_reset") begin
       skip_outputs_before_edge = pulse_edge[3] + 1;
     end
 
@@ -2207,7 +2229,7 @@ module audio_array_tb;
       send_samples();
       send_timed_writes();
     join_none
-    if (test_name == "core_reset") begin
+    if (case_name == "core_reset") begin
       fork
         core_reset_action();
       join_none
@@ -2253,15 +2275,16 @@ module audio_array_tb;
     end
   endtask
 
-  // The bist run has a second case of frames. The core reset empties the channel sets, so that its first frame
-  // has no pass.
-  task automatic next_bist_case();
+  // The core_reset run has a second case of frames. One more core reset empties the channel sets, so that its
+  // first frame has no pass.
+  task automatic next_offsets_case();
     logic [31:0] data;
     int refused;
 
     report_outputs();
     pulse_bist_resets(1'b1, 1'b0);
     shadow_core_reset();
+    skip_outputs_before_edge = 0;
     apb_retry(1'b0, REGISTER_ARRAY_INFO, 32'd0, data, refused);
     case_name = "bist_offsets";
     case_folder = {cases_root, "/", case_name};
@@ -2434,21 +2457,17 @@ module audio_array_tb;
 
     if (case_failures == 0) begin
       if (!frame_run) begin
-        run_bist();
-        if (test_name == "bist") begin
-          check_abandoned_bist(ABANDON_AFTER_CYCLES);
-          check_abandoned_bist(ABANDON_AFTER_CYCLES + 1);
-          bist_mode = 1'b0;
-          repeat (MODE_SETTLE_CYCLES) @(negedge clk);
-        end
+        ->bist_steps_start;
+        wait (bist_steps_done);
       end
       while (frame_case) begin
         apply_setup();
         if (test_name == "config") begin
-          check_configuration();
+          ->configuration_start;
+          wait (configuration_done);
         end
         run_frames();
-        if (case_name != "bist") begin
+        if (case_name != "core_reset") begin
           break;
         end
         ->next_case_start;
