@@ -683,8 +683,8 @@ A ``BIST_CONTROL.start`` write in ``bist_mode`` clears ``CHANNEL_ENABLE``,
 and the start clears the scheduler's acceptance and processing sets, so no
 frame starts a pass on the memories that the run overwrites. After a run,
 software loads the memories through the window and writes
-``CHANNEL_ENABLE`` again, and the next ``frame_sync`` after that write
-starts a frame with passes.
+``CHANNEL_ENABLE`` again. As after reset, the first ``frame_sync`` after that
+write starts accepting samples, and passes start in the frame after it.
 
 Floorplan
 ---------

@@ -186,15 +186,17 @@ if {[catch {
       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "cannot read the annotation report:\n$annotation"
   }
-  # A driver with no load has no wire, so extraction writes no parasitics for it.
+  # A driver with no load has no wire, so extraction writes no parasitics for it. An output
+  # that the netlist leaves unconnected (a full adder's unused sum or carry) has no net at all.
   set dangling 0
   set where {}
   foreach line [lrange [split $annotation \n] 1 end] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1} {
-      set net [get_nets -of_objects $pin]
-      if {[llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]
+          || ([llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]])} {
         incr dangling
         continue
       }
