@@ -139,6 +139,9 @@ dict for {net pins} $early {
   puts "eco: [llength $pins] port registers of $net behind eco_clock_$count"
 }
 
+# slew on the extracted wires, where detailed routing has lengthened a long net
+repair_design -slew_margin 10
+
 # hold against the flat reference, then setup, with no buffer taken out and no pin swapped,
 # so that every changed net belongs to a new, moved or resized cell
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose

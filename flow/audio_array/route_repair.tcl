@@ -2,6 +2,10 @@
 estimate_parasitics -global_routing
 global_route -start_incremental
 
+# Slew is repaired on the global routes too: the enables of the read-back chains' far stages
+# run about 150 um along the spine from one gate, and the placement estimate read them as met.
+repair_design -slew_margin 10
+
 # Hold buffers went onto the read-back paths from the far tiles, which the setup pass had
 # left just met, and took them 80 ps short. Setup is therefore repaired with a margin first
 # and once more after hold.
