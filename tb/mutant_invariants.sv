@@ -29,7 +29,7 @@ module pass_start_monitor (
     if (reset_seen && pass_start === 1'b1 && (clock_enable === 1'b1 || scan_en === 1'b1)) begin
       taken++;
       if (allowed !== 1'b1) begin
-        $error("mutant_invariants: %m takes a pass start at %0t in bist mode or in reset (bist_mode %b)",
+        $error("mutant_invariants: %m takes a pass start at %0t in reset (bist_mode %b)",
                $time, bist_mode);
       end
     end
@@ -137,6 +137,33 @@ module pass_access_monitor (
 
 endmodule
 
+// a queue is never popped while empty
+module queue_pop_monitor (
+  input logic       clk,
+  input logic       reset,
+  input logic       pop,
+  input logic [1:0] count
+);
+
+  logic reset_seen = 1'b0;
+  longint unsigned popped = 0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen || reset === 1'b1;
+    if (reset_seen && reset === 1'b0 && pop === 1'b1) begin
+      popped++;
+      if (count === 2'd0) begin
+        $error("mutant_invariants: %m pops an empty queue at %0t", $time);
+      end
+    end
+  end
+
+  final begin
+    $display("mutant_invariants: %m pops %0d", popped);
+  end
+
+endmodule
+
 bind audio_tile pass_start_monitor u_pass_start_monitor (
   .clk          (clk),
   .reset        (reset),
@@ -171,4 +198,11 @@ bind lane pass_access_monitor u_pass_access_monitor (
   .pass_active             (pass_active),
   .pass_coefficient_access (pass_coefficient_access),
   .pass_state_access       (pass_state_access)
+);
+
+bind two_entry_queue queue_pop_monitor u_queue_pop_monitor (
+  .clk   (clk),
+  .reset (reset),
+  .pop   (pop),
+  .count (count)
 );
