@@ -568,9 +568,31 @@ none changed the RTL or the layout.
      - ``make mutant-proofs``
    * - R7-7
      - A ``bist_mode`` that rises within two cycles of a scheduled pass start
-       delivers the start in BIST mode. The interface excludes it only by
-       calling ``bist_mode`` static.
-     - minor
-     - None in the design. The invariant harness checks that no pass start
-       arrives in BIST mode in the twelve runs.
-     - ``make mutant-proofs`` (pass-start monitor)
+       delivers the start in BIST mode. Every tile drops it, the scheduler
+       waits for ``pass_done`` for ever, and no later frame runs. A pass
+       still fetching when ``bist_mode`` rises misses its ``END`` word.
+     - serious
+     - A pass that starts or fetches in ``bist_mode`` ends at once with its
+       ``pass_done`` toggle, and the scheduler drops the frame's waiting
+       passes uncounted (specification, Test).
+     - ``core_reset`` (``bist_mode`` at 64 offsets from ``frame_sync``, then
+       checked frames)
+   * - R8-1
+     - A BIST run with frames running leaves passes waiting, which start on
+       the zeroed microcode when ``bist_mode`` falls and fetch for ever, so
+       the memory window never answers. The channel sets still hold the
+       enabled channels, so dropping the waiting passes alone is not enough.
+     - serious
+     - A BIST start clears ``CHANNEL_ENABLE`` and both channel sets, and
+       software loads the memories before it enables channels again.
+     - ``bist`` (a BIST run between checked frames at the nominal period,
+       then a program load and checked frames)
+   * - R8-2
+     - The SRAM views are typical only, and a 10% derate made the SS and FF
+       corners with no reason for its size. At the kit's own flip-flop
+       factors the tile's SRAM reads miss setup at SS by up to 95 ps.
+     - serious
+     - SRAM delays and checks derated by factors drawn from the kit's
+       flip-flop libraries, with the SRAMs clocked three buffer levels
+       above their leaf for useful skew. SRAM figures stay estimates.
+     - ``make sram-derates``; tile sign-off and ``make flat-timing``
