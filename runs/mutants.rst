@@ -789,10 +789,85 @@ after 503 s. It stays as ``make mutant-proof-tile-109`` and is not part of
 
 Not checked: the invariants of mutants 7 and 109 hold in the bench's runs,
 which start from one random state each (seed 1), and are not proved for every
-input. The rule on pass starts does not hold for every input either: a
-``bist_mode`` that rises within two cycles of a scheduled pass start delivers
-the start in bist mode, which the interface excludes by calling the input
-static. All proofs hold ``scan_en`` at 0. The sign-off command's draw still
+input. All proofs hold ``scan_en`` at 0. The sign-off command's draw still
 counts the three mutants as survivors, since its own proof, made at the
 module with the instances around it cut out, finds a difference or no answer
 for each, and no run of the bench can fail on them.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the RTL of the sequencer, the lane, the scheduler, the
+register file and the top (a pass that starts or fetches in ``bist_mode``
+ends at once, and a BIST start clears the channel enables and sets). The
+draws are new, since they follow the RTL. With the bench of release 1.4
+(``lock,design,bench,coverage,mutants`` at commit 2664453, four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+     - Lines / branches covered
+     - Survivors
+   * - tile
+     - 30 of 30
+     - 18 of 20
+     - 98.4% / 97.2%
+     - 108, 113 (control)
+   * - top
+     - 28 of 30
+     - 20 of 20
+     - 98.3% / 97.4%
+     - 7, 8
+
+Top mutants 7 and 8 are release 1.3's, and ``make mutant-proofs`` still
+proves both from reset. Tile mutant 108 is release 1.2's mutant 109
+(``pass_base`` loaded in every cycle), and the ``make`` targets and patch
+keep the old number. Its argument above holds with one change: a
+``pass_start`` that meets ``bist_mode`` now ends that pass at once rather
+than being dropped, and no lane runs it, so the next pass that begins still
+reloads both values before a lane reads them. The pass-start rule of the
+invariant harness and of the tile proof's constraint therefore forbids only
+a start in the tile's reset. The bench's ``core_reset`` run now raises
+``bist_mode`` around pass starts on purpose.
+
+Tile mutant 113 is new. It takes a pop of a lane's output queue even when
+the queue is empty, and the count would wrap. The router requests a lane's
+output only for a pass that it launched with that lane enabled, and every
+such pass pushes one output at its end, the passes that bist mode ends
+included, so no port can show the mutant. The invariant harness now asserts
+on both queues of every lane that no pop meets an empty queue.
+
+``make mutant-proofs`` at commit 2664453::
+
+   top_8, PASS expected: mbist_controller: PASS (4 outputs, 0 macros, 19 flip-flop words, abc &get; &scorr; &put; pdr)
+   top_8_control, FAIL expected: mbist_controller: FAIL (4 outputs, 0 macros, 19 flip-flop words, abc &get; &scorr; &put; pdr, differs 6 cycles after power-up)
+   top_7, PASS expected: sample_router: PASS (17 outputs, 0 macros, 68 flip-flop words, abc &get; &scorr; &put; pdr)
+   top_7_control, FAIL expected: sample_router: FAIL (17 outputs, 0 macros, 68 flip-flop words, abc &get; &scorr; &put; pdr, differs 19 cycles after power-up)
+   tile_109: PASS by assertion (12 of 12 runs: pass base and input address of the held slot in 1486144 pass cycles, no pass access where a pass begins)
+   top_7 invariant: PASS (12 of 12 runs: 29751 write-backs, each with a sample in flight)
+   tile_113 invariant: PASS (12 of 12 runs: 55934 queue pops, none of an empty queue)
+   pass start rule: PASS (12 of 12 runs: 14976 pass starts outside reset)
+
+The two changed monitors were each run on a broken copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Runs failed
+     - First line
+   * - tile 3 takes its reset as a pass start
+     - 12 of 12
+     - ``u_tile_3.u_pass_start_monitor takes a pass start at 7.000 ns in
+       reset (bist_mode 0)``
+   * - every lane pops its output queue at each pass start
+     - 10 of 12
+     - ``u_tile_0.lane_slot[0].u_lane.u_output_queue.u_queue_pop_monitor``
+       fails at 49134.000 ns in the workload run
+
+Not checked: the queue invariant holds in the bench's runs from one start
+each and is not proved. The tile proof of mutant 108 was not tried again.
+

@@ -95,3 +95,9 @@ release-1-3-top,2026-12-21,audio_array,signoff,0.150,,0.016,,0,134425,01cd2ff,ma
 release-1-3-own-checks,2026-12-21,array,final,0.031,,0.015,,,134425,01cd2ff,flat timing met (+31.2 ps setup SS; +14.5 ps hold FF); clock arrivals met; IR sum 1.445% VDD 1.473% VSS; targets met with release 1.2's figures; scan shift; four-state check; hand-off
 release-1-2-rebuild,2026-12-21,array,final,,,,,,,ead0488,clean checkout built to final DEF and GDS of both levels (make tile-abstract top-final) as the reference of make layout-compare
 ci-1-3,2026-12-21,array,ci,,,,,,,96e17ce,.ci/run on a clean clone with an empty HOME: 13 of 13 pass in about 18 min (bench coverage and mutants 192 s tile and 454 s top)
+bist-repair-1-tile,2026-12-22,audio_tile,signoff,0.034,,0.013,,0,15200,6f486c7,make signoff: SIGNOFF PASS; 29 checks pass; kit SRAM factors (delay 1.67/0.63; checks 1.42/1.75) and SRAM clocks three levels up; worst setup an SRAM read (estimate); release 1.3 bench
+bist-repair-1-top,2026-12-22,audio_array,signoff,0.045,,0.016,,,134425,6f486c7,make signoff: SIGNOFF FAIL; electrical (3 slew pins over 0.32 ns on the read-back chain's first stage-gate enables) and record (setup moved from 0.150); flat timing and clock arrivals not judged (unconnected full-adder outputs); runs/bist_repair_1.rst
+top-slew-1,2026-12-22,audio_array,final,0.090,,0.015,,,134425,d12defa,repair_design -slew_margin 10 at global route and in the ECO; 3823 buffers at global route; slack electrical clocks pass (--only); kept; runs/top_slew_repair.rst
+top-slew-2,2026-12-22,audio_array,final,0.085,,0.018,,,134425,d12defa,as top-slew-1 with -max_wire_length 1000; same long-wire buffering; flow figures only
+top-slew-3,2026-12-22,audio_array,final,0.053,,0.018,,,134425,d12defa,no slew margin at global route; 4832 buffers; slack electrical clocks pass (--only)
+top-slew-4,2026-12-22,audio_array,final,-0.041,-0.081,0.013,,,134425,d12defa,slew repair in the timing ECO only; 1189 buffers and 766 hold buffers in the ECO; setup missed (flow report); rejected
