@@ -764,17 +764,19 @@ and on M3 and M5 in turn.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The RTL is frozen as of commit 234a9ec. Its last change (commits 17722e5
-and 234a9ec) moved the channel-set lookups into column modules without
-changing the function, for the reason given in the top routing record of
-the fifth attempt. A netlist of it is proved equivalent to the RTL of
-release 1.1 (``make top-rtl-equivalence``). The freezes before it were commits ca27d84,
-64d3524 and 47ce4ff. From then on an RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen as of commit 77baebb. Its last change repaired the hangs
+that ``bist_mode`` caused in a running array (design review items R7-7 and
+R8-1), so it changes the function in ``bist_mode`` and after a BIST start,
+as the Test section states. The change before it (commits 17722e5 and
+234a9ec) moved the channel-set lookups into column modules without changing
+the function, and a netlist of that RTL was proved equivalent to the RTL of
+release 1.1 (``make top-rtl-equivalence``). The freezes before were commits
+ca27d84, 64d3524 and 47ce4ff. An RTL change needs a reason from a report, a
+review or a failing test.
 
 Both levels are laid out inside the outline below, the top with the
-specified 12 um spine at 11.88 um. Release 1.2 (commit ead0488) signs off
-both levels in it, in the release run of ``runs/release_1_2.rst``. The
+specified 12 um spine at 11.88 um. Release 1.4 signs off both levels in it,
+in the release run of ``runs/release_1_4.rst``. The
 sign-off command's own figure of core area is 14,125.6 um2 for the tile and
 6,821.1 um2 for the top, which leaves out the tiles in the top's core box.
 
