@@ -101,3 +101,9 @@ top-slew-1,2026-12-22,audio_array,final,0.090,,0.015,,,134425,d12defa,repair_des
 top-slew-2,2026-12-22,audio_array,final,0.085,,0.018,,,134425,d12defa,as top-slew-1 with -max_wire_length 1000; same long-wire buffering; flow figures only
 top-slew-3,2026-12-22,audio_array,final,0.053,,0.018,,,134425,d12defa,no slew margin at global route; 4832 buffers; slack electrical clocks pass (--only)
 top-slew-4,2026-12-22,audio_array,final,-0.041,-0.081,0.013,,,134425,d12defa,slew repair in the timing ECO only; 1189 buffers and 766 hold buffers in the ECO; setup missed (flow report); rejected
+record-1-4-tile,2026-12-22,audio_tile,signoff,0.034,,0.013,,0,15200,c7f9374,signoff run --record: SIGNOFF PASS; 28 checks; 18.99 mW; mutants 30 of 30 and 18 of 20
+record-1-4-top-1,2026-12-22,audio_array,signoff,0.090,,0.015,,0,134425,c7f9374,signoff run --record beside the tile's run: SIGNOFF FAIL on levels (no run of the tile had judged its GDS yet) and tile power counted by Liberty only (2.53 mW); run again
+record-1-4-top-2,2026-12-22,audio_array,signoff,0.090,,0.015,,0,134425,c7f9374,signoff run --record after the tile's: SIGNOFF PASS; 29 checks; 154.44 mW; mutants 28 of 30 and 20 of 20; own checks on this build all pass
+release-1-4-tile,2026-12-22,audio_tile,signoff,0.034,,0.013,,0,15200,5b0f92b,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 29 checks pass; setup on an SRAM read (estimate); final DEF equal to the record build
+release-1-4-top,2026-12-22,audio_array,signoff,0.090,,0.015,,0,134425,5b0f92b,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 30 checks pass; 154.44 mW; IR sum 1.461% VDD 1.440% VSS; final DEF equal to the record build
+release-1-4-own-checks,2026-12-22,array,final,0.026,,0.014,,,134425,5b0f92b,flat timing met (+25.7 ps setup SS at m_axis_tdest[3], +34.1 ps on SRAM reads, estimate; +14.2 ps hold FF); clock arrivals met; IR sum; targets met; scan shift; four-state check; hand-off
