@@ -27,8 +27,9 @@ the timing ECO. Both levels therefore have new layouts.
 The figures below come from whole sign-off runs of both levels and the
 project's own checks on the layouts of release 1.4, built at commit c7f9374,
 whose code is that of 5b0f92b. The release run, ``make signoff
-SIGNOFF_RUN_ARGS=--release`` from a clean checkout of 5b0f92b, is recorded in
-``runs/release_1_4.rst``. A figure from any other run names that run.
+SIGNOFF_RUN_ARGS=--release`` from a clean checkout of 5b0f92b, built final
+DEF files equal to these byte for byte and gave the same figures
+(``runs/release_1_4.rst``). A figure from any other run names that run.
 Releases 1.3 (commit 01cd2ff), 1.2 (commit ead0488), 1.1 (commit 429022f)
 and 1.0 (commit 3206552) are superseded and can still be built from their
 commits.
@@ -852,16 +853,14 @@ below concern the chip.
        the mesh; the chip needs no blockage of its own
      - see Routing over the block
 
-The sign-off runs of release 1.4 were whole runs of both levels at commit
-c7f9374, without the release option, and they wrote their figures into
-``runs/signoff.csv``. The tile's verdict is ``SIGNOFF PASS`` with 28 checks
-passed, and the top's ``SIGNOFF PASS`` with 29 checks passed, among them the
-check that the tile it holds is signed off. At both levels the checks
-``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` did not
-apply, because the configuration freezes nothing, the kit has no antenna
-rules, no rebuilt view or fault is listed, and these runs recorded their
-figures rather than compared them. At the tile the check ``levels`` did not
-apply either, since the tile holds no hardened block. Every own check that
-``make signoff`` runs passed on these layouts: the bump check, flat timing,
-clock arrivals, the IR sum, ``make targets``, the scan shift, the
-four-state check and the hand-off.
+Both sign-off runs of the release run of release 1.4 were release runs.
+The tile's verdict is ``SIGNOFF PASS`` with 29 checks passed, and the top's
+``SIGNOFF PASS`` with 30 checks passed, among them the check that the tile
+it holds is signed off and the check that the main figures lie within 2% of
+``runs/signoff.csv``. At both levels the checks ``frozen``, ``antenna``,
+``rebuilt`` and ``faults`` did not apply, because the configuration freezes
+nothing, the kit has no antenna rules, and no rebuilt view or fault is
+listed. At the tile the check ``levels`` did not apply either, since the
+tile holds no hardened block. Every step of ``make signoff`` passed, the
+bump check, flat timing, clock arrivals, the IR sum, ``make targets``, the
+scan shift, the four-state check and the hand-off among them.
