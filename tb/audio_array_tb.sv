@@ -58,6 +58,9 @@ module audio_array_tb;
   localparam int BACKPRESSURE_CYCLES = 3000;
   localparam int BACKPRESSURE_PASS = SLOTS - 2;
   localparam int STALL_PERCENT_BACKPRESSURE = 30;
+  localparam int STREAK_FRAME = 2;
+  localparam int STREAK_CYCLES_MIN = 10;
+  localparam int STREAK_CYCLES_MAX = 20;
   localparam int MESSAGE_LIMIT = 40;
   localparam int PASS_SPACING_SLACK = 6;
   localparam int DRAIN_BOUND_CYCLES = 300;
@@ -212,6 +215,7 @@ module audio_array_tb;
   // sink state
   int  backpressure_remaining;
   bit  backpressure_used;
+  int  streak_remaining;
 
   // overrun observation
   longint unsigned overrun_ready_edge [MAX_FRAMES + 2];
@@ -1066,6 +1070,16 @@ module audio_array_tb;
       m_axis_tready <= 1'b0;
       $display("%s: m_axis_tready held low from cycle %0d for %0d cycles", test_name, cycle + 1,
                BACKPRESSURE_CYCLES);
+    end else if (test_name == "backpressure" && frames_started && cycle + 1 > pulse_edge[STREAK_FRAME]) begin
+      // Low streaks of about one response spacing, each ended by a single ready cycle, let that cycle meet a
+      // response while the output register is full and one sample waits. Random stalls almost never do.
+      if (streak_remaining > 0) begin
+        m_axis_tready <= 1'b0;
+        streak_remaining--;
+      end else begin
+        m_axis_tready <= 1'b1;
+        streak_remaining = $urandom_range(STREAK_CYCLES_MAX, STREAK_CYCLES_MIN);
+      end
     end else if (stall_percent > 0) begin
       m_axis_tready <= ($urandom_range(99) >= stall_percent);
     end else begin
@@ -2370,6 +2384,7 @@ module audio_array_tb;
     event_count = 0;
     backpressure_remaining = 0;
     backpressure_used = 1'b0;
+    streak_remaining = 0;
     samples_done = 1'b0;
     writes_done = 1'b0;
     action_done = 1'b0;
