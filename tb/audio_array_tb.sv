@@ -2268,7 +2268,7 @@ module audio_array_tb;
       note_failure($sformatf("%0d expected outputs never appeared", expected_count - expected_index));
     end
     if (test_name == "backpressure" && !backpressure_used) begin
-      note_failure("the backpressure window never started, no output of pass 6 in frame 1");
+      note_failure($sformatf("the backpressure window never started, no output of pass %0d in frame 1", BACKPRESSURE_PASS));
     end
     if (test_name == "workload" && late_accepted != late_count) begin
       note_failure($sformatf("%0d of %0d late samples accepted in the last cycle", late_accepted, late_count));
