@@ -168,7 +168,7 @@ reading of the plan.
      - In-progress pass completes, later passes dropped and counted.
      - ``overrun``
    * - R2-1
-     - With ``m_axis_tready`` low for 3,000 cycles from the end of pass 6,
+     - With ``m_axis_tready`` low for 3,000 cycles from the end of pass 9,
        pass 0 of the next frame starts with full output queues and a third
        output is lost.
      - serious
@@ -596,3 +596,28 @@ none changed the RTL or the layout.
        flip-flop libraries, with the SRAMs clocked three buffer levels
        above their leaf for useful skew. SRAM figures stay estimates.
      - ``make sram-derates``; tile sign-off and ``make flat-timing``
+
+Row R9 comes from a one-line fault planted in the router's output buffer,
+which every run passed. It changed a test only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9-1
+     - An output that arrives in the cycle in which the output buffer's only
+       entry moves to the output register must be written to the first
+       entry. The buffer holds an entry at a response only after
+       ``m_axis_tready`` has been low for a whole response spacing (11 to 16
+       cycles), and random stalls in single cycles almost never end such a
+       streak on a response, so no run reached the case.
+     - moderate
+     - None in the RTL. From its second ``frame_sync`` on, the backpressure
+       run holds ``m_axis_tready`` low for 10 to 20 cycles at a time, each
+       streak ended by one ready cycle.
+     - ``backpressure`` (36 to 58 such outputs a run over 32 seeds)
