@@ -871,3 +871,100 @@ The two changed monitors were each run on a broken copy of the RTL:
 Not checked: the queue invariant holds in the bench's runs from one start
 each and is not proved. The tile proof of mutant 108 was not tried again.
 
+
+Output buffer refill
+--------------------
+
+A one-line fault in the router's output buffer, outside the sign-off
+command's draws, passed every run of the bench at commit e291173. It
+chooses the entry that an arriving output is written to::
+
+   if (fifo_count - 2'(fifo_pop) == 2'd0) begin    // RTL
+   if (fifo_count + 2'(fifo_pop) == 2'd0) begin    // fault
+
+The two differ only when the buffer holds one entry, that entry moves to
+the output register, and a tile's response arrives in the same cycle. The
+fault then writes the new output to the second entry while the first takes
+the stale second one, so a stale output is sent and the new one is lost.
+The router fetches one output at a time, and responses arrive 11 to 16
+cycles apart. The buffer holds an entry at a response only if
+``m_axis_tready`` has stayed low since the previous one, and the case needs
+``m_axis_tready`` to rise in exactly the cycle of the next response. A copy
+of the RTL with a print statement at each response counted the buffer's
+state in the twelve runs of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Responses
+     - Buffer empty
+     - One entry, no pop
+     - One entry, popped
+   * - backpressure
+     - 768
+     - 767
+     - 1
+     - 0
+   * - the other eleven
+     - 25,414
+     - 25,414
+     - 0
+     - 0
+
+From its second ``frame_sync`` on, the backpressure run now holds
+``m_axis_tready`` low for 10 to 20 cycles at a time, each streak ended by a
+single ready cycle (commit a63fe91). Frame 1 keeps its random stalls (30%)
+and the 3,000-cycle hold. The same copy counted the case in the backpressure
+run with the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Frame 2
+     - Frame 3
+     - Total
+   * - 1
+     - 19
+     - 30
+     - 49
+   * - 2
+     - 20
+     - 21
+     - 41
+   * - 3
+     - 31
+     - 20
+     - 51
+   * - 42
+     - 23
+     - 25
+     - 48
+   * - 12345
+     - 22
+     - 24
+     - 46
+
+Over seeds 1 to 30, 42 and 12345 the count lay between 36 and 58, and no
+other run reached the case. On a copy with the fault the backpressure run
+fails, through the existing output and order checks, with one mismatched
+output for each case (sign-off ``bench``, seed 1)::
+
+   ERROR [cycle 53560, 59559.276 ns] channel 16 sent after channel 16 in one frame, as position 256 + 16 of slot 10 would be
+   ERROR [cycle 53560, 59559.276 ns] output 273 (frame 2): expected channel 17 data 0x3f46f1a3 last 0, seen channel 16 data 0x3fd57136 last 0
+   backpressure: 768 of 768 outputs compared, 49 mismatched, 0 extra, 0 skipped, 780 samples accepted
+   BENCH FAIL
+
+Run directly at seeds 5, 7, 9, 11, 13, 17, 19, 23 and 29, the same copy
+failed each time, with 38 to 54 mismatched outputs.
+
+Not run: the faulty copy at gate level. The streak lengths suit today's 10
+to 14 cycles from a request to its response, and a much longer latency
+would make the case rarer. Frames 2 and 3 of the backpressure run no longer
+see random stalls in single cycles.
+
+With the new bench the release run of ``runs/release_1_5.rst`` drew the
+same mutants with the same verdicts as release 1.4: tile 30 of 30 and 18 of
+20 (survivors 108 and 113), top 28 of 30 and 20 of 20 (survivors 7 and 8).
+The fault above is in neither draw.
