@@ -111,3 +111,4 @@ ci-1-4,2026-12-22,array,ci,,,,,,,cdab7ed,.ci/run on a clean clone with an empty 
 release-1-5-tile,2026-12-23,audio_tile,signoff,0.034,,0.013,,0,15200,9032b46,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 29 checks pass; bench with the backpressure run's tready streaks; final DEF equal to the build of e291173
 release-1-5-top,2026-12-23,audio_array,signoff,0.090,,0.015,,0,134425,9032b46,make signoff SIGNOFF_RUN_ARGS=--release: SIGNOFF PASS; 30 checks pass; 154.44 mW; mutants 28 of 30 and 20 of 20; final DEF equal to the build of e291173
 release-1-5-own-checks,2026-12-23,array,final,0.026,,0.014,,,134425,9032b46,flat timing met (+25.7 ps setup SS; +14.2 ps hold FF); clock arrivals met; IR sum 1.461% VDD 1.440% VSS; targets met; scan shift; four-state check; hand-off
+ci-1-5,2026-12-23,array,ci,,,,,,,0b42e3f,.ci/run on a clean clone with an empty HOME: 14 of 14 pass in about 13 min (bench coverage and mutants 152 s tile and 362 s top)
